@@ -120,7 +120,7 @@ m x 2^e. The 264 entries of a problem are numbered in this order:
 
 Entry n is in beat n/2 (rounded down) of the data beats. The parent port
 uses the same format. On the parent port the diagonal entries of R are real
-and non-negative.
+and non-negative, and an all-zero result carries exponent -32.
 
 3.3 Pairing and dropping
 ------------------------
@@ -221,7 +221,7 @@ STATUS     0      COMPUTE_RESET     the compute domain is in reset (rst_n)
 STATUS     1      ENABLED           the compute side has taken CTRL.ENABLE = 1
 STATUS     2      BUSY              a problem is buffered, merging or being sent
 STATUS     3      SATURATED         an entry has saturated since the last CLEAR
-STATUS     4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR
+STATUS     4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR (either way)
 LAST_MERGE 15:0   INDEX             index of the last problem sent to the parent
 LAST_MERGE 21:16  EXPONENT          its exponent
 LAST_MERGE 25:24  HEADROOM          its headroom g

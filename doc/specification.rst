@@ -1,0 +1,620 @@
+.. ===========================================================================
+.. specification.rst : block specification of the merge node
+.. ===========================================================================
+
+======================================
+Cardoon-QRD merge node: specification
+======================================
+
+1. Function
+===========
+
+``cardoon_qrd`` is one node of the two-level merge tree that reduces the four
+antenna groups of the 64-antenna uplink detector. The chip carries three
+nodes. Each node takes one problem from each of two child ports and sends
+their merge on its parent port. A problem is a 16x16 upper-triangular complex
+factor R, the eight receive vectors Z (16x8) rotated with it, and one 6-bit
+block exponent.
+
+The two aligned problems are stacked into a 32x24 matrix, child 0's factor
+and vectors above child 1's. Sixteen structured Householder reflections then
+annihilate the lower factor. Reflection k acts on row k of the upper factor
+and rows 0 to k of the lower one, so its vector has k+2 entries. The lower
+factor stays upper-triangular under each reflection, and its structural zeros
+are not stored or computed. The result is one factor with a real,
+non-negative diagonal, its eight rotated vectors and one exponent.
+
+Entries are complex, with 16-bit two's complement parts, and stand for
+m x 2^e with the exponent of their problem. Every product is kept at full
+width and every sum is exact in 40 bits, so a result depends neither on LANES
+nor on the order of accumulation. Each rounding is to nearest with ties away
+from zero, and a value written back to a column store is saturated to 16 bits.
+While an intake writes its SRAM it finds the problem's redundant sign bits z
+(0 to 15), whether the problem is all zero, and its largest column energy. The
+loader aligns both children to the largest exponent less z of the non-zero
+children, and adds the smallest headroom g (0 to 3) that keeps the bound on
+the largest stacked column energy below 2^30. The exponent of an all-zero
+child is ignored. Each reflector needs at most two reciprocal square roots in
+series, each from a 256-entry seed table and one Newton step. Its head carries
+tau and its scale, gq (tau times the conjugate of v0), h, the conjugate phase
+q, the scale sigma of s and a zero flag. A zero column gives the identity
+reflector, and a zero head entry takes phase 1. The collector shifts the
+result left by its smallest redundant sign-bit count while the exponent stays
+at -32 or above. Saturation sets STATUS.SATURATED, and an exponent that would
+leave -32 to 31 sets STATUS.EXP_OVERFLOW. Section 4 defines every width, table
+entry and rounding as the reference model computes them, and the RTL follows
+the model bit for bit.
+
+The main figures of the block are listed below.
+
+======================================  ==========================================
+Item                                    Value
+======================================  ==========================================
+compute clock ``clk``                   709 ps (1.41 GHz) at SS, 0.63 V, 100 C
+fabric clock ``hclk``                   2.857 ns (350 MHz), asynchronous to clk
+merge period at LANES = 2               444 cycles planned, 448 required
+complex multiply lanes per tile         LANES = 2 (range 1 to 3)
+tiles                                   8, one hardened partition in a row
+SRAMs                                   6 of 256 x 64 bits
+estimated instances                     38,000 per tile, 20,000 in the top
+scan chains                             36, mux-D
+======================================  ==========================================
+
+2. Levels and units
+===================
+
+The block has two levels. The tile ``qrd_tile`` is a hardened partition that
+is placed eight times in one row and learns its position from its
+``tile_id`` strap. The top level ``cardoon_qrd`` holds the eight tiles, the
+six SRAMs and the logic of the strip. The tiles are instantiated without
+parameter overrides.
+
+The tile contains the units below.
+
+====================  ========================================================
+Unit                  Function
+====================  ========================================================
+column store          factor columns 2t and 2t+1 and vector column t, 32
+                      entries each, in an active and a shadow bank of flops
+                      with clock-gated writes and one problem tag per bank
+lanes                 LANES complex multiply-accumulate units with full-width
+                      products, 40-bit sums, rounding and saturation
+scaling multiplier    s = tau p + gq c0 for each column and reflector, outside
+                      the lanes
+reflector generator   energies, reciprocal square roots, head fields and the
+                      new diagonal entry
+lane scheduler        orders inner products and updates by column, factor
+                      columns ahead of the vector column
+return buffer         six returned reflectors for the vector column
+links                 one register per hop on the load, reflector, return and
+                      unload links, and the turnaround in tile 7
+====================  ========================================================
+
+The top level contains the units below.
+
+====================  ========================================================
+Unit                  Function
+====================  ========================================================
+child intake (two)    receives a child stream, checks its framing, writes its
+                      SRAM pair, and finds the redundant sign bits, the zero
+                      flag and the largest column energy
+loader                reads both children's SRAMs, aligns the exponents and
+                      drives the load link into tile 0
+collector             takes the unload link from tile 7, writes a result SRAM
+                      and renormalizes while it reads out to the parent port
+sequencer             pairs problems by index, alternates SRAMs and banks,
+                      starts merges and detects their completion
+register file         AHB-Lite slave, control and status registers, interrupt
+crossings and resets  synchronizers and handshakes between hclk and clk, one
+                      reset synchronizer per domain, one reset register per
+                      tile
+====================  ========================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``qrd_sram_256x64``, ``qrd_clock_gate`` and ``qrd_sync``. The lane
+count is the parameter ``LANES`` in ``qrd_pkg``.
+
+3. Ports and links
+==================
+
+The ports, the stream format, the register map, the resets and the tile links
+are defined in the interface specification, sections 2 to 7. The table below
+adds where each group of block ports is placed on the outline.
+
+=====================  ==========================================  =====  ==============
+Interface              Ports                                       Clock  Edge
+=====================  ==========================================  =====  ==============
+compute clock, reset   ``clk``, ``rst_n``                          clk    lower-left corner
+child 0 and child 1    ``child0_*``, ``child1_*``                  clk    left
+parent                 ``parent_*``                                clk    right
+control                ``hclk``, ``hresetn``, ``ahb_*``, ``irq``   hclk   bottom, middle
+test                   ``scan_en``, ``test_mode``, ``scan_in``,    both   bottom, middle
+                       ``scan_out``
+=====================  ==========================================  =====  ==============
+
+.. include:: arithmetic.rst
+
+5. Data flow and schedule
+=========================
+
+5.1 Columns and links
+---------------------
+
+Tile t owns factor columns 2t and 2t+1 and vector column t, and generates
+reflectors 2t and 2t+1. All traffic moves along the row with one register per
+tile on every link, so a hop between neighbours takes one cycle. The load link
+enters tile 0 from the left, the reflector and unload links run rightward, and
+the return link runs leftward.
+
+A problem is loaded in 132 beats of four entries (two from each child) at one
+beat a cycle. Each tile passes the beat on and copies its entries into
+its shadow bank. The start beat follows once every tile holds the problem, and
+the shadow bank becomes the active one.
+
+Reflector k is generated in tile floor(k/2) and sent right to tile 7. Each
+tile on the way applies it to its factor columns numbered above k. Tile 7
+turns each reflector around onto its return output, and the reflector
+then runs left to tile 0 while each tile applies it to its vector column.
+Finished columns leave on the unload link as 136 result words of two entries
+and reach the collector beyond tile 7.
+
+5.2 Reflector chain
+-------------------
+
+The chain of reflectors is a true recursion, because reflector k+1 needs
+column k+1 after reflector k has updated it. One turnaround takes
+
+   T(k) = P + ceil((k+2)/L) + G
+
+cycles, where L is LANES. P runs from the head of reflector k being registered
+in the tile that owns column k+1 to the first updated entry of that column,
+and is 4. The body of a reflector is the updated column itself, so it is
+forwarded as it leaves the lanes, and the next tile accumulates the inner
+product p while the generator still works. The head carries tau and gq, so s =
+tau p + gq c0 is one multiply-add and the update c_i - x_i s is a second. A
+complex multiply-add with a 40-bit sum takes two cycles at 709 ps under the
+SLVT cap, which gives P = 4. The next ceil((k+2)/L) cycles stream the k+2
+updated entries through the lanes.
+
+G runs from the column's last updated entry to the next reflector being
+registered where its first consumer column is held. It is at most 20 cycles
+across a hop and 19 inside a tile. Two reciprocal square roots in series take
+about 12 of them. The energies of the head entry and of the last body entry,
+which no earlier reflector changes, are formed ahead of time.
+
+A merge is 16 generations and 15 updates in series. Reflectors 1, 3 and so on
+up to 13 cross a hop to the next tile and may take 20 cycles. The budget also
+counts reflector 0, which starts from the start beat, and reflector 15, which
+tile 7 turns onto the return link, at 20 cycles, and so keeps two cycles in
+hand. The other seven generations stay inside their tile at 19. The merge
+period at each lane count is worked out below.
+
+=====  =======================  ==========  ===========  ======  ==========
+LANES  sum of ceil((k+2)/L),    15 x P      generations  budget  required
+       k = 0 to 14
+=====  =======================  ==========  ===========  ======  ==========
+1      135                      60          313          508     832
+2      71                       60          313          444     448
+3      50                       60          313          423     about 430
+=====  =======================  ==========  ===========  ======  ==========
+
+The generations take 9 x 20 + 7 x 19 = 313 cycles at any L, two more than
+the 7 x 20 + 9 x 19 = 311 of the tile map. At L = 2 the budget leaves 4 cycles
+of margin. A cycle added to P or G costs 15 or 16 cycles a merge, so the loop
+is closed with logic depth and Vt and not with pipeline stages. An RTL
+assertion holds P + G on each turnaround to its budget. The next merge's chain
+can start as soon as the last one ends, because the banks carry tags (section
+5.4).
+
+5.3 Lane work
+-------------
+
+The lanes take work in column order, with the factor columns ahead of the
+vector column. The column that takes the next forwarded body is then served
+together with the critical one. A reflector k costs 2(k+2) complex
+multiply-accumulates on each column that it reaches, for the inner product and
+the update over the k+2 entries. The scaling multiplier forms the products s
+outside the lanes. Tile 7 carries the most work, as the table below shows.
+
+===================  ===============  ===========================
+Column of tile 7     Reflectors       Multiply-accumulates
+===================  ===============  ===========================
+factor column 14     0 to 13          238
+factor column 15     0 to 14          270
+vector column 7      0 to 15          304
+total                                 812
+===================  ===============  ===========================
+
+The 812 operations take 406 cycles at L = 2 and 271 at L = 3, both inside the
+chain. At L = 1 they take 812 cycles, so this work and not the chain bounds
+the period, against the 832 cycles that the requirements allow for one lane.
+The 45 products s of tile 7 stay on the scaling multiplier, since at L = 1
+they would otherwise add 45 cycles to the lanes.
+
+5.4 Return, unload and banks
+----------------------------
+
+The vector column takes its reflectors from the return buffer, which holds six
+reflectors, the one whose body is still arriving included. A reflector needs a
+128-bit head and at most 16 body entries, so the buffer holds 3,840 bits. Tile
+7's lanes serve factor columns 14 and 15 first, and its vector column falls
+furthest behind. Six reflectors cover that lag at L = 2 and 3. At L = 1 tile 7
+falls further behind, so that design point needs its buffer depth and its
+period confirmed by the schedule model before it is chosen. An RTL assertion
+holds that the buffer does not overflow, because the return link cannot be
+stalled.
+
+Loading the next problem takes 132 cycles and unloading the last result takes
+136, both on the shadow bank while the active bank computes. Each bank, and
+every load, start, reflector and return beat, carries a one-bit tag. The next
+merge's first reflector can therefore start while the return traffic and
+unload of the last merge are still draining. The unload link carries the
+result word address, so the collector writes words in any order and counts
+136 of them for a complete merge.
+
+6. Memories
+===========
+
+The block has six ``fakeram_256x64`` SRAMs (256 words of 64 bits, one
+read/write port, registered read, 16.72 um by 42.0 um). One word holds one
+stream beat of two entries, so a child problem fills 132 words and a result
+fills the 136 words of the unload layout. The header fields and the intake's
+statistics are kept in registers. In each pair one SRAM is written while the
+other is read. The SRAMs are listed below.
+
+=============  ==========  ===============================================
+Instance       Owner       Use
+=============  ==========  ===============================================
+u_c0_ram0      child 0     child 0 problems, alternating with u_c0_ram1
+u_c0_ram1      child 0     child 0 problems, alternating with u_c0_ram0
+u_c1_ram0      child 1     child 1 problems, alternating with u_c1_ram1
+u_c1_ram1      child 1     child 1 problems, alternating with u_c1_ram0
+u_res_ram0     collector   results, alternating with u_res_ram1
+u_res_ram1     collector   results, alternating with u_res_ram0
+=============  ==========  ===============================================
+
+The SRAM has a typical timing view only. Paths through it carry a 10% derate,
+and every figure that depends on it is an estimate.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks and crossings
+------------------------
+
+The clocks are listed below. Setup uncertainty is 25 ps and hold uncertainty
+8 ps in both modes.
+
+======  ==========  ===========  =================================
+Clock   Function    Shift        Domain
+======  ==========  ===========  =================================
+clk     709 ps      10 ns        tiles, streams, SRAMs, sequencer
+hclk    2.857 ns    10 ns        AHB-Lite slave, registers, irq
+======  ==========  ===========  =================================
+
+Configuration crosses from hclk to clk as a synchronized enable, with
+registers that are held stable while a merge runs. The compute side copies
+them on the synchronized enable and does not read hclk registers during a
+merge. Status and counters cross back by a request and acknowledge
+handshake with held data, and events by toggle synchronizers. Each crossing
+has a maximum delay of one clk period (709 ps).
+
+7.2 Resets
+----------
+
+``rst_n`` is asynchronous. It is synchronized in the clk domain and used
+there as a synchronous reset, because the scan flops of ASAP7 have no
+asynchronous reset. ``hresetn`` is released synchronously to hclk and is used
+directly as the synchronous reset of the hclk domain, so an AHB access in the
+first cycle after it ends is taken. Each reset is also synchronized into the
+other domain. Every crossing is held idle while either side is in reset, and
+the receiving side of each toggle synchronizer reloads its history from the
+synchronized value when the sending side leaves reset. The tiles receive the
+compute reset through one reset register each. The clock-gate wrapper is held
+open while its domain's reset is asserted, so every register with a reset
+value is clocked.
+
+The effect of each reset applied alone is summarized below. The interface
+specification, section 5, gives it cycle by cycle.
+
+=========  ====================================  ====================================  ==================
+Reset      Clears                                Keeps                                 Minimum length
+=========  ====================================  ====================================  ==================
+rst_n      buffered problems, merges, results,   AHB registers, IRQ_STATUS, irq, and   64 clk cycles and
+           counters, sticky bits and LAST_MERGE  the hclk copy until the first copy    16 hclk cycles
+           of the compute domain                 after the reset
+hresetn    AHB registers, IRQ_STATUS,            compute domain, which finishes the    16 hclk cycles
+           IRQ_ENABLE and irq                    problems it holds and keeps its
+                                                 counters
+=========  ====================================  ====================================  ==================
+
+While ``rst_n`` is applied, ``child0_ready``, ``child1_ready`` and
+``parent_valid`` are low, so no port takes a transfer while the logic behind
+it is in reset.
+
+A reset must reach all registers, let a handshake that is in flight return
+to idle, and be seen by the other domain. The compute reset's minimum length
+is derived below.
+
+===============================================================  ================
+Step                                                             Length
+===============================================================  ================
+synchronizer into clk (two stages)                               2 clk
+top reset register and tile reset register                       2 clk
+one edge with reset at every register, clock gates open          1 clk
+synchronizer into hclk and the COMPUTE_RESET register            3 hclk
+handshake in flight back to idle, two crossings each way         6 hclk + 6 clk
+total in series                                                  11 clk + 9 hclk
+===============================================================  ================
+
+A crossing takes 3 cycles of its receiving clock, two synchronizer stages and
+the register behind them. The total is 33.5 ns at the functional clocks,
+against 45.4 ns for 64 clk cycles and 45.7 ns for 16 hclk cycles. The length
+is stated in both clocks so that it covers the total at any ratio of the two.
+Where 64 clk cycles are the longer, the total is at most 47 clk cycles, and
+where 16 hclk cycles are the longer, it is at most 11.75 hclk cycles.
+
+The AHB reset's minimum length is derived below.
+
+===============================================================  ================
+Step                                                             Length
+===============================================================  ================
+hclk registers reset at the first edge that samples hresetn low  1 hclk
+synchronizer into clk and the hold on the crossings              3 clk
+handshake in flight back to idle                                 6 hclk + 6 clk
+total in series                                                  7 hclk + 9 clk
+===============================================================  ================
+
+At the functional clocks this is 26.4 ns against 45.7 ns for 16 hclk cycles,
+and it is 16 cycles where both clocks run at 10 ns, as in scan shift.
+
+The hold on a crossing must not lag the first change that a reset causes on
+it. The receiving side therefore takes the hold from the second stage of its
+reset synchronizer and not from a later register. A cleared toggle leaves the
+compute side up to 4 clk cycles after ``rst_n`` falls, and the hclk side one
+hclk cycle after ``hresetn`` falls, while the reset enters the receiving
+synchronizer at once. The reset then passes the same stages ahead of the
+change.
+
+8. Modes and test
+=================
+
+The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are low.
+In ``shift`` both are high and both clocks run at 10 ns, with a 3 ns budget on
+every port.
+
+Scan is full and mux-D, built from the kit's SDFH scan flops, which have an
+inverted output only, so the chain data inverts at every flop. Chains stay
+within one clock domain. The chains are listed below.
+
+==========  ==========  ========  ======================
+Chains      Level       Clock     Ports
+==========  ==========  ========  ======================
+0 to 31     tile t      clk       chains 4t to 4t+3
+32 to 34    top         clk       ``scan_in[34:32]``
+35          top         hclk      ``scan_in[35]``
+==========  ==========  ========  ======================
+
+The test enable of each clock gate is driven by ``test_mode``, so all gates
+are open and all flops are clocked in shift. In test mode both resets are
+driven directly by their ports. A chain of n flops returns a bit from
+``scan_in`` at ``scan_out`` after n cycles, inverted where n is odd. The chain lengths are given in the pin order file of the hand-off.
+
+9. Clock tree
+=============
+
+The ``clk`` pin sits at the lower-left corner, where the chip's clock spine
+ends. The top's tree runs along the strip from the corner to its centre and
+then splits symmetrically to the eight tile clock pins, which sit at the
+centre of each tile's bottom edge, and to the strip registers and SRAM clock
+pins. It is balanced to the insertion delays inside the tiles. The targets are
+listed below.
+
+========================================================  ==========
+Target                                                    Limit
+========================================================  ==========
+insertion delay from the clk pin to any register          650 ps
+skew over all registers of the block                      120 ps
+skew between the clock pins of neighbouring tiles         30 ps
+========================================================  ==========
+
+Each tile-to-tile hop is a one-cycle path between two tiles. The hop budget
+is given below.
+
+==========================================  =========  ==========
+Part                                        Setup      Hold
+==========================================  =========  ==========
+launch tile, clock to edge                  260 ps     at least 0
+channel, at most 10 um                      10 ps
+neighbour skew                              30 ps      40 ps
+capture tile, edge to register with setup   260 ps     repaired inside
+uncertainty                                 25 ps      8 ps
+total                                       585 ps     48 ps
+==========================================  =========  ==========
+
+Setup keeps 709 - 585 = 124 ps of margin. The tile's constraints set the hop
+inputs to a maximum of 450 ps and a minimum of -40 ps, and the hop outputs to
+a maximum of 450 ps and a minimum of 0 ps. With the 25 ps uncertainty of the
+tile's constraints, each side of a hop is held to 709 - 450 - 25 = 234 ps
+inside its tile, within its 260 ps share, and a flat hop then keeps 709 -
+(234 + 10 + 30 + 234 + 25) = 176 ps. The input minimum of -40 ps and the 8 ps
+hold uncertainty make each capture tile add 48 ps of delay to its hop inputs,
+which covers the 48 ps of the budget. Hold on the hops is therefore repaired
+inside the tiles, and no cell is needed in a channel.
+
+The port budgets of the interface specification, section 2.2, count from the
+mean clock arrival at the block's port registers and not from the ``clk`` pin,
+so the insertion delay of up to 650 ps is not charged to them.
+
+10. Floorplan
+=============
+
+10.1 Arrangement
+----------------
+
+The eight tiles stand in one row, and the strip along the bottom edge holds
+the top's logic. The SRAMs stand upright in the end regions beside the tile
+row, the four child SRAMs in one column at the left edge and the two result
+SRAMs in one column at the right edge. An SRAM is placed in orientation R0,
+R180, MX or MY only, and is not turned by 90 degrees. Its signal pins lie
+along one long edge on M4 and face the tile row (MY on the left, R0 on the
+right). From the bottom, the left column holds ``u_c0_ram0``, ``u_c0_ram1``,
+``u_c1_ram0`` and ``u_c1_ram1``, and the right column ``u_res_ram0`` and
+``u_res_ram1``.
+
+A 12 um band between each SRAM column and its end tile holds the SRAMs'
+interface registers and one write bus and one read bus for each pair. The left
+band also carries the load wires up to tile 0's lowest pins and the tie cells
+of tile 0's left inputs, and the right band the unload wires down from tile 7
+and the tie cells of its right inputs. No tie cell or buffer stands in a
+channel between tiles. The child ports enter on the left edge and the parent
+port leaves on the right edge, both in a port band below the SRAM columns.
+
+On each tile edge the load and unload pins sit lowest, nearest the strip,
+because tile 0 and tile 7 connect them to the strip. The reflector and return
+pins sit above them. Bit i of each link stands at the same height on both
+edges, so every hop is a straight wire. Inside the tile the hop registers sit
+at the edges at their pins' heights, and the column store, lanes and
+generator lie between them in the order of the data flow.
+
+10.2 Sizes
+----------
+
+The sizes below rest on the estimates of 38,000 instances per tile and 20,000
+in the top. The tile of 56 um by 168 um at 68% that those estimates were
+planned with implies a mean of 0.168 um² per instance, and the same mean is
+used for the top. The figures stand until the first synthesis gives the real
+cell areas. The outline is then derived again and is fixed at RTL freeze,
+which has not been declared. The floorplan script rounds each figure up to
+the placement and routing grids.
+
+==============================  ============================================  ===========
+Item                            Derivation                                    Result
+==============================  ============================================  ===========
+tile cell area                  38,000 x 0.168 um²                            6,384 um²
+tile area at 68%                6,384 / 0.68                                  9,388 um²
+tile outline at 1:3             sqrt(9,388 / 3) by 3 times that               56 x 168 um
+tile edge pins                  476 a side (load 132, reflector 135,          26 um of
+                                unload 74, return 135) at about 18 per um     168 um
+                                on M4 and M6
+channels                        7 of 5 um, with a hard placement blockage     35 um
+tile row                        8 x 56 + 35                                   483 um
+end region, each side           1.08 edge margin + 16.72 SRAM + 12 band       29.8 um
+block width                     29.8 + 483 + 29.8                             543 um
+child SRAM column               4 x 42.0 + 3 gaps of 0.48                     169.4 um
+port band and edge margin       10.8 + 1.08                                   11.9 um
+top of the child column         11.9 + 169.4                                  181.3 um
+strip at 62%                    20,000 x 0.168 / 0.62 / 543                   10.0 um
+strip under the child column    181.3 - 168                                   13.3 um
+block height                    181.3 + 1.08 edge margin                      182.4 um
+block                           543 x 182.4 um                                3.0 : 1
+==============================  ============================================  ===========
+
+The band of 12 um offers about 770 vertical tracks on M3, M5 and M7. On the
+left it carries about 280 SRAM bus wires and the 132 load wires, which use
+about half of them. The 134 child-port pins need about 7.5 um of the left
+edge and the 67 parent-port pins about 4 um of the right edge, both within the
+10.8 um port band.
+
+At the estimates the child SRAM column, and not the top's cell area, sets the
+strip at 13.3 um. The strip is then filled to about 47% (3,360 um² of cells
+over 543 um by 13.3 um) against the 62% target. The block is 3.0 times as wide
+as it is tall, against about 2.5 in the requirements. The upright SRAMs widen
+the end regions and take the strip's height from the child column. A strip
+tall enough for 2.5:1 (about 48 um) would hold the top's cells at about 13%.
+The aspect ratio and the top's utilization are therefore settled with the
+outline at RTL freeze. The strip's floorplan is checked by a global route
+before then.
+
+11. Power, layers and Vt
+========================
+
+The tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power. The tile grid has M1 and M2 rails and M5 and M6 straps, and the
+tile's supply pins are its M6 straps. The top has M7 straps that join the
+tiles' M6 pins, M8 and M9 straps over the whole block, and its supply pins on
+M9. Each SRAM's supply stripes are on M4, so it gets M5 and M6 straps over it
+that join them to the top's grid.
+
+The limits on static IR drop and Vt are listed below. The drops of the two
+levels add, so the 3% per rail is shared between them.
+
+=================================================  ====================
+Limit                                              Value
+=================================================  ====================
+IR drop inside a tile, per rail                    1%
+IR drop from the block pins to the tile pins and   2%
+the strip cells, per rail
+power assumed per SRAM                             3 mW
+SLVT cells, at each level and over the block       at most 35%
+=================================================  ====================
+
+LVT is the base flavour and RVT may be used. No power estimate exists yet.
+The power figure comes from the activity of the sustained workload run, with
+tile 7 as the instance whose activity gives the tile's power.
+
+12. Size and design points
+==========================
+
+The first synthesis counts cells at LANES = 2, and LANES is then set within 1
+to 3 to come nearest 38,000 instances per tile. Each value is a design point
+that the requirements accept with the merge rate listed below. A lane added
+or removed changes the rate, so it is not padding.
+
+======  ==================  ==========  ====================
+LANES   required period     budget      tile 7 lane work
+======  ==================  ==========  ====================
+1       832 cycles          508         812
+2       448 cycles          444         406
+3       about 430 cycles    423         271
+======  ==================  ==========  ====================
+
+13. Verification
+================
+
+The reference model is bit-exact Python (``model/qrd_model.py`` on
+``model/qrd_arith.py``). It writes the bench's cases, and its test
+(``model/test_model.py``) compares it with a floating-point QR. The cases are
+listed in ``tests/cases/cases.rst``. The schedule model
+(``model/qrd_schedule.py``) counts the cycles of a merge and the occupancy of
+the return buffer at each L.
+
+The self-checking bench ``tb/cardoon_qrd_tb.sv`` tests the tile where it
+stands, in the top. Its runs are named after their plusargs and are listed
+below.
+
+==================================  ==============================================
+Run                                 Checks
+==================================  ==============================================
+test=workload                       sustained merges, ``FIGURE merge_cycles N``
+test=backpressure,seed=1            random gaps on the children, parent held off
+test=framing                        early and late ``last``, recovery
+test=pairing                        index mismatch, wrap, distance 32768
+test=compute_reset                  ``rst_n`` alone in mid-traffic
+test=ahb_reset                      ``hresetn`` alone, access in the first cycle
+test=both_resets                    both at minimum length, from a random state
+test=reset_sweep                    ``rst_n`` in each cycle of a crossing transfer
+test=registers                      register map, W1C, interrupt, errors
+test=cases                          every model case, with its status
+==================================  ==============================================
+
+The RTL holds the following by assertion: the one-cycle hop, the 20-cycle
+bound from a column's last update to its reflector being registered in the
+right-hand neighbour, the budget of P + G on each turnaround, and the return
+buffer not overflowing. The gate-level runs of the tile simulate eight tile
+netlists, so their time and memory are measured at the first full pass. A
+tile bench that replays transactions from the reference model takes over if
+they do not fit.
+
+Scripts of the project cover what the sign-off checks do not measure:
+
+* a shift simulation through every scan chain
+* a four-state simulation from an unknown start, in which no control output
+  is unknown after reset
+* flat timing of every tile hop at both corners
+* matched tile pin offsets and no top-level cell in a channel
+* insertion delay and skew against section 9
+* utilization and the SLVT share at each level and over the block
+
+Their results, and those of the bench and the sign-off checks, are kept in the
+run records.
