@@ -228,7 +228,9 @@ LAST_MERGE 25:24  HEADROOM          its headroom g
 =========  =====  ================  ===============================================
 
 STATUS reads 0x0000_0001 while the compute domain is in reset and 0 after it,
-until CTRL.ENABLE is taken.
+until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change when
+the last beat of a parent problem is transferred. An all-zero result, whose
+exponent is -32 by rule, does not set EXP_OVERFLOW.
 
 4.4 Crossing rules
 ------------------
@@ -311,7 +313,9 @@ held low for at least 16 ``hclk`` cycles. While it is applied alone:
   IRQ_STATUS and IRQ_ENABLE are 0 and ``irq`` is low.
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 * The compute side sees ENABLE low, takes no new header, and finishes and sends
-  every problem it holds. Its counters are kept.
+  every problem it holds. Its counters are kept. The ``hclk`` copy of them
+  reads 0 until the first copy after the reset ends, a few ``hclk`` cycles
+  later.
 
 A transfer whose address phase is in the first ``hclk`` cycle after
 ``hresetn`` rises is taken and answered normally.
@@ -403,7 +407,10 @@ layout: factor column j takes ceil((j+1)/2) words from word
 sum over i < j of ceil((i+1)/2), rows 2w' and 2w'+1 of the column in word w'
 of its range, with an odd column's last upper half set to 0; vector column m
 takes words 72 + 8m to 79 + 8m, rows 2w' and 2w'+1. A merge is complete when
-all 136 words have been sent.
+all 136 words have been sent. The unload link carries no tag: the first words
+of the next merge may pass before the last words of the current one, and the
+collector gives a word to the current merge unless it already holds that
+word's address, in which case the word belongs to the next merge.
 
 Tile 0's left inputs and tile 7's right inputs are tied inactive in the top.
 Tile 7 turns each reflector around onto its own return path, so its
