@@ -533,6 +533,13 @@ module qrd_collector
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       parent_data <= queue_slot[queue_read][63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parent_last <= 1'b0;
+    end else if (queue_pop) begin
       parent_last <= queue_slot[queue_read][64];
     end
   end
