@@ -1,0 +1,97 @@
+# =============================================================================
+# checks.mk : reset X and scan shift simulations
+# =============================================================================
+
+SIM_EXE   ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build
+
+CHECKS_BUILD       := $(BUILD)/checks
+CHECKS_THREADS     ?= 2
+CHECKS_SIM          = $(SIM_EXE) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --seed 1
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+CHECKS_RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_MODELS      := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+CHECKS_CELLS       := $(CHECKS_BUILD)/cells/asap7_cells.v
+CHECKS_TILE_SYNTH  := $(BUILD)/qrd_tile/synth.v
+CHECKS_TOP_SYNTH   := $(BUILD)/cardoon_qrd/synth.v
+CHECKS_TILE_PLACED := $(BUILD)/qrd_tile/place.v
+
+CHECKS_RESET_CASES := rst_n hresetn both
+CHECKS_RESET_LIST  := tests/reset/reset_registers.txt
+
+# $(call checks_require,FILES): fails the recipe when an input is missing
+define checks_require
+for file in $(1); do \
+  if [ ! -s $$file ]; then echo "missing input $$file"; exit 1; fi; \
+done
+endef
+
+# Kit models for the LVT and SLVT cells, next to the RVT ones
+define checks_write_cells
+mkdir -p $(CHECKS_BUILD)/cells && \
+python3 tests/reset/cell_models.py --skip ICGx1_ASAP7_75t_L -o $(CHECKS_CELLS) > /dev/null
+endef
+
+# -----------------------------------------------------------------------------
+# Reset from an unknown state
+# -----------------------------------------------------------------------------
+# $(call checks_reset_cases,DIR,FILES,OPTIONS): one run per case. A case passes
+# when the simulator exits with 0, no assertion fails and the bench ends on
+# RESET X PASS.
+define checks_reset_cases
+status=0; \
+for reset in $(CHECKS_RESET_CASES); do \
+  log=$(1)/$$reset.log; \
+  $(CHECKS_SIM) $(3) -I $(1) --top reset_x_tb $(2) tests/reset/reset_x_tb.sv \
+    +reset=$$reset > $$log 2>&1; code=$$?; \
+  if [ $$code -eq 0 ] && ! grep -q '^ERROR' $$log && grep -qx 'RESET X PASS' $$log; then \
+    echo "reset $$reset: PASS"; \
+  else \
+    echo "reset $$reset: FAIL, exit $$code, see $$log"; \
+    grep -e '^RESET X: ' -e '^ERROR' $$log | head -20; status=1; \
+  fi; \
+done; \
+if [ $$status -eq 0 ]; then echo "RESET X PASS"; else echo "RESET X FAIL"; fi; \
+exit $$status
+endef
+
+.PHONY: reset-x
+reset-x:
+	@$(call checks_require,$(CHECKS_RTL) $(CHECKS_MODELS) $(CHECKS_RESET_LIST))
+	@mkdir -p $(CHECKS_BUILD)/reset/rtl
+	@python3 tests/reset/reset_probes.py $(CHECKS_RESET_LIST) -o $(CHECKS_BUILD)/reset/rtl/reset_probes.svh
+	@$(call checks_reset_cases,$(CHECKS_BUILD)/reset/rtl,$(CHECKS_RTL) $(CHECKS_MODELS),)
+
+# The netlists have no timing, so the kit's specify blocks are left out
+.PHONY: reset-x-netlist
+reset-x-netlist:
+	@$(call checks_require,$(CHECKS_TILE_SYNTH) $(CHECKS_TOP_SYNTH) $(CHECKS_MODELS) $(CHECKS_RESET_LIST))
+	@$(call checks_write_cells)
+	@mkdir -p $(CHECKS_BUILD)/reset/netlist
+	@python3 tests/reset/reset_probes.py $(CHECKS_RESET_LIST) --netlist $(CHECKS_TOP_SYNTH) $(CHECKS_TILE_SYNTH) \
+	  -o $(CHECKS_BUILD)/reset/netlist/reset_probes.svh
+	@$(call checks_reset_cases,$(CHECKS_BUILD)/reset/netlist,\
+	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(CHECKS_TILE_SYNTH) $(CHECKS_TOP_SYNTH),-nospecify)
+
+# -----------------------------------------------------------------------------
+# Scan shift through the tile
+# -----------------------------------------------------------------------------
+.PHONY: scan-shift
+scan-shift:
+	@$(call checks_require,$(CHECKS_TILE_PLACED) tb/models/ICGx1_ASAP7_75t_L.sv)
+	@$(call checks_write_cells)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@python3 tests/scan/scan_shift.py $(CHECKS_TILE_PLACED) --harness $(CHECKS_BUILD)/scan/scan_shift_tb.sv
+	@log=$(CHECKS_BUILD)/scan/scan_shift.log; \
+	$(CHECKS_SIM) -nospecify --top scan_shift_tb $(CHECKS_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv \
+	  $(CHECKS_TILE_PLACED) $(CHECKS_BUILD)/scan/scan_shift_tb.sv > $$log 2>&1; code=$$?; \
+	grep -e '^chain ' $$log; \
+	if [ $$code -eq 0 ] && ! grep -q '^ERROR' $$log && grep -qx 'SCAN SHIFT PASS' $$log; then \
+	  echo "SCAN SHIFT PASS"; \
+	else \
+	  echo "SCAN SHIFT FAIL, exit $$code, see $$log"; exit 1; \
+	fi
