@@ -44,12 +44,19 @@ module qrd_reset
   // ---------------------------------------------------------------------------
   // Each reset seen from the other domain
   // ---------------------------------------------------------------------------
+  logic ahb_reset_q;
   logic ahb_sync;
   logic compute_in_hclk_sync;
 
+  // Registered on hclk first, so that the crossing starts at a flop and not
+  // at the port with its 1.14 ns input budget
+  always_ff @(posedge hclk) begin
+    ahb_reset_q <= hresetn;
+  end
+
   qrd_sync #(.WIDTH(1)) u_ahb_to_clk (
     .clk (clk),
-    .d   (hresetn),
+    .d   (ahb_reset_q),
     .q   (ahb_sync)
   );
 

@@ -1,0 +1,74 @@
+# =============================================================================
+# Makefile : merge node build by level and stage
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+THREADS ?= 6
+BUILD   := build
+
+all: ci-flow
+.PHONY: all
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on a stamp that holds one hash of its inputs. The stamp is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a new date alone.
+define content_stamp
+mkdir -p $(dir $(1)); \
+sha256sum $(2) | sha256sum | cut -d' ' -f1 > $(1).new; \
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call timed,LEVEL_BUILD,STAGE,COMMANDS): logs the stage's wall time
+define timed
+mkdir -p $(1)/logs; start=$$(date +%s); \
+$(3); status=$$?; \
+echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/logs/times; \
+test $$status -eq 0
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+TILE_RTL := rtl/qrd_pkg.sv $(sort $(wildcard rtl/qrd_tile*.sv)) rtl/qrd_clock_gate.sv rtl/qrd_sync.sv
+# The top reads the tile's own file alone, for its black box.
+TOP_RTL  := rtl/qrd_pkg.sv $(filter-out rtl/qrd_pkg.sv rtl/qrd_tile_%.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Slow-corner cell libraries for the equivalence proof
+SS_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+include $(wildcard flow/*.mk)
+
+# -----------------------------------------------------------------------------
+# Continuous integration and cleaning
+# -----------------------------------------------------------------------------
+# Every level as far as its flow goes today
+ci-flow: tile-flow tile-equiv top-groute
+
+clean:
+	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
+
+.PHONY: ci-flow clean

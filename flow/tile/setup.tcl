@@ -1,0 +1,50 @@
+# =============================================================================
+# setup.tcl : tile settings shared by every stage
+# =============================================================================
+
+set flow_dir   [file dirname [file dirname [file normalize [info script]]]]
+set build_dir  [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/qrd_tile"}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/reports.tcl
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set top_name   qrd_tile
+set sdc_file   constraints/qrd_tile_func.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set utilization   0.68
+set aspect        3.0
+set core_margin   0.54
+set site_name     asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_L
+set tap_distance  25
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+set signal_layers  M2-M6
+set edge_pin_layer M4
+set foot_pin_layer M5
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+set dont_use_cells {
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*DC_*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+set slvt_cap     0.35
+set scan_chains  4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density 0.72
+set place_seed    1

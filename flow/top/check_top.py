@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_top.py : floorplan rules of a placed top DEF
+# =============================================================================
+import argparse
+import re
+import sys
+
+# DEF orientations that keep an SRAM upright (R0, R180, MY, MX)
+UPRIGHT = {"N", "S", "FN", "FS"}
+# where the LEF's left edge ends up after each orientation
+LEFT_EDGE_TO = {"N": "left", "FS": "left", "S": "right", "FN": "right"}
+MAX_CHANNEL = 10.0
+CORNER_REACH = 5.0
+
+LEFT_PORTS = re.compile(r"^child[01]_")
+RIGHT_PORTS = re.compile(r"^parent_")
+BOTTOM_PORTS = re.compile(r"^(ahb_|irq$|hclk$|hresetn$|scan_|test_mode$)")
+CORNER_PORTS = re.compile(r"^(clk|rst_n)$")
+
+
+# -----------------------------------------------------------------------------
+# LEF and DEF reading
+# -----------------------------------------------------------------------------
+def read_lefs(paths):
+    masters, layers = {}, []
+    for path in paths:
+        name, pin, klass = None, None, None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2 and name is None:
+                    layers.append(words[1])
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pin_x": []}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    pin = "supply"
+                elif words[0] == "RECT" and pin not in (None, "supply"):
+                    masters[name]["pin_x"].append(float(words[1]))
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin or (pin == "supply" and words[1] in ("VDD", "VSS")):
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return masters, layers
+
+
+def def_statements(path):
+    """Statements end with a semicolon, except the END lines of sections."""
+    pending = []
+    with open(path) as deffile:
+        for line in deffile:
+            stripped = line.strip()
+            if re.fullmatch(r"END \w+", stripped):
+                if pending:
+                    yield " ".join(pending)
+                    pending = []
+                yield stripped
+                continue
+            pending.append(stripped)
+            if stripped.endswith(";"):
+                yield " ".join(pending)[:-1]
+                pending = []
+
+
+def read_def(path):
+    design = {"components": [], "pins": [], "wires": [], "dbu": 1000.0}
+    section = None
+    pin = None
+    for statement in def_statements(path):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["dbu"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            design["die"] = [n / design["dbu"] for n in numbers[:4]]
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            section = words[0]
+            words = words[3:] if len(words) > 3 else []
+            if not words:
+                continue
+        elif words[0] == "END":
+            section = None
+            continue
+        if section == "COMPONENTS" and words[0] == "-":
+            if "PLACED" in words or "FIXED" in words:
+                at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+                design["components"].append({
+                    "name": words[1].replace("\\", ""), "master": words[2],
+                    "x": float(words[at + 2]) / design["dbu"],
+                    "y": float(words[at + 3]) / design["dbu"],
+                    "orient": words[at + 5]})
+        elif section == "PINS" and words[0] == "-":
+            pin = {"name": words[1], "layer": None, "x": None, "y": None, "supply": "POWER" in words
+                   or "GROUND" in words}
+            if "LAYER" in words:
+                pin["layer"] = words[words.index("LAYER") + 1]
+            for key in ("PLACED", "FIXED"):
+                if key in words:
+                    at = words.index(key)
+                    pin["x"] = float(words[at + 2]) / design["dbu"]
+                    pin["y"] = float(words[at + 3]) / design["dbu"]
+            design["pins"].append(pin)
+        elif section == "NETS" and words[0] == "-":
+            for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", statement):
+                design["wires"].append((words[1], match.group(1)))
+    return design
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed top DEF against its floorplan rules.")
+    parser.add_argument("def_file")
+    parser.add_argument("lef_files", nargs="+")
+    parser.add_argument("--top-layer", default="M7")
+    args = parser.parse_args()
+
+    masters, layers = read_lefs(args.lef_files)
+    design = read_def(args.def_file)
+    failures = []
+
+    def size(component):
+        width, height = masters[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return width, height
+
+    def box(component):
+        width, height = size(component)
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    missing = sorted({c["master"] for c in design["components"] if c["master"] not in masters})
+    if missing:
+        print("FAIL no LEF for masters: " + " ".join(missing))
+        return 1
+    if "die" not in design:
+        print("FAIL no DIEAREA in the DEF")
+        return 1
+
+    # tile row and channels
+    tiles = sorted((c for c in design["components"] if c["master"] == "qrd_tile"),
+                   key=lambda c: int(re.search(r"tile(\d+)", c["name"]).group(1)))
+    if len(tiles) != 8:
+        failures.append(f"expected 8 tiles, found {len(tiles)}")
+    if tiles and len({round(t["y"], 3) for t in tiles}) != 1:
+        failures.append("tiles are not in one row")
+    channels = []
+    for left, right in zip(tiles, tiles[1:]):
+        x0, y0, x1, y1 = box(left)
+        gap = right["x"] - x1
+        if gap <= 0 or gap > MAX_CHANNEL:
+            failures.append(f"channel {left['name']} to {right['name']} is {gap:.3f} um")
+        channels.append((x1, y0, right["x"], y1))
+
+    cells = [c for c in design["components"] if masters[c["master"]]["class"] == "CORE"]
+    in_channels = []
+    for cell in cells:
+        cx0, cy0, cx1, cy1 = box(cell)
+        for x0, y0, x1, y1 in channels:
+            if cx0 < x1 and cx1 > x0 and cy0 < y1 and cy1 > y0:
+                in_channels.append(cell["name"])
+                break
+    if in_channels:
+        failures.append(f"{len(in_channels)} top cells in channels, first {in_channels[0]}")
+
+    # SRAMs: upright, at their end of the row, pins facing the tiles
+    rams = [c for c in design["components"] if c["master"].startswith("fakeram")]
+    if len(rams) != 6:
+        failures.append(f"expected 6 SRAMs, found {len(rams)}")
+    row_left = min((box(t)[0] for t in tiles), default=0.0)
+    row_right = max((box(t)[2] for t in tiles), default=0.0)
+    for ram in rams:
+        x0, y0, x1, y1 = box(ram)
+        if ram["orient"] not in UPRIGHT:
+            failures.append(f"SRAM {ram['name']} is turned ({ram['orient']})")
+            continue
+        pin_x = masters[ram["master"]]["pin_x"]
+        width = masters[ram["master"]]["size"][0]
+        pins_left = bool(pin_x) and max(pin_x) < width / 2
+        facing = LEFT_EDGE_TO[ram["orient"]] if pins_left else \
+            {"left": "right", "right": "left"}[LEFT_EDGE_TO[ram["orient"]]]
+        if re.search(r"c[01]_ram", ram["name"]):
+            if x1 > row_left or facing != "right":
+                failures.append(f"child SRAM {ram['name']} not left of tile 0 facing it")
+        elif re.search(r"res_ram", ram["name"]):
+            if x0 < row_right or facing != "left":
+                failures.append(f"result SRAM {ram['name']} not right of tile 7 facing it")
+        else:
+            failures.append(f"SRAM {ram['name']} has no known role")
+
+    # ports
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    row_bottom = min((box(t)[1] for t in tiles), default=die_y1)
+    result_top = max((box(r)[3] for r in rams if "res_ram" in r["name"]), default=die_y1)
+    middle = (die_x0 + die_x1) / 2
+    third = (die_x1 - die_x0) / 3
+
+    def edge(pin):
+        distances = {"left": pin["x"] - die_x0, "right": die_x1 - pin["x"],
+                     "bottom": pin["y"] - die_y0, "top": die_y1 - pin["y"]}
+        return min(distances, key=distances.get)
+
+    for pin in design["pins"]:
+        name = pin["name"]
+        if pin["supply"]:
+            continue
+        if pin["x"] is None:
+            failures.append(f"port {name} is not placed")
+            continue
+        side = edge(pin)
+        if LEFT_PORTS.match(name) and (side != "left" or pin["y"] > row_bottom):
+            failures.append(f"port {name} not on the left edge below the tile row")
+        elif RIGHT_PORTS.match(name) and (side != "right" or pin["y"] > result_top):
+            failures.append(f"port {name} not on the right edge beside the result SRAMs")
+        elif BOTTOM_PORTS.match(name) and (side != "bottom" or abs(pin["x"] - middle) > third / 2):
+            failures.append(f"port {name} not in the middle of the bottom edge")
+        elif CORNER_PORTS.match(name) and (pin["x"] - die_x0 > CORNER_REACH
+                                           or pin["y"] - die_y0 > CORNER_REACH):
+            failures.append(f"port {name} not at the lower-left corner")
+
+    # routing layer limit
+    if args.top_layer in layers:
+        allowed = set(layers[:layers.index(args.top_layer) + 1])
+        high_pins = [p["name"] for p in design["pins"]
+                     if not p["supply"] and p["layer"] and p["layer"] not in allowed]
+        if high_pins:
+            failures.append(f"{len(high_pins)} ports above {args.top_layer}, first {high_pins[0]}")
+        high_wires = [net for net, layer in design["wires"] if layer not in allowed]
+        if high_wires:
+            failures.append(f"{len(high_wires)} signal wires above {args.top_layer}, first on {high_wires[0]}")
+    else:
+        failures.append(f"layer {args.top_layer} not in the technology LEF")
+
+    # figures
+    die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+    tile_area = sum(size(t)[0] * size(t)[1] for t in tiles)
+    channel_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in channels)
+    cell_area = sum(size(c)[0] * size(c)[1] for c in cells)
+    ram_area = sum(size(r)[0] * size(r)[1] for r in rams)
+    top_area = die_area - tile_area - channel_area
+    print(f"outline      {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um")
+    print(f"aspect       {(die_x1 - die_x0) / (die_y1 - die_y0):.2f}")
+    print(f"top area     {top_area:.0f} um2")
+    print(f"cells        {len(cells)} ({cell_area:.0f} um2)")
+    print(f"SRAMs        {len(rams)} ({ram_area:.0f} um2)")
+    print(f"utilization  {100 * (cell_area + ram_area) / top_area:.1f} %")
+    print(f"channels     {len(channels)}, {len(in_channels)} cells in them")
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("check_top: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
