@@ -17,6 +17,8 @@ all: ci-flow
 .PHONY: all
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -68,7 +70,27 @@ include $(wildcard flow/*.mk)
 # Every level as far as its flow goes today
 ci-flow: tile-flow tile-equiv top-groute
 
+# Reference model and its cases
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+# Lock, design and testbench at both levels; each run has its own folder
+ci-function:
+	signoff run signoff/qrd_tile.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_qrd_tile_function
+	signoff run signoff/cardoon_qrd.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_cardoon_qrd_function
+
+# Constraints and taps of each level on its placed database
+ci-early: ci-flow
+	signoff run signoff/qrd_tile.toml --early $(BUILD)/qrd_tile/place.def --out $(BUILD)/signoff/ci_qrd_tile_early
+	signoff run signoff/cardoon_qrd.toml --early $(BUILD)/cardoon_qrd/place.def --out $(BUILD)/signoff/ci_cardoon_qrd_early
+
+# The project's own simulations
+ci-checks: ci-flow
+	$(MAKE) reset-x scan-shift
+
+ci: ci-model ci-function ci-flow ci-early ci-checks
+
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
 
-.PHONY: ci-flow clean
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks clean

@@ -1,0 +1,71 @@
+# =============================================================================
+# qrd_tile.toml : sign-off configuration of the hardened tile
+# =============================================================================
+
+include = "signoff/qrd_tile.limits.toml"
+design  = "designs/qrd_tile.json"
+
+[files]
+synth = "build/qrd_tile/synth.v"
+def   = "build/qrd_tile/final.def"
+gds   = "build/qrd_tile/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/qrd_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/qrd_tile_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The tile is tested where it stands, so its bench holds the top's SRAMs
+[[macro]]
+name = "fakeram_256x64"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets of the hops
+# -----------------------------------------------------------------------------
+# Hop inputs arrive 450 ps after the launching tile's clock and hold is
+# repaired inside the capturing tile, so inputs carry -40 ps at least.
+[[timing.port]]
+name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
+modes    = ["func"]
+input_ns = [-0.04, 0.45]
+output_ns = [0.0, 0.45]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
+modes    = ["shift"]
+input_ns = [-0.04, 3.0]
+output_ns = [0.0, 3.0]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+# The position strap is tied in the top and changes only with the netlist
+[[timing.port]]
+name     = ["tile_id*"]
+input_ns = [0.0, 0.001]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
