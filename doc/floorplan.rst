@@ -16,22 +16,35 @@ columns, one at each end of the row, with their M4 signal pins turned towards
 the row. The left column holds the child SRAMs and the right column the result
 SRAMs, as listed below from the bottom.
 
-==============  ========  ===========  ===================================
-Instance        Column    Orientation  Pins face
-==============  ========  ===========  ===================================
-u_c0_ram0       left      MY           tile 0
-u_c0_ram1       left      MY           tile 0
-u_c1_ram0       left      MY           tile 0
-u_c1_ram1       left      MY           tile 0
-u_res_ram0      right     R0           tile 7
-u_res_ram1      right     R0           tile 7
-==============  ========  ===========  ===================================
+==============  ========  ===========  =========  ==========
+Instance        Column    Orientation  Pins face  Lower edge
+==============  ========  ===========  =========  ==========
+u_c0_ram0       left      MY           tile 0     87.504 um
+u_c0_ram1       left      MY           tile 0     129.984 um
+u_c1_ram0       left      MY           tile 0     172.464 um
+u_c1_ram1       left      MY           tile 0     214.944 um
+u_res_ram0      right     R0           tile 7     14.064 um
+u_res_ram1      right     R0           tile 7     56.544 um
+==============  ========  ===========  =========  ==========
+
+The child column stands flush with the top of the tile row. Below it, a
+pocket of 16.72 um by 73 um between the port band and the column lies beside
+the child ports and tile 0's load pins, and holds intake and loader logic.
+The result column stands on the parent port band at the bottom of the right
+end, with the collector beside and above it.
 
 A band of 16 um between each SRAM column and its end tile holds the SRAM
-interface registers, the hold buffers at the SRAM inputs, the loader or the
-collector, and the tie cells of the end tile's unused link inputs. The load
-wires reach tile 0's lowest left pins from this band, and the unload wires
-leave tile 7's lowest right pins into it.
+interface registers, the hold buffers at the SRAM inputs, and the loader or
+the collector. The load wires reach tile 0's lowest left pins (2.98 um to
+65.86 um above the tile's lower edge) from the pocket and this band, and the
+unload wires leave tile 7's lowest right pins into the right band. Synthesis
+leaves one tie-low and one tie-high cell for the whole top, so the end tiles'
+unused link inputs and the ``tile_id`` pins share two long tie nets.
+
+The tile abstract obstructs M1 to M6 over the whole tile, and M7 runs
+vertically. Every horizontal top wire between an end region and the strip
+therefore passes under the tiles, within the strip's height.
+
 The channels between tiles are covered by hard placement blockages and have
 no rows, so they hold neither logic nor tap cells. Rows are cut 2.7 um to the
 left and right of every macro and 1.08 um above and below it, which keeps a
@@ -39,16 +52,16 @@ halo round each SRAM and clears the pins on the tiles' outer edges.
 
 The floorplan script finds the tiles and SRAMs by their masters, reads the
 tile size from the tile's LEF, and places every macro on the grids of section
-2. Until the tile flow writes its abstract, a planned abstract of 56 um by
-168 um with the link pins of the interface specification, section 7, stands
-in its place.
+2. A planned abstract of 56 um by 168 um stands in for the tile only while the
+tile flow has not written its own.
 
 2. Sizes
 ========
 
 The width is set by the tile row and the two end regions. The height is set
-by the child SRAM column over the child port band, because four SRAMs of
-42.0 um stand taller than a tile. The terms are listed below in um.
+by the tile row over the least strip, because the tile (241.92 um) stands
+taller than the child column over its port band (183.50 um). The terms are
+listed below in um.
 
 ===============================  ==========================================  ==========
 Item                             Derivation                                  Value
@@ -56,23 +69,27 @@ Item                             Derivation                                  Val
 grid for tiles and end regions   site 0.054, M3 0.036 and M5 0.048 pitches   0.432
 grid for SRAM and tile heights   M4 pitch                                    0.048
 core margin                      keeps the straps clear of the ports         1.08
-tile pitch                       56 + 5, rounded up to the grid              61.344
-channel                          61.344 - 56                                 5.344
+tile                             tile abstract                               81.216 x 241.920
+tile pitch                       81.216 + 5, rounded up to the grid          86.400
+channel                          86.400 - 81.216                             5.184
 tile 0 at                        1.08 + 16.72 + 16, rounded up               34.128
-tile row                         7 x 61.344 + 56                             485.408
-block width                      34.128 + 485.408 + 16 + 16.72 + 1.08        553.338
+tile row                         7 x 86.400 + 81.216                         686.016
+block width                      34.128 + 686.016 + 16 + 16.72 + 1.08        753.948
 port band                        child and parent ports                      12.96
 SRAM pitch                       42.0 + 0.48                                 42.48
-child column top                 1.08 + 12.96 + 3 x 42.48 + 42.0             183.504
-strip                            183.504 - 168, at least 15.0                15.504
-block height                     183.504 + 1.08, rounded up to a row         184.68
+SRAM column                      3 x 42.48 + 42.0                            169.44
+lowest result SRAM               1.08 + 12.96, rounded up                    14.064
+strip                            at least 15.0, rounded up                   15.024
+tile row top                     15.024 + 241.920                            256.944
+lowest child SRAM                256.944 - 169.44                            87.504
+block height                     256.944 + 1.08, rounded up to a row         258.120
 ===============================  ==========================================  ==========
 
 The 134 child port pins need about 7.5 um of the left edge and the 67 parent
 port pins about 4 um of the right edge. The port band is 12.96 um rather than
 the 10.8 um that the pins alone need, and the end band is 16 um rather than
 the 10 um that the load and unload wires need. Both were widened after the
-global route of section 6. Each SRAM input also needs room for about five
+global routes of section 6. Each SRAM input also needs room for about five
 hold buffers near its pin, which the wider band provides.
 
 3. Outline and utilization
@@ -80,40 +97,45 @@ hold buffers near its pin, which the wider band provides.
 
 Utilization of the top counts the standard cells (taps included) and the
 SRAMs over the block's area less the tiles and channels. The figures below
-are from the first synthesis of the top RTL (22,990 cells), with 3,353 um² of
-cells placed, taps included, and 4,213 um² of SRAMs.
+are from the placed run on the tile abstract with the child column at the top
+(run 2 of section 6), on 22,850 cells from synthesis. The same netlist with
+the child column at the bottom (run 1) gave 26.7%.
 
-=====================  ==================
+=====================  ====================
 Figure                 Value
-=====================  ==================
-outline                553.338 x 184.680 um
-aspect (width:height)  3.00
-top area               20,642 um²
-utilization            36.7%
-=====================  ==================
+=====================  ====================
+outline                753.948 x 258.120 um
+aspect (width:height)  2.92
+top area               28,648 um²
+cells, taps included   29,735 (3,421 um²)
+SRAMs                  6 (4,213 um²)
+utilization            26.6%
+=====================  ====================
 
-The requirements ask for about 2.5:1 and 62%, and with upright SRAMs both
-cannot be met. The tile row is 168 um tall and 485 um long, so the outline's
-proportions are nearly fixed by it. A taller strip moves the aspect towards
-2.5 and the utilization away from 62%, as the trade below shows for the same
-cells.
+The requirements ask for about 2.5:1 and 62%, and with upright SRAMs beside a
+row of these tiles neither can be met. The row is 686 um long and 242 um tall,
+so the outline's proportions are nearly fixed by it. A taller strip moves the
+aspect towards 2.5 and the utilization away from 62%, as the trade below shows
+for the cells and SRAMs of run 2.
 
-==========================================  ========  ======  ===========
-Outline                                     Strip     Aspect  Utilization
-==========================================  ========  ======  ===========
-chosen, set by the child column             15.5 um   3.00    36.7%
-strip of the architecture plan              28 um     2.81    27.5%
-aspect of 2.5                               52.3 um   2.50    18.5%
-utilization of 62%                          0.3 um    3.27    62.0%
-child SRAMs in two columns of two           about 8   3.29    33.1%
-==========================================  ========  ======  ===========
+==========================================  =========  ======  ===========
+Outline                                     Strip      Aspect  Utilization
+==========================================  =========  ======  ===========
+chosen, least strip                         15.0 um    2.92    26.6%
+strip of the architecture plan              28.0 um    2.78    19.9%
+aspect of 2.5                               58.6 um    2.50    12.4%
+no strip                                    0          3.10    44.3%
+end bands of 12 um                          15.0 um    2.89    28.8%
+no strip and end bands of 12 um             0          3.07    50.1%
+==========================================  =========  ======  ===========
 
-A strip of 0.3 um leaves no room for the strip logic or for the child ports
-under a 169.4 um column, and two columns of child SRAMs widen the block more
-than they lower it. End bands of 12 um instead of 16 um would give 2.95 and
-39.6%, at the cost of the routing margin of section 6. The
-chosen outline is therefore the nearest that can be built. It is fixed with
-the rest of the outline at RTL freeze.
+At 62% the top would occupy 12,313 um², which is less than the two end
+regions alone (67.932 um by 258.120 um, or 17,535 um²). No strip height
+reaches it. The nearest figures come from outlines with no strip, which leave
+no room for the strip logic or the child ports. End bands of 12 um
+would give up the routing margin of section 6 for 2 points of utilization.
+The chosen outline is therefore the nearest that can be built. It is fixed
+with the rest of the outline at RTL freeze.
 
 4. Ports
 ========
@@ -125,8 +147,8 @@ and on M5 and M7 on the bottom edge, as listed below.
 Ports                                        Place
 ===========================================  ============================================
 clk, rst_n                                   bottom edge at x = 1.16 and 1.64 um
-child0_*, child1_*                           left edge, 0.5 um up to the child column
-parent_*                                     right edge, 0.5 um up to the result column
+child0_*, child1_*                           left edge, 0.5 um up to 13.56 um
+parent_*                                     right edge, 0.5 um up to 13.56 um
 ahb_*, irq, hclk, hresetn                    bottom edge, within 50 um of the middle
 scan_en, test_mode, scan_in, scan_out        bottom edge, within 50 um of the middle
 VDD, VSS                                     M9 straps
@@ -164,25 +186,29 @@ analysed yet (the tile has no power figure).
 ===============
 
 The top routes signals on M2 to M7 with the platform's capacity adjustment of
-0.25 on each layer. The tiles are routed as macros. The result of the first
-synthesis is listed below per layer.
+0.25 on each layer. The tiles are routed as macros. The result of run 2 is
+listed below per layer.
 
 =====  =========  =======  =====  ========
 Layer  Resource   Demand   Usage  Overflow
 =====  =========  =======  =====  ========
-M2     629,426    50,414   8.0%   0
-M3     778,743    74,908   9.6%   0
-M4     610,609    115,422  18.9%  0
-M5     638,776    37,568   5.9%   0
-M6     1,388,075  65,850   4.7%   0
-M7     1,641,967  39,295   2.4%   0
+M2     949,833    50,996   5.4%   0
+M3     1,121,511  90,090   8.0%   0
+M4     869,859    118,092  13.6%  0
+M5     881,952    51,665   5.9%   0
+M6     603,357    57,984   9.6%   0
+M7     3,097,186  42,826   1.4%   0
 =====  =========  =======  =====  ========
 
-The strip and both end regions route without overflow. The tightest area lies
-in the strip under tile 1, at 83% of what the detailed router can fill. The
-child intakes are the densest logic of the top, and their port wires run from
-the lower-left corner into the strip. The sizes were set from the runs below,
-all on the same netlist except the first.
+The strip and both end regions route without overflow. The tightest area
+lies in the strip under tile 0, 11 um right of its lower-left corner, at 89%
+of what the detailed router can fill. Every wire between the left end and the
+rest of the top crosses under tile 0, and the child intakes are the densest
+logic of the top.
+
+The sizes were set from the runs below. The first five ran on the planned
+tile abstract, all on the same netlist except the first. Runs 1 and 2 ran on
+the tile abstract with the netlist of section 3.
 
 ============================================  ==============  ============
 Floorplan                                     Overflow cells  Tightest area
@@ -192,12 +218,26 @@ port band 12.96, end band 12                  0 to 2          90 to 94%
 port band 12.96, end band 14                  2               93%
 port band 10.8, end band 16                   2               93%
 port band 12.96, end band 16                  0               83%
+run 1, child column at the bottom             2               94%
+run 2, child column at the top                0               89%
 ============================================  ==============  ============
 
-Overflow of one track in a few cells came and went with small changes of the
-netlist and the placement until both bands were widened. Cells are placed
-with one site of padding on either side for the same reason. Detailed routing
-of the top has not been run.
+In run 1 the child column stood on the port band, as it had on the planned
+tile, with its free area above it. Much of the intake and loader logic was
+then placed in the strip under tiles 0 and 1, and 325 nets crossed under
+tile 0 just right of its left edge, 28 of them load wires that turned back
+round the corner. Two gcell edges at that corner were one track over, on M4
+and M6. With the free area at the bottom (run 2), the crossing nets fell to
+282 and the load wires among them to 3.
+
+On the planned tile, overflow of one track in a few cells came and went with
+small changes of the netlist and the placement until both bands were widened.
+Cells are placed with one site of padding on either side for the same reason.
+On the tile abstract the margin at tile 0's lower-left corner is about one or
+two tracks. Tie cells per load, a cell-free gap at the corner, a strip of
+17 um or 20 um, and placement targets of 0.5 and 0.7 each gave between 0 and
+7 tracks of overflow, mostly at that corner and depending on the placement,
+so none of them was kept. Detailed routing of the top has not been run.
 
 7. Checks
 =========

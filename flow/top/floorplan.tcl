@@ -15,7 +15,7 @@ set grid_y      0.048   ;# M4 pitch, so the SRAM and tile edge pins land on trac
 set core_margin 1.08    ;# keeps the straps clear of the ports
 set channel     5.0     ;# least channel between tiles
 set end_gap     16.0    ;# SRAM column to the end tile, with room for hold buffers
-set port_band   12.96   ;# child and parent ports below the SRAM columns
+set port_band   12.96   ;# child and parent ports, below the result column
 set strip_min   15.0    ;# least strip, should a taller tile clear the column
 set sram_gap    0.48    ;# between stacked SRAMs
 set row_halo_x  2.7     ;# over half a channel, so no row is left in one
@@ -65,7 +65,8 @@ set row_right  [expr {$row_x + 7 * $tile_pitch + $tile_w}]
 set die_w      [snap_up [expr {$row_right + $end_gap + $ram_w + $core_margin}] 0.054]
 
 set ram_y      [snap_up [expr {$core_margin + $port_band}] $grid_y]
-set column_top [expr {$ram_y + 3 * $ram_pitch + $ram_h}]
+set column_h   [expr {3 * $ram_pitch + $ram_h}]
+set column_top [expr {$ram_y + $column_h}]
 set strip      [snap_up [expr {max($strip_min, $column_top - $tile_h)}] $grid_y]
 set die_h      [snap_up [expr {max($strip + $tile_h, $column_top) + $core_margin}] 0.27]
 
@@ -94,8 +95,11 @@ for {set t 0} {$t < 7} {incr t} {
 # -----------------------------------------------------------------------------
 # SRAM columns
 # -----------------------------------------------------------------------------
-# Child SRAMs stand at the left edge with their pins turned towards tile 0.
-set y $ram_y
+# Child SRAMs stand at the left edge with their pins turned towards tile 0,
+# flush with the top of the tile row. Below them the intakes and the loader
+# then sit beside the child ports and tile 0's load pins, instead of spilling
+# into the strip and routing back round the corner under tile 0.
+set y [expr {max($ram_y, floor(($strip + $tile_h - $column_h) / $grid_y + 1e-6) * $grid_y)}]
 foreach name {c0_ram0 c0_ram1 c1_ram0 c1_ram1} {
   place_macro -macro_name [[dict get $rams $name] getName] \
     -location [list $core_margin $y] -orientation MY -exact
