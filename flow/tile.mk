@@ -1,11 +1,14 @@
 # =============================================================================
-# tile.mk : tile flow from synthesis to placement
+# tile.mk : tile flow from synthesis to GDS and views
 # =============================================================================
 
 TILE       := qrd_tile
 TILE_BUILD := $(BUILD)/$(TILE)
 TILE_SDC   := constraints/qrd_tile_func.sdc constraints/qrd_tile_shift.sdc
 TILE_SETUP := flow/tile/setup.tcl $(sort $(wildcard flow/common/*.tcl))
+TILE_TIMING := flow/tile/corners.tcl $(TILE_SETUP)
+TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_BUILD)/$(TILE)_$(corner).lib)
+PYTHON_EXE ?= python3
 export TILE_BUILD
 
 # -----------------------------------------------------------------------------
@@ -23,6 +26,24 @@ $(TILE_BUILD)/pdn.sum: $(TILE_BUILD)/floorplan.sum FORCE
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/pdn.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/place.tcl $(TILE_SETUP))
 
+$(TILE_BUILD)/cts.sum: $(TILE_BUILD)/place.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/cts.tcl $(TILE_TIMING))
+
+$(TILE_BUILD)/route.sum: $(TILE_BUILD)/cts.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/route.tcl $(TILE_TIMING))
+
+$(TILE_BUILD)/final.sum: $(TILE_BUILD)/route.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/final.tcl $(TILE_SETUP))
+
+$(TILE_BUILD)/views.sum: $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/views.tcl $(TILE_TIMING))
+
+$(TILE_BUILD)/gds.sum: $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/gds.py)
+
+$(TILE_BUILD)/image.sum: $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/image.tcl flow/common/platform.tcl)
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -37,6 +58,38 @@ $(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/pdn.sum | $(TILE_BUILD)/floorplan.odb
 
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.sum | $(TILE_BUILD)/pdn.odb
 	@$(call timed,$(TILE_BUILD),place,$(call run_pnr,flow/tile/place.tcl,$(TILE_BUILD)/logs/place.log))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.sum | $(TILE_BUILD)/place.odb
+	@$(call timed,$(TILE_BUILD),cts,$(call run_pnr,flow/tile/cts.tcl,$(TILE_BUILD)/logs/cts.log))
+
+# The per-layer overflow table is taken from the log whether or not the
+# route closed.
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.sum | $(TILE_BUILD)/cts.odb
+	@mkdir -p $(TILE_BUILD)/reports; \
+	$(call timed,$(TILE_BUILD),route,( $(call run_pnr,flow/tile/route.tcl,$(TILE_BUILD)/logs/route.log) )); \
+	status=$$?; \
+	$(call pnr_congestion_table,$(TILE_BUILD)/logs/route.log) > $(TILE_BUILD)/reports/groute_layers.txt; \
+	exit $$status
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sum | $(TILE_BUILD)/route.odb
+	@$(call timed,$(TILE_BUILD),final,$(call run_pnr,flow/tile/final.tcl,$(TILE_BUILD)/logs/final.log))
+
+# One session a corner
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/views.sum | $(TILE_BUILD)/final.odb
+	@$(call timed,$(TILE_BUILD),views_$*,VIEW_CORNER=$* $(call run_pnr,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sum | $(TILE_BUILD)/final.odb
+	@$(call timed,$(TILE_BUILD),gds,$(PYTHON_EXE) flow/tile/gds.py \
+	    --def $(TILE_BUILD)/final.def --top $(TILE) --out $@ \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; })
+
+$(TILE_BUILD)/reports/final.png: $(TILE_BUILD)/image.sum | $(TILE_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/final.def IMAGE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/tile/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -70,8 +123,16 @@ tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-pdn:       $(TILE_BUILD)/pdn.odb
 tile-place:     $(TILE_BUILD)/place.odb
+tile-cts:       $(TILE_BUILD)/cts.odb
+tile-route:     $(TILE_BUILD)/route.odb
+tile-final:     $(TILE_BUILD)/final.odb
+tile-views:     $(TILE_VIEWS)
+tile-gds:       $(TILE_BUILD)/final.gds
+tile-image:     $(TILE_BUILD)/reports/final.png
 tile-check:     $(TILE_BUILD)/reports/check_floorplan.txt
 tile-equiv:     $(TILE_EQUIV)/result.txt
 tile-flow:      tile-place tile-check
+tile-backend:   tile-views tile-gds tile-image
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-check tile-equiv tile-flow
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final \
+        tile-views tile-gds tile-image tile-check tile-equiv tile-flow tile-backend

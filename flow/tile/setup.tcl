@@ -48,3 +48,29 @@ set scan_chains  4
 # -----------------------------------------------------------------------------
 set place_density 0.72
 set place_seed    1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The skew bound keeps the hop registers near the mean arrival that the port
+# budgets count from. Without it the tree builder trades skew for slack.
+# SLVT buffers take about 30 ps off the insertion that LVT ones give, for
+# under 1% of the cells.
+set clock_layers      M4-M5
+set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew    30
+set hold_margin       10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The detailed router's result depends on its thread count, which is pinned
+# here so that a run repeats on any machine.
+set route_threads 6
+
+# Each flavour needs fillers of its own implant beside it
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}

@@ -1,0 +1,91 @@
+# =============================================================================
+# route.tcl : tile global and detailed routing, fill
+# =============================================================================
+
+source flow/tile/setup.tcl
+source $flow_dir/tile/corners.tcl
+
+set corners {slow fast}
+read_corner_libs $corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_platform_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+set congestion_file $report_dir/groute_congestion.rpt
+file delete $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+estimate_parasitics -global_routing
+report_stage groute
+report_corner_slack $report_dir/groute_slack.rpt $corners
+write_db $build_dir/groute.odb
+
+# Detailed routing does not start on a congested route. The router accepts
+# one so that the figures above are still written.
+proc marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set report [open $file r]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+proc stop_on_overflow {file} {
+    set overflow [marker_count $file]
+    if {$overflow} { error "route: $overflow congested gcell edges after global routing" }
+}
+stop_on_overflow $congestion_file
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+stop_on_overflow $congestion_file
+check_placement
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set drc_file $report_dir/route_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -verbose 1
+set violations [marker_count $drc_file]
+puts "route: $violations violations after detailed routing"
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Save
+# -----------------------------------------------------------------------------
+# Saved ahead of extraction, which drops the router's patches.
+write_db  $build_dir/route.odb
+write_def $build_dir/route.def
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corner_slack $report_dir/route_slack.rpt $corners
+report_clock_tree $report_dir/route_clock.rpt $corners
+report_wire_length -summary -detailed_route
+report_design_area
+
+# A route with violations is saved for inspection, and the stage fails
+if {$violations} { error "route: $violations violations after detailed routing" }
