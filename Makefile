@@ -68,7 +68,7 @@ include $(wildcard flow/*.mk)
 # Continuous integration and cleaning
 # -----------------------------------------------------------------------------
 # Every level as far as its flow goes today
-ci-flow: tile-flow tile-equiv top-groute
+ci-flow: tile-flow tile-equiv tile-cts top-groute
 
 # Reference model and its cases
 ci-model:
