@@ -112,6 +112,11 @@ correction  y0 x error17                            33 s     Q0.39
 y1          y0 + rnd(correction, 24)                17       Q0.16
 ==========  ======================================  =======  ===========
 
+square17 depends on the index alone, and so does 2^33 - MH x square17, where
+MH is M with the bits below the index cleared. A table may hold both, so that
+error = (2^33 - MH x square17) - (M - MH) x square17 needs only a 10 x 18-bit
+product.
+
 Over every input, y is within 1.07 LSB of 2^(16+j) / sqrt(X), which is a
 relative error below 2^-15.9. The largest errors come from the clamp at
 2^16 - 1, where f is close to 1, and from the truncation of X to M.
@@ -175,6 +180,12 @@ i = 1 to k+1.
 Each of steps 3, 4 and 5 is one multiply-add with a single rounding. The
 widest products are 20 x 18 bits (tau x p') and 18 x 18 bits. The lanes
 multiply 16-bit entries by the 18-bit parts of s.
+
+Step 4 is computed as sat16(rnd(c_i x 2^16 - (x_i x 2^(16 - sigma)) x s, 16)),
+which gives the same value, so that every rounding of the update is at a
+fixed 2^-16. The body is below 2^sigma in magnitude, so x_i x 2^(16 - sigma)
+fits 17 bits. This needs sigma <= 16 (N < 2^32), which the headroom of the
+alignment ensures, and the model asserts it.
 
 4.6 Special cases
 -----------------

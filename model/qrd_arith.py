@@ -245,12 +245,19 @@ def update_head_entry(head, s, c0):
 
 
 def update_body_entry(head, s, x, c):
-    """c' = c - x s, one rounding at 2^-sigma."""
-    x_s = cmul(x, s)                                        # 35b
-    sum_re = (c[0] << head.sigma) - x_s[0]                  # 36b
-    sum_im = (c[1] << head.sigma) - x_s[1]
-    re = rnd(sum_re, head.sigma)
-    im = rnd(sum_im, head.sigma)
+    """c' = c - x s, one rounding at 2^-sigma.
+
+    Taken as rnd(c 2^16 - (x 2^(16 - sigma)) s, 16), which is the same value:
+    the body is below 2^sigma in magnitude, so x 2^(16 - sigma) fits 17 bits.
+    """
+    assert head.sigma <= 16
+    scale = 16 - head.sigma
+    x_wide = (x[0] << scale, x[1] << scale)                 # 17b
+    x_s = cmul(x_wide, s)                                   # 36b
+    sum_re = (c[0] << 16) - x_s[0]                          # 37b
+    sum_im = (c[1] << 16) - x_s[1]
+    re = rnd(sum_re, 16)
+    im = rnd(sum_im, 16)
     result = (sat16(re), sat16(im))
     return result, result != (re, im)
 

@@ -77,6 +77,20 @@ def test_head_packing_round_trip():
     assert qa.unpack_head(qa.pack_head(qa.identity_head())) == qa.identity_head()
 
 
+def test_body_update_at_fixed_point():
+    rng = random.Random(5)
+    for _ in range(2000):
+        sigma = rng.randrange(0, 17)
+        limit = 1 << sigma
+        head = qa.identity_head()._replace(sigma=sigma)
+        x = (rng.randrange(-limit + 1, limit), rng.randrange(-limit + 1, limit))
+        s = (rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17))
+        c = (rng.randrange(-(1 << 15), 1 << 15), rng.randrange(-(1 << 15), 1 << 15))
+        x_s = qa.cmul(x, s)
+        expected = tuple(qa.sat16(qa.rnd((c[i] << sigma) - x_s[i], sigma)) for i in range(2))
+        assert qa.update_body_entry(head, s, x, c)[0] == expected
+
+
 def test_head_fields_do_not_overlap():
     used = 0
     for name, low, width, _ in qa.HEAD_FIELDS:

@@ -593,8 +593,11 @@ module qrd_collector
     last_word |-> (word_buffer == write_select));
   no_read_write_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_valid && read_issue && (word_buffer == read_select)));
+  // The bound is checked as its reset value and its step, which together hold
+  // it on every cycle after reset but say nothing about a start before it.
+  entry_queue_empty_at_reset: assert property (@(posedge clk) rst_n === 1'b0 |=> entry_count == '0);
   entry_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    entry_count <= 5'(ENTRY_SLOTS));
+    entry_count <= 5'(ENTRY_SLOTS) |=> entry_count <= 5'(ENTRY_SLOTS));
   parent_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     parent_valid && !parent_ready |=> parent_valid && $stable(parent_data) && $stable(parent_last));
 

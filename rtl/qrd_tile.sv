@@ -192,8 +192,8 @@ module qrd_tile
   logic [LANES-1:0]              issue_mask;
   logic [LANES-1:0]              issue_write_mask;
   logic                          issue_from_return;
-  logic [35:0]                   issue_scale;
   logic [4:0]                    issue_shift;
+  logic [35:0]                   stage_scale;
   logic [ENTRY_W-1:0]            read_upper;
   logic [LANES-1:0][ENTRY_W-1:0] read_lower;
 
@@ -218,6 +218,9 @@ module qrd_tile
   logic [3:0]                    scale_row;
   logic [REFL_W-1:0]             scale_head;
   logic [ENTRY_W-1:0]            scale_upper;
+  logic                          scale_early;
+  logic [1:0]                    scale_early_column;
+  logic [35:0]                   scale_next;
   logic                          scale_done;
   logic [1:0]                    scale_done_column;
   logic [35:0]                   scale_result;
@@ -378,8 +381,8 @@ module qrd_tile
     .issue_from_return  (issue_from_return),
     .issue_forward_slot (forward_read_slot),
     .issue_return_slot  (return_read_slot),
-    .issue_scale        (issue_scale),
     .issue_shift        (issue_shift),
+    .stage_scale        (stage_scale),
     .read_upper         (read_upper),
     .accumulate_valid   (accumulate_valid),
     .accumulate_first   (accumulate_first),
@@ -397,10 +400,13 @@ module qrd_tile
     .scale_row          (scale_row),
     .scale_head         (scale_head),
     .scale_upper        (scale_upper),
+    .scale_early        (scale_early),
+    .scale_early_column (scale_early_column),
+    .scale_shift        (scale_shift),
+    .scale_next         (scale_next),
     .scale_done         (scale_done),
     .scale_done_column  (scale_done_column),
     .scale_result       (scale_result),
-    .scale_shift        (scale_shift),
     .generate_valid     (generate_valid),
     .generate_column    (generate_column),
     .generate_bank      (generate_bank),
@@ -445,7 +451,7 @@ module qrd_tile
       lower[l] = issue_write_mask[l] ? read_lower[l] : '0;
       operand_x[l] = (issue_kind == KIND_NORM) ? lower[l] : body[l];
       if (issue_kind == KIND_UPDATE) begin
-        operand_y[l] = issue_write_mask[l] ? issue_scale : '0;
+        operand_y[l] = '0;
       end else begin
         operand_y[l] = {{2{lower[l][31]}}, lower[l][31:16], {2{lower[l][15]}}, lower[l][15:0]};
       end
@@ -458,6 +464,7 @@ module qrd_tile
       .update          (issue_kind == KIND_UPDATE),
       .x               (operand_x[l]),
       .y               (operand_y[l]),
+      .scale           (stage_scale),
       .c               (lower[l]),
       .shift           (issue_shift),
       .product_real    (product_real[l]),
@@ -507,6 +514,16 @@ module qrd_tile
   logic [2:0]             unload_word;
   logic [2*ENTRY_W-1:0]   unload_data;
 
+  logic       upper_read_bank;
+  logic [1:0] upper_read_column;
+  logic [3:0] upper_read_row;
+
+  always_ff @(posedge clk) begin
+    upper_read_bank   <= issue_bank;
+    upper_read_column <= issue_column;
+    upper_read_row    <= issue_row;
+  end
+
   qrd_tile_store u_store (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -536,8 +553,10 @@ module qrd_tile
     .read_bank       (issue_bank),
     .read_column     (issue_column),
     .read_beat       (issue_beat),
-    .read_row        (issue_row),
     .read_lower      (read_lower),
+    .upper_read_bank   (upper_read_bank),
+    .upper_read_column (upper_read_column),
+    .upper_read_row    (upper_read_row),
     .read_upper      (read_upper),
     .unload_bank     (unload_bank),
     .unload_column   (unload_column),
@@ -546,6 +565,7 @@ module qrd_tile
   );
 
   logic [LANES-1:0][ENTRY_W-1:0] norm_body;
+  logic [LANES-1:0][ENTRY_W-1:0] written_body;
 
   // Own body beats are the rows read for the norm, or the rows written by
   // the update just before the column generates its reflector
@@ -573,9 +593,7 @@ module qrd_tile
     end else if (own_head) begin
       own_data = generate_head;
     end else if (own_from_write) begin
-      for (int l = 0; l < LANES; l++) begin
-        own_data[l * ENTRY_W +: ENTRY_W] = write_lane[l] ? lane_data[l] : '0;
-      end
+      own_data[LANES*ENTRY_W-1:0] = written_body;
     end else begin
       own_data[LANES*ENTRY_W-1:0] = norm_body;
     end
@@ -583,6 +601,9 @@ module qrd_tile
 
   always_ff @(posedge clk) begin
     norm_body <= lower;
+    for (int l = 0; l < LANES; l++) begin
+      written_body[l] <= write_lane[l] ? lane_data[l] : '0;
+    end
   end
 
   // ===========================================================================
@@ -618,10 +639,13 @@ module qrd_tile
     .upper            (scale_upper),
     .sum_real         (scale_sum_real),
     .sum_imag         (scale_sum_imag),
+    .early            (scale_early),
+    .early_column     (scale_early_column),
+    .shift            (scale_shift),
+    .next             (scale_next),
     .done             (scale_done),
     .done_column      (scale_done_column),
     .scale            (scale_result),
-    .shift            (scale_shift),
     .upper_write      (upper_write),
     .upper_bank       (upper_bank),
     .upper_column     (upper_column),
@@ -727,11 +751,11 @@ module qrd_tile
   // Every link is a single register, so a hop takes one cycle as long as
   // no own beat or word displaces traffic from the left.
   reflector_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (!rst_n) !(own_valid && refl_in_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(own_valid && refl_in_valid)
   ) else $error("own reflector %0d met traffic from the left", own_index);
 
   unload_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (!rst_n) !(word_valid && unload_in_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && unload_in_valid)
   ) else $error("own result word met traffic from the left");
 
 endmodule

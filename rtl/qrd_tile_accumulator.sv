@@ -26,38 +26,6 @@ module qrd_tile_accumulator
 );
 
   // ---------------------------------------------------------------------------
-  // Lane sum of one beat, a stage ahead of the accumulators
-  // ---------------------------------------------------------------------------
-  logic                          beat_valid;
-  logic                          beat_first;
-  logic [1:0]                    beat_column;
-  logic [ACC_W-1:0]              beat_real;
-  logic [ACC_W-1:0]              beat_imag;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accumulate_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [ACC_W-1:0] lane_real;
-    logic [ACC_W-1:0] lane_imag;
-    lane_real = '0;
-    lane_imag = '0;
-    for (int l = 0; l < LANES; l++) begin
-      lane_real = lane_real + product_real[l];
-      lane_imag = lane_imag + product_imag[l];
-    end
-    beat_first  <= accumulate_first;
-    beat_column <= accumulate_column;
-    beat_real   <= lane_real;
-    beat_imag   <= lane_imag;
-  end
-
-  // ---------------------------------------------------------------------------
   // Energy of written entries, two stages behind the write
   // ---------------------------------------------------------------------------
   logic                          energy_valid_1;
@@ -100,23 +68,42 @@ module qrd_tile_accumulator
   // ---------------------------------------------------------------------------
   // Accumulators
   // ---------------------------------------------------------------------------
+  // The lane products of a beat join the sum in one carry-save step and one
+  // adder.
+  typedef logic [ACC_W-1:0] word_t;
+
+  function automatic word_t add_beat(input word_t base, input logic [LANES-1:0][ACC_W-1:0] lanes);
+    word_t sum;
+    word_t carry;
+    word_t next_sum;
+    sum   = base;
+    carry = '0;
+    for (int l = 0; l < LANES; l++) begin
+      next_sum = sum ^ carry ^ lanes[l];
+      carry    = ((sum & carry) | (sum & lanes[l]) | (carry & lanes[l])) << 1;
+      sum      = next_sum;
+    end
+    return sum + carry;
+  endfunction
+
+  logic [2:0] energy_hit;
+  logic [2:0] beat_hit;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      energy_hit[c] = energy_valid_2 && energy_column_2 == 2'(c);
+      beat_hit[c]   = accumulate_valid && accumulate_column == 2'(c);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      if (energy_valid_2 && energy_column_2 == 2'(c)) begin
+      if (energy_hit[c]) begin
         sum_imag[c] <= '0;
-        if (energy_first_2) begin
-          sum_real[c] <= beat_energy;
-        end else begin
-          sum_real[c] <= sum_real[c] + beat_energy;
-        end
-      end else if (beat_valid && beat_column == 2'(c)) begin
-        if (beat_first) begin
-          sum_real[c] <= beat_real;
-          sum_imag[c] <= beat_imag;
-        end else begin
-          sum_real[c] <= sum_real[c] + beat_real;
-          sum_imag[c] <= sum_imag[c] + beat_imag;
-        end
+        sum_real[c] <= (energy_first_2 ? '0 : sum_real[c]) + beat_energy;
+      end else if (beat_hit[c]) begin
+        sum_real[c] <= add_beat(accumulate_first ? '0 : sum_real[c], product_real);
+        sum_imag[c] <= add_beat(accumulate_first ? '0 : sum_imag[c], product_imag);
       end
     end
   end

@@ -229,7 +229,7 @@ module qrd_tile_buffer
   // Checks
   // ---------------------------------------------------------------------------
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n) !overflow
+    @(posedge clk) disable iff (rst_n !== 1'b1) !overflow
   ) else $error("reflector %0d arrived with every slot taken", beat_index);
 
 endmodule

@@ -31,15 +31,16 @@ module qrd_tile_generator
 );
 
   // Steps at which each group of registers is loaded
-  localparam logic [4:0] STEP_HEAD_IN   = 5'd2;
-  localparam logic [4:0] STEP_NORM_ROOT = 5'd6;
-  localparam logic [4:0] STEP_HEAD_ROOT = 5'd7;
-  localparam logic [4:0] STEP_MAGNITUDE = 5'd8;
-  localparam logic [4:0] STEP_SUMS      = 5'd9;
-  localparam logic [4:0] STEP_DENOM     = 5'd10;
-  localparam logic [4:0] STEP_DENOM_IN  = 5'd11;
-  localparam logic [4:0] STEP_TAU       = 5'd16;
-  localparam logic [4:0] STEP_DONE      = 5'd17;
+  localparam logic [4:0] STEP_HEAD_IN    = 5'd2;
+  localparam logic [4:0] STEP_NORM_ROOT  = 5'd5;
+  localparam logic [4:0] STEP_HEAD_ROOT  = 5'd6;
+  localparam logic [4:0] STEP_MAGNITUDE  = 5'd7;
+  localparam logic [4:0] STEP_SUMS       = 5'd8;
+  localparam logic [4:0] STEP_DENOM      = 5'd9;
+  localparam logic [4:0] STEP_DENOM_IN   = 5'd10;
+  localparam logic [4:0] STEP_TAU_DIGITS = 5'd14;
+  localparam logic [4:0] STEP_TAU        = 5'd15;
+  localparam logic [4:0] STEP_DONE       = 5'd16;
 
   // ---------------------------------------------------------------------------
   // Sequencing
@@ -81,10 +82,36 @@ module qrd_tile_generator
   assign prepare_real = prepare_upper[15:0];
   assign prepare_imag = prepare_upper[31:16];
 
+  // The squares and their sum take a stage each. A column requests its
+  // reflector at least five cycles after x0 is taken, so they are ready.
+  logic               prepare_valid_1;
+  logic               prepare_column_1;
+  logic signed [15:0] prepare_real_1;
+  logic signed [15:0] prepare_imag_1;
+  logic               prepare_valid_2;
+  logic               prepare_column_2;
+  logic [31:0]        square_real_2;
+  logic [31:0]        square_imag_2;
+
   always_ff @(posedge clk) begin
-    if (prepare_valid) begin
-      prepared_energy[prepare_column] <= 36'(prepare_real * prepare_real)
-                                       + 36'(prepare_imag * prepare_imag);
+    if (!rst_n) begin
+      prepare_valid_1 <= 1'b0;
+      prepare_valid_2 <= 1'b0;
+    end else begin
+      prepare_valid_1 <= prepare_valid;
+      prepare_valid_2 <= prepare_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prepare_column_1 <= prepare_column;
+    prepare_real_1   <= prepare_real;
+    prepare_imag_1   <= prepare_imag;
+    prepare_column_2 <= prepare_column_1;
+    square_real_2    <= 32'(prepare_real_1 * prepare_real_1);
+    square_imag_2    <= 32'(prepare_imag_1 * prepare_imag_1);
+    if (prepare_valid_2) begin
+      prepared_energy[prepare_column_2] <= 36'(square_real_2) + 36'(square_imag_2);
     end
   end
 
@@ -136,6 +163,7 @@ module qrd_tile_generator
   logic [4:0]         norm_exponent;
   logic [17:0]        norm_mantissa;
   logic [4:0]         phase_exponent;
+  logic [5:0]         magnitude_shift;
   logic [33:0]        norm_product;
   logic [33:0]        head_product;
   logic signed [32:0] phase_real_product;
@@ -150,6 +178,7 @@ module qrd_tile_generator
     end
     if (active && step == STEP_HEAD_ROOT) begin
       phase_exponent     <= root_exponent;
+      magnitude_shift    <= 6'd17 + 6'(norm_exponent) - 6'(root_exponent);
       head_product       <= root_mantissa * root;
       phase_real_product <= x0_real * $signed({1'b0, root});
       phase_imag_product <= -(x0_imag * $signed({1'b0, root}));
@@ -159,13 +188,14 @@ module qrd_tile_generator
   // ---------------------------------------------------------------------------
   // norm, a0 and the conjugate phase q
   // ---------------------------------------------------------------------------
+  // The shift goes ahead of a short increment, not behind a wide add
   function automatic logic [33:0] round_unsigned(input logic [33:0] value, input logic [5:0] amount);
-    logic [34:0] biased;
+    logic [34:0] halves;
     if (amount == 6'd0) begin
       return value;
     end
-    biased = 35'(value) + (35'd1 << (amount - 6'd1));
-    return 34'(biased >> amount);
+    halves = 35'(value >> (amount - 6'd1)) + 35'd1;
+    return 34'(halves >> 1);
   endfunction
 
   function automatic logic signed [32:0] round_signed(input logic signed [32:0] value,
@@ -188,8 +218,7 @@ module qrd_tile_generator
 
   assign head_zero      = head_energy == '0;
   assign norm_wide      = round_unsigned(norm_product, 6'd17);
-  assign magnitude_wide = round_unsigned(head_product,
-                                         6'd17 + 6'(norm_exponent) - 6'(phase_exponent));
+  assign magnitude_wide = round_unsigned(head_product, magnitude_shift);
 
   always_ff @(posedge clk) begin
     if (active && step == STEP_MAGNITUDE) begin
@@ -213,14 +242,20 @@ module qrd_tile_generator
   logic [31:0]        cross_product;
   logic signed [33:0] gain_real_product;
   logic signed [33:0] gain_imag_product;
+  logic signed [25:0] gain_real_high;
+  logic signed [25:0] gain_imag_high;
+  logic signed [25:0] gain_real_low;
+  logic signed [25:0] gain_imag_low;
   logic [18:0]        diagonal_wide;
 
   always_ff @(posedge clk) begin
     if (active && step == STEP_SUMS) begin
       reflector_h       <= 17'(magnitude) + 17'(norm);
       cross_product     <= magnitude * norm;
-      gain_real_product <= phase_real * $signed({1'b0, norm_root});
-      gain_imag_product <= phase_imag * $signed({1'b0, norm_root});
+      gain_real_high    <= phase_real * $signed({1'b0, norm_root[15:8]});
+      gain_imag_high    <= phase_imag * $signed({1'b0, norm_root[15:8]});
+      gain_real_low     <= phase_real * $signed({1'b0, norm_root[7:0]});
+      gain_imag_low     <= phase_imag * $signed({1'b0, norm_root[7:0]});
       if (norm_exponent > 5'd15) begin
         diagonal_wide <= 19'(norm) << (norm_exponent - 5'd15);
       end else begin
@@ -249,8 +284,14 @@ module qrd_tile_generator
   logic signed [17:0] gain_imag;
 
   always_ff @(posedge clk) begin
+    // gq is off the serial path, so its product and its rounding take a
+    // step each
     if (active && step == STEP_DENOM) begin
-      denominator <= 36'(norm_mantissa) * 36'd16384 + 36'(cross_product);
+      denominator       <= 36'(norm_mantissa) * 36'd16384 + 36'(cross_product);
+      gain_real_product <= (34'(gain_real_high) <<< 8) + 34'(gain_real_low);
+      gain_imag_product <= (34'(gain_imag_high) <<< 8) + 34'(gain_imag_low);
+    end
+    if (active && step == STEP_DENOM_IN) begin
       gain_real   <= saturate18(round_wide(gain_real_product, 5'd15));
       gain_imag   <= saturate18(round_wide(gain_imag_product, 5'd15));
     end
@@ -259,13 +300,20 @@ module qrd_tile_generator
   // ---------------------------------------------------------------------------
   // tau = RS(D)^2
   // ---------------------------------------------------------------------------
+  // The square is split on its second factor over two steps
+  logic [23:0] tau_high;
+  logic [23:0] tau_low;
   logic [31:0] tau_square;
   logic [4:0]  tau_root_exponent;
 
   always_ff @(posedge clk) begin
-    if (active && step == STEP_TAU) begin
-      tau_square        <= root * root;
+    if (active && step == STEP_TAU_DIGITS) begin
+      tau_high          <= root * root[15:8];
+      tau_low           <= root * root[7:0];
       tau_root_exponent <= root_exponent;
+    end
+    if (active && step == STEP_TAU) begin
+      tau_square <= (32'(tau_high) << 8) + 32'(tau_low);
     end
   end
 

@@ -7,7 +7,7 @@ module qrd_tile_rsqrt (
 
   input  logic [35:0] value,
 
-  // Five stages later: 1/sqrt(value) = root * 2^-(16 + exponent)
+  // Four stages later: 1/sqrt(value) = root * 2^-(16 + exponent)
   output logic [15:0] root,
   output logic [4:0]  exponent,
   output logic [17:0] mantissa
@@ -54,11 +54,35 @@ module qrd_tile_rsqrt (
     return quotient[15:0];
   endfunction
 
-  logic [15:0] seed_table [256];
+  // The table also holds the Newton step's terms that depend on the seed
+  // alone: the rounded square q = rnd(y0^2, 15) and 2^33 - mh q, where mh is
+  // the mantissa with its bits below the index cleared. The step then needs
+  // only the short product of q and the cleared bits.
+  typedef struct packed {
+    logic [15:0] seed;
+    logic [17:0] square;
+    logic [24:0] excess;
+  } entry_t;
+
+  function automatic entry_t entry_value(input int index);
+    entry_t      result;
+    logic [31:0] square;
+    logic [35:0] high;
+    logic [36:0] excess;
+    result.seed   = seed_value(index);
+    square        = result.seed * result.seed;
+    result.square = 18'((33'(square) + 33'd16384) >> 15);
+    high          = (index < 128) ? 36'(128 + index) << 9 : 36'(index) << 10;
+    excess        = (37'd1 << 33) - 37'(high) * 37'(result.square);
+    result.excess = excess[24:0];
+    return result;
+  endfunction
+
+  entry_t seed_table [256];
 
   for (genvar i = 0; i < 256; i++) begin : g_seed
-    localparam logic [15:0] SEED = seed_value(i);
-    assign seed_table[i] = SEED;
+    localparam entry_t ENTRY = entry_value(i);
+    assign seed_table[i] = ENTRY;
   end
 
   // ---------------------------------------------------------------------------
@@ -92,14 +116,16 @@ module qrd_tile_rsqrt (
   // Seed
   // ---------------------------------------------------------------------------
   logic [7:0]  index;
-  logic [15:0] seed_2;
+  entry_t      entry_2;
+  logic [9:0]  below_2;
   logic [17:0] mantissa_2;
   logic [4:0]  exponent_2;
 
   assign index = mantissa_1[17] ? {1'b1, mantissa_1[16:10]} : {1'b0, mantissa_1[15:9]};
 
   always_ff @(posedge clk) begin
-    seed_2     <= seed_table[index];
+    entry_2    <= seed_table[index];
+    below_2    <= mantissa_1[17] ? mantissa_1[9:0] : {1'b0, mantissa_1[8:0]};
     mantissa_2 <= mantissa_1;
     exponent_2 <= exponent_1;
   end
@@ -107,48 +133,30 @@ module qrd_tile_rsqrt (
   // ---------------------------------------------------------------------------
   // Newton step y1 = y0 + y0 (1 - f y0^2) / 2
   // ---------------------------------------------------------------------------
-  logic [31:0] square;
-  logic [17:0] square_3;
-  logic [15:0] seed_3;
-  logic [17:0] mantissa_3;
-  logic [4:0]  exponent_3;
-
-  assign square = seed_2 * seed_2;
-
-  always_ff @(posedge clk) begin
-    square_3   <= 18'((33'(square) + 33'd16384) >> 15);
-    seed_3     <= seed_2;
-    mantissa_3 <= mantissa_2;
-    exponent_3 <= exponent_2;
-  end
-
-  logic [35:0]        product;
   logic signed [36:0] error;
-  logic signed [16:0] error_4;
-  logic [15:0]        seed_4;
-  logic [17:0]        mantissa_4;
-  logic [4:0]         exponent_4;
-
   logic signed [36:0] error_biased;
+  logic signed [16:0] error_3;
+  logic [15:0]        seed_3;
+  logic [17:0]        mantissa_3;
+  logic [4:0]         exponent_3;
 
-  assign product      = mantissa_3 * square_3;
-  assign error        = (37'sd1 <<< 33) - $signed({1'b0, product});
+  assign error        = $signed(37'(entry_2.excess)) - $signed(37'(below_2 * entry_2.square));
   assign error_biased = error + 37'sd512 - ((error < 0) ? 37'sd1 : 37'sd0);
 
   always_ff @(posedge clk) begin
-    error_4    <= 17'(error_biased >>> 10);
-    seed_4     <= seed_3;
-    mantissa_4 <= mantissa_3;
-    exponent_4 <= exponent_3;
+    error_3    <= 17'(error_biased >>> 10);
+    seed_3     <= entry_2.seed;
+    mantissa_3 <= mantissa_2;
+    exponent_3 <= exponent_2;
   end
 
   logic signed [33:0] correction;
   logic signed [33:0] correction_biased;
   logic signed [17:0] refined;
 
-  assign correction        = $signed({1'b0, seed_4}) * error_4;
+  assign correction        = $signed({1'b0, seed_3}) * error_3;
   assign correction_biased = correction + 34'sd8388608 - ((correction < 0) ? 34'sd1 : 34'sd0);
-  assign refined           = $signed({2'b00, seed_4}) + 18'(correction_biased >>> 24);
+  assign refined           = $signed({2'b00, seed_3}) + 18'(correction_biased >>> 24);
 
   always_ff @(posedge clk) begin
     if (refined < 18'sd32768) begin
@@ -158,8 +166,8 @@ module qrd_tile_rsqrt (
     end else begin
       root <= refined[15:0];
     end
-    exponent <= exponent_4;
-    mantissa <= mantissa_4;
+    exponent <= exponent_3;
+    mantissa <= mantissa_3;
   end
 
 endmodule

@@ -64,16 +64,16 @@ module qrd_tile_scheduler
   output logic                            issue_from_return,
   output logic [$clog2(F_DEPTH)-1:0]      issue_forward_slot,
   output logic [$clog2(R_DEPTH)-1:0]      issue_return_slot,
-  output logic [35:0]                     issue_scale,
   output logic [4:0]                      issue_shift,
+  output logic [35:0]                     stage_scale,
   input  logic [ENTRY_W-1:0]              read_upper,
 
-  // Accumulator control, third stage
+  // Accumulator control, fourth stage
   output logic                            accumulate_valid,
   output logic                            accumulate_first,
   output logic [1:0]                      accumulate_column,
 
-  // Lane write-back, fourth stage, and the energy of a column about to
+  // Lane write-back, third stage, and the energy of a column about to
   // generate its reflector
   output logic [LANES-1:0]                write_lane,
   output logic                            energy_valid,
@@ -90,10 +90,13 @@ module qrd_tile_scheduler
   output logic [3:0]                      scale_row,
   output logic [REFL_W-1:0]               scale_head,
   output logic [ENTRY_W-1:0]              scale_upper,
+  input  logic                            scale_early,
+  input  logic [1:0]                      scale_early_column,
+  input  logic [4:0]                      scale_shift,
+  input  logic [35:0]                     scale_next,
   input  logic                            scale_done,
   input  logic [1:0]                      scale_done_column,
   input  logic [35:0]                     scale_result,
-  input  logic [4:0]                      scale_shift,
 
   // Reflector generator
   output logic                            generate_valid,
@@ -129,10 +132,12 @@ module qrd_tile_scheduler
   localparam logic [1:0] KIND_NORM   = 2'd1;
   localparam logic [1:0] KIND_UPDATE = 2'd2;
 
-  // Accumulators take a beat four stages after issue, the store takes an
-  // updated entry from the fourth stage, and the energy of the updated
-  // entries is summed in the sixth.
-  localparam int STAGES = 6;
+  // Accumulators take a beat from the fourth stage after issue and hold its
+  // sum after it. The store takes an updated entry from the third stage,
+  // and the energy of the updated entries is summed in the fifth.
+  localparam int STAGES           = 5;
+  localparam int WRITE_STAGE      = 3;
+  localparam int ACCUMULATE_STAGE = 4;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -215,13 +220,13 @@ module qrd_tile_scheduler
       for (int c = 0; c < 3; c++) begin
         if (stage_valid[s] && stage_column[s] == 2'(c)) begin
           if (stage_kind[s] == KIND_UPDATE) begin
-            if (s <= 4) begin
+            if (s <= WRITE_STAGE) begin
               update_busy[c] = 1'b1;
             end
             if (stage_energy[s]) begin
               energy_busy[c] = 1'b1;
             end
-          end else if (s <= 4) begin
+          end else if (s <= ACCUMULATE_STAGE) begin
             inner_busy[c] = 1'b1;
           end
         end
@@ -286,7 +291,7 @@ module qrd_tile_scheduler
   // new reflector leaves the write-back in order.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      scale_ready[c]     = scale_done & (scale_done_column == 2'(c));
+      scale_ready[c]     = scale_early & (scale_early_column == 2'(c));
       in_update[c]       = (state[c] == S_UPDATE) | ((state[c] == S_WAIT_S) & scale_ready[c]);
       before_generate[c] = (c != COLUMN_V) & (5'(reflector[c]) + 5'd1 == own_column_index[c]);
       row_limit[c]       = 5'(reflector[c]) + 5'(in_update[c] & before_generate[c]);
@@ -463,6 +468,20 @@ module qrd_tile_scheduler
     end
   end
 
+  // The upper entry is read a cycle after the issue, from a registered
+  // address, so that the lane grant does not reach the store's row select.
+  logic [2:0] upper_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_load <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        upper_load[c] <= lane_grant[c] && beat[c] == 4'd0 && (!in_update[c] || before_generate[c]);
+      end
+    end
+  end
+
   // Job registers
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -480,15 +499,17 @@ module qrd_tile_scheduler
       end else if (lane_grant[c]) begin
         beat[c] <= last_beat[c] ? 4'd0 : beat[c] + 4'd1;
       end
-      if (lane_grant[c] && beat[c] == 4'd0 && (!in_update[c] || before_generate[c])) begin
+      if (upper_load[c]) begin
         upper[c] <= read_upper;
       end
       if (state[c] == S_DRAIN && !update_busy[c] && before_generate[c]) begin
         reflector[c] <= reflector[c] + 4'd1;
       end
+      if (scale_ready[c]) begin
+        shift[c] <= scale_shift;
+      end
       if (scale_done && scale_done_column == 2'(c)) begin
         scale[c] <= scale_result;
-        shift[c] <= scale_shift;
       end
     end
   end
@@ -519,7 +540,6 @@ module qrd_tile_scheduler
     issue_from_return  = winner == COLUMN_V;
     issue_forward_slot = forward_slot[winner == COLUMN_B];
     issue_return_slot  = return_slot;
-    issue_scale        = (state[winner] == S_WAIT_S) ? scale_result : scale[winner];
     issue_shift        = (state[winner] == S_WAIT_S) ? scale_shift : shift[winner];
     if (in_update[winner]) begin
       issue_kind = KIND_UPDATE;
@@ -568,18 +588,39 @@ module qrd_tile_scheduler
     end
   end
 
-  assign accumulate_valid  = stage_valid[3] & (stage_kind[3] != KIND_UPDATE);
-  assign accumulate_first  = stage_first[3];
-  assign accumulate_column = stage_column[3];
+  // The first update beat is issued two cycles before s is registered, and
+  // its lanes register s as the scaler does. Later beats take s from the
+  // scaler in the cycle the column's copy is loaded, and the copy after.
+  logic stage_early;
 
-  assign write_lane   = (stage_valid[4] && stage_kind[4] == KIND_UPDATE) ? stage_mask[4] : '0;
-  assign write_bank   = stage_bank[4];
-  assign write_column = stage_column[4];
-  assign write_beat   = stage_beat[4];
+  always_ff @(posedge clk) begin
+    stage_early <= state[winner] == S_WAIT_S;
+  end
 
-  assign energy_valid  = stage_valid[4] & (stage_kind[4] == KIND_UPDATE) & stage_energy[4];
-  assign energy_first  = stage_first[4];
-  assign energy_column = stage_column[4];
+  always_comb begin
+    if (stage_early) begin
+      stage_scale = scale_next;
+    end else if (scale_done && scale_done_column == stage_column[1]) begin
+      stage_scale = scale_result;
+    end else begin
+      stage_scale = scale[stage_column[1]];
+    end
+  end
+
+  assign accumulate_valid  = stage_valid[ACCUMULATE_STAGE] & (stage_kind[ACCUMULATE_STAGE] != KIND_UPDATE);
+  assign accumulate_first  = stage_first[ACCUMULATE_STAGE];
+  assign accumulate_column = stage_column[ACCUMULATE_STAGE];
+
+  assign write_lane   = (stage_valid[WRITE_STAGE] && stage_kind[WRITE_STAGE] == KIND_UPDATE)
+                      ? stage_mask[WRITE_STAGE] : '0;
+  assign write_bank   = stage_bank[WRITE_STAGE];
+  assign write_column = stage_column[WRITE_STAGE];
+  assign write_beat   = stage_beat[WRITE_STAGE];
+
+  assign energy_valid  = stage_valid[WRITE_STAGE] & (stage_kind[WRITE_STAGE] == KIND_UPDATE)
+                       & stage_energy[WRITE_STAGE];
+  assign energy_first  = stage_first[WRITE_STAGE];
+  assign energy_column = stage_column[WRITE_STAGE];
 
   // ---------------------------------------------------------------------------
   // Scaling multiplier request
@@ -624,10 +665,12 @@ module qrd_tile_scheduler
     end
   end
 
-  // x0 of a column is taken as its norm or its last update starts, and its
-  // energy is formed in the generator the cycle after.
+  // x0 of a column is taken two cycles after its norm or its last update
+  // starts, once its upper entry is loaded.
   logic prepare_next;
   logic prepare_next_column;
+  logic prepare_wait;
+  logic prepare_wait_column;
 
   always_comb begin
     prepare_next        = 1'b0;
@@ -643,14 +686,17 @@ module qrd_tile_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      prepare_wait  <= 1'b0;
       prepare_valid <= 1'b0;
     end else begin
-      prepare_valid <= prepare_next;
+      prepare_wait  <= prepare_next;
+      prepare_valid <= prepare_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    prepare_column <= prepare_next_column;
+    prepare_wait_column <= prepare_next_column;
+    prepare_column      <= prepare_wait_column;
   end
 
   assign prepare_upper = prepare_column ? upper[COLUMN_B] : upper[COLUMN_A];
@@ -664,10 +710,16 @@ module qrd_tile_scheduler
   end
 
   // ---------------------------------------------------------------------------
-  // Own reflector beats: body a stage after a norm beat or from the update
+  // Own reflector beats: body a stage after a norm beat or after the update
   // write-back, head when generated
   // ---------------------------------------------------------------------------
   logic precompute;
+  logic written_valid;
+
+  // Body beats of the update leave a stage after the store write, from a
+  // register that keeps the lane adders off the link.
+  assign written_valid = stage_valid[WRITE_STAGE+1] & (stage_kind[WRITE_STAGE+1] == KIND_UPDATE)
+                       & stage_energy[WRITE_STAGE+1];
 
   assign precompute = own_column_index[COLUMN_A] == 5'd0;
   assign chain_take = state[COLUMN_A] == S_HOLD && chain_free;
@@ -694,12 +746,12 @@ module qrd_tile_scheduler
       if (stage_column[1] == 2'(COLUMN_B)) begin
         own_index = reflector[COLUMN_B];
       end
-    end else if (energy_valid) begin
+    end else if (written_valid) begin
       own_valid      = 1'b1;
       own_from_write = 1'b1;
-      own_tag        = stage_bank[4];
+      own_tag        = stage_bank[WRITE_STAGE+1];
       own_index      = reflector[COLUMN_A] + 4'd1;
-      if (energy_column == 2'(COLUMN_B)) begin
+      if (stage_column[WRITE_STAGE+1] == 2'(COLUMN_B)) begin
         own_index = reflector[COLUMN_B] + 4'd1;
       end
     end else if (generate_done && !hold_head) begin
@@ -755,13 +807,13 @@ module qrd_tile_scheduler
 
   for (genvar c = 0; c < 2; c++) begin : g_check
     head_within_update_budget : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       (generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_update[c] <= 8'(G_BUDGET)
     ) else $error("column %0d head %0d cycles after its last update", c, since_update[c]);
 
     turnaround_within_budget : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       (generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_head[c] <= turnaround_budget[c]
     ) else $error("column %0d turnaround of %0d cycles over %0d", c, since_head[c],
@@ -770,7 +822,7 @@ module qrd_tile_scheduler
 
   for (genvar c = 0; c < 3; c++) begin : g_order
     reflectors_in_order : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       (state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
        && !(c != COLUMN_V && next_index[c] == own_column_index[c])
        && !(c == COLUMN_V && next_index[c] == 5'd16))

@@ -43,8 +43,10 @@ module qrd_tile_store
   input  logic                          read_bank,
   input  logic [1:0]                    read_column,
   input  logic [3:0]                    read_beat,
-  input  logic [3:0]                    read_row,
   output logic [LANES-1:0][ENTRY_W-1:0] read_lower,
+  input  logic                          upper_read_bank,
+  input  logic [1:0]                    upper_read_column,
+  input  logic [3:0]                    upper_read_row,
   output logic [ENTRY_W-1:0]            read_upper,
 
   // Unload read
@@ -149,8 +151,10 @@ module qrd_tile_store
       read_lower[l] = '0;
     end
     for (int c = 0; c < 3; c++) begin
+      if (upper_read_column == 2'(c)) begin
+        read_upper = upper[upper_read_bank][c][upper_read_row];
+      end
       if (read_column == 2'(c)) begin
-        read_upper = upper[read_bank][c][read_row];
         for (int l = 0; l < LANES; l++) begin
           for (int r = l; r < ORDER; r += LANES) begin
             if (read_beat == 4'(r / LANES)) begin
