@@ -239,6 +239,30 @@ two tracks. Tie cells per load, a cell-free gap at the corner, a strip of
 7 tracks of overflow, mostly at that corner and depending on the placement,
 so none of them was kept. Detailed routing of the top has not been run.
 
+6.1 Outline on the regrown tile
+-------------------------------
+
+From run R7 the tile's core is sized for the 7% growth that repair brings,
+so the placed tile lands at 68% and its abstract grows to 86.13 um by
+256.5 um. On that abstract a 15.0 um strip overflowed by one track on M4 at
+tile 0's lower-left corner (27 wires for 26 tracks), in the same gcell as
+run R4. The least strip was raised to 17.28 um, which adds horizontal tracks
+under tile 0 for the nets that cross from the left end to the strip, and the
+global route then ends with no overflow. The outline that follows is listed
+below, from the top's check of that run. The tables of sections 2 and 3 show
+the derivation at the earlier tile size.
+
+=======================  ============================  ==========
+Item                     Value                         Target
+=======================  ============================  ==========
+outline                  792.126 x 274.860 um          --
+aspect (width:height)    2.88                          about 2.5
+strip                    17.28 um                      --
+top utilization          23.9% (3,441 + 4,213 um2      62%
+                         over 31,968 um2)
+global route overflow    0 on every layer              0
+=======================  ============================  ==========
+
 7. Checks
 =========
 

@@ -83,6 +83,12 @@ $(TOP_REPORTS)/groute.png: $(TOP_BUILD)/groute.odb flow/top/image.tcl
 	IMAGE_DEF=$(abspath $(TOP_BUILD)/groute.def) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
+# The README's picture, committed; made from the same global-route DEF
+readme-image: $(TOP_BUILD)/groute.odb flow/top/image.tcl
+	mkdir -p doc/images
+	IMAGE_DEF=$(abspath $(TOP_BUILD)/groute.def) IMAGE_PNG=$(abspath doc/images/cardoon_qrd.png) IMAGE_RESOLUTION=1.0 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/logs/readme_image.log 2>&1
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -93,5 +99,6 @@ top-place:     $(TOP_BUILD)/place.odb
 top-check:     $(TOP_REPORTS)/check_top.txt
 top-groute:    $(TOP_REPORTS)/groute_layers.txt top-check
 top-image:     $(TOP_REPORTS)/groute.png
+.PHONY: readme-image
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image

@@ -16,7 +16,8 @@ set_platform_rc
 # Outline
 # -----------------------------------------------------------------------------
 # The core holds the synthesized cells, with every plain flop at the size of
-# its scan twin, at the target utilization and a 1:3 width to height.
+# its scan twin and the growth that repair brings, at the target utilization
+# and a 1:3 width to height.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set cell_area 0.0
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
 set site       [[$db findMaster $tap_cell] getSite]
 set row_height [expr {[$site getHeight] / 1000.0}]
 set site_width [expr {[$site getWidth] / 1000.0}]
-set core_area  [expr {$cell_area / $utilization}]
+set core_area  [expr {$cell_area * $repair_growth / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect)}]
 set sites      [expr {int(ceil($core_width / $site_width))}]
 set rows       [expr {int(ceil($core_width * $aspect / $row_height))}]

@@ -20,6 +20,10 @@ set sdc_file   constraints/qrd_tile_func.sdc
 # Floorplan
 # -----------------------------------------------------------------------------
 set utilization   0.68
+# Timing repair and hold buffers grew the placed cell area by 7% over the
+# floorplan's estimate (68.3% at floorplan, 73.2% placed), so the core is
+# sized for that growth and the placed tile lands at the target.
+set repair_growth 1.07
 set aspect        3.0
 set core_margin   0.54
 set site_name     asap7sc7p5t

@@ -16,4 +16,6 @@ foreach name {VDD VSS} {
     odb::dbSWire_destroy $swire
   }
 }
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+# um per pixel: fine for the reports, coarse for the README's picture
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(IMAGE_PNG)
