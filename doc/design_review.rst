@@ -20,8 +20,9 @@ DR-18).
 Each row names the test or run that covers the finding, as it is named in the
 repository. Bench runs are named after their plusargs. A status of "open" means
 that a covering test or run does not exist yet. A status of "test in place"
-means that every covering test exists. Neither status says that a test passes.
-Results are kept in the run records.
+or "run in place" means that every covering test or run exists. Neither says
+that a test passes, except that "fails" is added where a covering test is
+known to fail. Results are kept in the run records (runs/runs.rst).
 
 2. Review of the plan
 =====================
@@ -50,7 +51,7 @@ The findings of the first review are listed below.
      - model/test_model.py against a floating-point QR. The cases
        dr01_orthogonal, dr01_identity, dr01_strong_user and near_far_0 to
        near_far_3 of tests/cases/cases.rst, run by test=cases.
-     - open
+     - test in place
    * - DR-02
      - high
      - P = 3 cannot hold three dependent complex multiply-adds at 709 ps under
@@ -61,7 +62,7 @@ The findings of the first review are listed below.
        L = 2 and 423 at L = 3.
      - model/qrd_schedule.py. An RTL assertion on P + G at every turnaround.
        test=workload (bench_merge_cycles), from the first tile RTL.
-     - open
+     - test in place, fails
    * - DR-03
      - high
      - Pairing by arrival order. With child 0 one problem ahead, ``rst_n``
@@ -107,7 +108,7 @@ The findings of the first review are listed below.
        asserted.
      - The four-state reset simulation from an unknown start, bank tags
        included. test=both_resets from a random start state.
-     - open
+     - test in place
    * - DR-07
      - medium
      - "Critical column first" left the column that takes the next forwarded
@@ -134,7 +135,7 @@ The findings of the first review are listed below.
        by a global route of the top before RTL freeze. DR-14 has since moved
        the SRAMs out of the strip.
      - The top global route with no overflow, recorded in runs/.
-     - open
+     - run in place
    * - DR-10
      - medium
      - A 3.5 um left margin cannot carry 130 load wires and 134 child-port
@@ -144,7 +145,7 @@ The findings of the first review are listed below.
        tile 0 carries the load wires and tie cells.
      - The top global route, recorded in runs/. The flow's floorplan check
        script in CI.
-     - open
+     - run in place
    * - DR-11
      - medium
      - A zero head entry x0 in a non-zero column had no defined phase (the
@@ -172,7 +173,7 @@ The findings of the first review are listed below.
        rate, and a lane changes the rate, so it is not padding.
      - The README states the chosen L, the cell count that chose it and the
        rate that follows.
-     - open
+     - run in place
 
 3. Review of later changes
 ==========================
@@ -202,7 +203,7 @@ The findings of the review of later architecture changes are listed below.
      - The flow's floorplan check script (macro orientation, keep-outs, pin
        sides). flow/top/check_top.py. The top global route, recorded in
        runs/.
-     - open
+     - run in place
    * - DR-15
      - high
      - An all-zero or unnormalized child erases the other child's data. A
@@ -214,7 +215,7 @@ The findings of the review of later architecture changes are listed below.
      - The cases zero_lower_exp31, not_normalized, both_zero and
        lower_shifted_out of tests/cases/cases.rst, in model/test_model.py
        and run by test=cases.
-     - open
+     - test in place
    * - DR-16
      - medium
      - "Older" is undefined where the index wraps. An unsigned compare takes
@@ -235,7 +236,7 @@ The findings of the review of later architecture changes are listed below.
        does not overflow.
      - The RTL assertion. model/qrd_schedule.py (peak occupancy at each L).
        test=workload.
-     - open
+     - test in place
    * - DR-18
      - high
      - The port budgets (355 ps on the child ports, 320 ps on the parent

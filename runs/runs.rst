@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. runs.rst : table of flow and bench runs
+.. ===========================================================================
+
+==========================
+Cardoon-QRD: runs
+==========================
+
+1. Table
+========
+
+Every run that decided something is listed below, failed ones too. Slack is
+setup at the SS corner with 5% derates and 25 ps uncertainty, from placement
+parasitics unless the stage says otherwise. Hold is the worst hold slack where
+it was measured. Area is the placed standard-cell area of the level. A dash
+means that the figure does not exist at that stage.
+
+====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
+Run   Commit       Level   Stage reached   WNS ps    TNS ns     Hold ps   Overflow  DRC    Area um2     Record
+====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
+R1    before       tile    synthesis       --        --         --        --        --     11,672       tile_lanes_choice.rst
+      c497d21
+R2    ad78a85      tile    placement       -127.2    -91.7      --        --        --     13,878       this table
+R3    ad78a85      top     global route    --        --         --        0         --     3,353        doc/floorplan.rst
+R4    ad78a85      top     global route    -207.3    -32.6      --        2         --     3,353        top_groute_real_tile.rst
+R5    ec8c57e      top     global route    -120.4    -7.0       --        0         --     3,353        top_groute_real_tile.rst
+R6    0d08ec4      tile    placement       -106.2    -214.1     --        --        --     14,762       this table
+R7    5fe487e      tile    placement       -108.0    -208.0     --        --        --     14,750       this table
+R8    0d08ec4      block   RTL bench       --        --         --        --        --     --           this table
+R9    fa97506      tile    global route    -323      --         -14.5     23,869    --     --           tile_first_route.rst
+R10   5fe487e      top     global route    -287.0    -22.7      --        0         --     3,441        doc/floorplan.rst
+====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
+
+R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
+R9 ran on the RTL of 0d08ec4's working copy; its hold figure is at the FF
+corner after global route.
+
+2. Notes on runs without a record of their own
+==============================================
+
+R2 was the first placement of the whole tile on its designed floorplan:
+85,161 cells, 72.6% placed utilization, 23.6% SLVT, four scan chains of
+4,340 flops and 476 matched pin pairs. Its worst paths ran through the scaler,
+the generator, the accumulator, the lanes and the scheduler at 21 to 27
+levels each. Synthesis reported that it relaxed the whole clock because its
+own estimate missed by 221 ps, so the paths were fixed in the RTL (R6).
+
+R6 followed those RTL changes: carry-save lanes over four stages, one shift
+for the short inner product, a wider rsqrt table and the generator's products
+split off its serial path. WNS moved from -127 to -106 ps, while TNS grew
+from -92 to -214 ns because synthesis relaxed the clock more widely. The
+turnaround P fell from 9 to 6 cycles.
+
+R7 is R6's netlist on a core sized for the 7% growth that repair brought in
+R6 (68.3% at floorplan, 73.2% placed), so that the placed tile lands at its
+68% target. It placed at 68.3% with 91,013 cells and 24.7% SLVT, in a core
+of 85.05 um by 255.42 um, and its floorplan check passed.
+
+R10 is the top on R7's tile abstract. With the least strip at 15.0 um the
+global route overflowed by one M4 track at tile 0's lower-left corner; with
+17.28 um it ended with no overflow. Its placed setup slack, with no repair at
+the top, was -287 ps, worse than R5's -120 ps: placement timing at the top
+moved by up to 150 ps between runs with small changes, so these figures are
+rough until the top has a clock tree and repair.
+
+R8 is the top-level testbench on the RTL of 0d08ec4, built with Verilator and
+run with the assertion error limit raised so that each run reaches its end.
+Every run prints BENCH PASS from its own checks, with every result bit for
+bit against the model, and the workload prints ``FIGURE merge_cycles 496``
+(target 448). Every run also has failed assertions, which the sign-off
+command counts as failures: turnaround_within_budget at four turnarounds
+(tile 0 and tile 6 column 1, tile 7 columns 0 and 1), and in the run from a
+random start, assertions of the loader, sequencer, intake and tile buffers
+in the cycles before the synchronized reset arrives.
+
+.. code-block:: text
+
+   workload: 40 assertion failures; FIGURE merge_cycles 496 BENCH PASS
+   cases: 128 assertion failures; BENCH PASS
+   both: 36 assertion failures; BENCH PASS
