@@ -44,8 +44,9 @@ on.
 | Channels | at most 10 um, no top cells | 5.3 um, no rows, 0 cells | R10, 5fe487e | met |
 | SLVT share, tile | at most 35% | 24.7% | R7, 5fe487e | met |
 | Matched tile pin offsets | every pair | 476 of 476 pairs | R7, 5fe487e | met |
-| Scan chains of the tile | 4, flushed | 4 chains of 4,587 flops, shift simulation in CI | R7, 5fe487e | met |
-| Equivalence, placed tile against RTL | proved | run in CI on every landing | CI | see CI |
+| Scan chains of the tile | 4, flushed | 4 chains of 4,587 flops flushed, SCAN SHIFT PASS | CI run of 2d102e0 | met |
+| Reset from an unknown state | no control output or reset register unknown | RESET X PASS, each reset alone and both | CI run of 2d102e0 | met |
+| Equivalence, placed tile against RTL | proved | EQUIVALENT, scan held off | CI run of 2d102e0 | met |
 | Tile global route | no overflow | about 24,000 on M2, M4 and M6 | R9, fa97506 | missed |
 | Tile clock insertion at SS | within the 650 ps block budget | 239 to 261 ps | R9, fa97506 | tile only |
 | Block insertion and skew, IR drop, hold, detailed routing, DRC, LVS | requirements 4 and 5 | not run | | open |
