@@ -67,12 +67,14 @@ include $(wildcard flow/*.mk)
 # -----------------------------------------------------------------------------
 # Continuous integration and cleaning
 # -----------------------------------------------------------------------------
-# Every level as far as its flow goes today
-ci-flow: tile-flow tile-equiv tile-cts top-groute
+# Every level as far as its flow goes today. The route check fails on a router
+# violation, an unrouted net or negative slack that signoff/pending does not
+# list.
+ci-flow: tile-flow tile-equiv tile-route-check top-groute
 
 # Reference model and its cases
 ci-model:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py tests/flow
 
 # Lock, design and testbench at both levels; each run has its own folder
 ci-function:

@@ -32,7 +32,10 @@ $(TILE_BUILD)/cts.sum: $(TILE_BUILD)/place.sum FORCE
 $(TILE_BUILD)/route.sum: $(TILE_BUILD)/cts.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/route.tcl $(TILE_TIMING))
 
-$(TILE_BUILD)/final.sum: $(TILE_BUILD)/route.sum FORCE
+$(TILE_BUILD)/eco.sum: $(TILE_BUILD)/route.sum FORCE
+	@$(call content_stamp,$@,$< flow/tile/eco.tcl $(TILE_TIMING))
+
+$(TILE_BUILD)/final.sum: $(TILE_BUILD)/eco.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/final.tcl $(TILE_SETUP))
 
 $(TILE_BUILD)/views.sum: $(TILE_BUILD)/final.sum FORCE
@@ -71,7 +74,10 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.sum | $(TILE_BUILD)/cts.odb
 	$(call pnr_congestion_table,$(TILE_BUILD)/logs/route.log) > $(TILE_BUILD)/reports/groute_layers.txt; \
 	exit $$status
 
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sum | $(TILE_BUILD)/route.odb
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.sum | $(TILE_BUILD)/route.odb
+	@$(call timed,$(TILE_BUILD),eco,$(call run_pnr,flow/tile/eco.tcl,$(TILE_BUILD)/logs/eco.log))
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sum | $(TILE_BUILD)/eco.odb
 	@$(call timed,$(TILE_BUILD),final,$(call run_pnr,flow/tile/final.tcl,$(TILE_BUILD)/logs/final.log))
 
 # One session a corner
@@ -91,25 +97,37 @@ $(TILE_BUILD)/reports/final.png: $(TILE_BUILD)/image.sum | $(TILE_BUILD)/final.o
 	    openroad -no_init -no_splash -exit flow/tile/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
 
+# Small copy of the routed tile's picture for the README
+readme-tile-image: $(TILE_BUILD)/reports/final.png
+	mkdir -p doc/images
+	convert $< -resize 300x900 doc/images/qrd_tile.png
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-$(TILE_BUILD)/reports/check_floorplan.txt: $(TILE_BUILD)/place.odb flow/common/check_floorplan.py
+$(TILE_BUILD)/reports/check_floorplan.txt: $(TILE_BUILD)/place.odb flow/common/check_floorplan.py signoff/pending
 	python3 flow/common/check_floorplan.py --def $(TILE_BUILD)/place.def \
-	    --utilization 0.68 --tolerance 0.05 --top-layer M6 --chains 4 | tee $@.new
+	    --utilization 0.68 --tolerance 0.05 --top-layer M6 --chains 4 \
+	    --pending signoff/pending --level tile | tee $@.new
+	mv $@.new $@
+
+# A router violation, an unrouted net or negative routed slack fails unless
+# signoff/pending lists it.
+$(TILE_BUILD)/reports/route_check.txt: $(TILE_BUILD)/eco.odb flow/common/check_route.py signoff/pending
+	python3 flow/common/check_route.py $(TILE_BUILD)/reports/eco_summary.txt --level tile | tee $@.new
 	mv $@.new $@
 
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
-# The placed netlist against the RTL, with scan held off and the scan outputs
+# The final netlist against the RTL, with scan held off and the scan outputs
 # taken off both sides.
 TILE_EQUIV := $(TILE_BUILD)/equiv
 
-$(TILE_EQUIV)/result.txt: $(TILE_BUILD)/place.odb flow/common/drop_ports.py tools/tools.mk
+$(TILE_EQUIV)/result.txt: $(TILE_BUILD)/final.odb flow/common/drop_ports.py tools/tools.mk
 	rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
 	$(call write_reference,$(TILE),$(TILE_RTL),$(TILE_EQUIV)/in/reference.v,scan_out,$(SS_LIBS))
-	python3 flow/common/drop_ports.py $(TILE_BUILD)/place.v $(TILE_EQUIV)/in/netlist.v --top $(TILE) --port scan_out
+	python3 flow/common/drop_ports.py $(TILE_BUILD)/final.v $(TILE_EQUIV)/in/netlist.v --top $(TILE) --port scan_out
 	cp -r $(TILE_BUILD)/stages $(TILE_EQUIV)/in/stages
 	$(call write_equiv_job,$(TILE_EQUIV)/job.yaml,$(TILE),in/reference.v,in/netlist.v,in/stages,clk,rst_n: 0,scan_en: 0$(comma) test_mode: 0,$(SS_LIBS))
 	@$(call timed,$(TILE_BUILD),equiv,$(call run_equiv,$(TILE_EQUIV),job.yaml,equiv.log)) \
@@ -125,14 +143,17 @@ tile-pdn:       $(TILE_BUILD)/pdn.odb
 tile-place:     $(TILE_BUILD)/place.odb
 tile-cts:       $(TILE_BUILD)/cts.odb
 tile-route:     $(TILE_BUILD)/route.odb
+tile-eco:       $(TILE_BUILD)/eco.odb
 tile-final:     $(TILE_BUILD)/final.odb
 tile-views:     $(TILE_VIEWS)
 tile-gds:       $(TILE_BUILD)/final.gds
 tile-image:     $(TILE_BUILD)/reports/final.png
 tile-check:     $(TILE_BUILD)/reports/check_floorplan.txt
+tile-route-check: $(TILE_BUILD)/reports/route_check.txt
 tile-equiv:     $(TILE_EQUIV)/result.txt
 tile-flow:      tile-place tile-check
 tile-backend:   tile-views tile-gds tile-image
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final \
-        tile-views tile-gds tile-image tile-check tile-equiv tile-flow tile-backend
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final \
+        tile-views tile-gds tile-image tile-check tile-route-check tile-equiv tile-flow tile-backend \
+        readme-tile-image

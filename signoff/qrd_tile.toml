@@ -69,3 +69,11 @@ load_ff  = 10
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Unread ports
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile's clock gates are opened by scan_en and its reset is synchronous, so no tile logic needs the test mode; the port keeps the tile's pin list equal to the top's test interface"

@@ -106,13 +106,25 @@ def read_sizes(lef_files):
 # Checks
 # -----------------------------------------------------------------------------
 class Result:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
 
-    def check(self, passed, label, detail):
+    def check(self, passed, label, detail, key=None):
+        """A miss whose key the pending list holds is shown but not counted."""
+        if not passed and key in self.listed:
+            print("%-6s %-28s %s (pending: %s)" % ("LISTED", label, detail, key))
+            return
         print("%-6s %-28s %s" % ("PASS" if passed else "FAIL", label, detail))
         if not passed:
             self.failures += 1
+
+
+def pending_keys(path):
+    if not path:
+        return set()
+    with open(path) as pending:
+        return {line.split()[0] for line in pending if line.split() and not line.startswith("#")}
 
 
 def pin_box(pin):
@@ -235,7 +247,8 @@ def check_utilization(design, args, result):
     core = (x_high - x_low) / units * ((y_high - y_low) / units + row_height)
     utilization = area / core
     result.check(abs(utilization - args.utilization) <= args.tolerance, "utilization",
-                 "%.3f against %.2f +/- %.2f" % (utilization, args.utilization, args.tolerance))
+                 "%.3f against %.2f +/- %.2f" % (utilization, args.utilization, args.tolerance),
+                 key=args.level + "_utilization")
 
     die_xl, die_yl, die_xh, die_yh = design["die"]
     ratio = (die_yh - die_yl) / (die_xh - die_xl)
@@ -313,6 +326,8 @@ def main():
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--clock-tolerance", type=float, default=0.5)
+    parser.add_argument("--pending", help="pending list whose keys turn a miss into a listed one")
+    parser.add_argument("--level", default="tile", help="prefix of the pending keys")
     args = parser.parse_args()
 
     try:
@@ -324,7 +339,7 @@ def main():
         print("ERROR  no cell LEF found under %s" % platform)
         return 2
 
-    result = Result()
+    result = Result(pending_keys(args.pending))
     check_pins(design, args, result)
     check_layers(design, args, result)
     check_utilization(design, args, result)

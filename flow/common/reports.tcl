@@ -5,9 +5,11 @@
 # -----------------------------------------------------------------------------
 # Cell figures
 # -----------------------------------------------------------------------------
-# Taps and fillers are left out of the counts, not out of the utilization.
+# Taps and fillers are left out of the counts. Taps stay in the utilization,
+# fillers do not.
 proc physical_only {master} {
-    string match {TAPCELL*} [$master getName]
+    set name [$master getName]
+    expr {[string match {TAPCELL*} $name] || [string match {FILLER*} $name]}
 }
 
 proc cell_figures {} {
@@ -20,7 +22,9 @@ proc cell_figures {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-        set all_area [expr {$all_area + $area}]
+        if {![string match {FILLER*} [$master getName]]} {
+            set all_area [expr {$all_area + $area}]
+        }
         if {[physical_only $master]} continue
         incr cells
         set cell_area [expr {$cell_area + $area}]
@@ -103,4 +107,36 @@ proc report_stage {stage {timed 1}} {
         report_check_types -max_slew -max_capacitance -max_fanout >> $file
     }
     puts "report: $stage [dict get $figures cells] cells, utilization [format %.3f [dict get $figures utilization]], SLVT [format %.3f [dict get $figures slvt_share]]"
+}
+
+# -----------------------------------------------------------------------------
+# Routed figures
+# -----------------------------------------------------------------------------
+proc marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set report [open $file r]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+# Router violations, unrouted nets and the worst slack of each corner, for
+# the route check against the pending list
+proc write_route_summary {file violations corners} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    set summary [open $file w]
+    puts $summary "drc_violations $violations"
+    puts $summary "unrouted_nets $unrouted"
+    foreach corner $corners {
+        foreach {delay name} {max setup min hold} {
+            set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+            puts $summary "${name}_wns_ps_$corner [format %.1f [sta::time_sta_ui [$worst slack]]]"
+        }
+    }
+    close $summary
 }

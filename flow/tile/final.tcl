@@ -5,7 +5,7 @@
 source flow/tile/setup.tcl
 
 read_platform_libs
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # -----------------------------------------------------------------------------
 # Database and netlist

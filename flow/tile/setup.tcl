@@ -19,7 +19,11 @@ set sdc_file   constraints/qrd_tile_func.sdc
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set utilization   0.68
+# The planned 68% does not route with this netlist. The wiring of the two
+# reflector buffers crowds one band of the tile, so that the detailed router
+# stalled at 6,500 violations at 50% and closed at 44%
+# (runs/tile_route_utilization.rst).
+set utilization   0.44
 # Timing repair and hold buffers grew the placed cell area by 7% over the
 # floorplan's estimate (68.3% at floorplan, 73.2% placed), so the core is
 # sized for that growth and the placed tile lands at the target.
@@ -50,7 +54,7 @@ set scan_chains  4
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density 0.72
+set place_density 0.49
 set place_seed    1
 
 # -----------------------------------------------------------------------------
