@@ -206,6 +206,51 @@ assertion holds P + G on each turnaround to its budget. The next merge's chain
 can start as soon as the last one ends, because the banks carry tags (section
 5.4).
 
+In the RTL the scaling multiplier registers the head a cycle after it is
+registered in the link, and s leaves it four cycles after the head, so P is
+one cycle longer than planned where the head crosses a hop. Three measures win
+the cycle back elsewhere. Column 2t+1 takes the head of reflector 2t from its
+own generator, a cycle before the link register holds it, so the turnarounds
+that start from a head of the own tile meet the plan. The multiplier reads p
+a cycle after its request, so a column may ask for s while its last inner
+product beat is still accumulating. A column takes its next reflector while
+its last update beats are still in the lanes, and each inner product beat
+waits only for the write of its own rows.
+
+Tile 0 generates reflector 0 ahead of the start and holds it until the last
+merge's reflector 15 is back on the return link. Column 1 forms its inner
+product with reflector 0 from the held body in the meantime, so that only the
+arrival of the head is left in its turnaround.
+
+The vector column goes ahead of a factor column only when the return buffer
+is down to its last free slot, and never ahead of a factor column working on
+one of the two reflectors before its own. Tile 7 carries the most work. If
+the vector column never goes first, the return buffer of tile 7 overflows at
+L = 2, and if it goes first over every factor column, column 15 waits up to
+40 cycles. With the rule, column 15 still waits for the vector column and
+misses its turnaround by six cycles.
+
+The turnarounds measured in the tile-chain harness at L = 2 are listed below,
+from the head registered in the consuming tile to the next head registered
+where its consumer is held.
+
+=============================  ==========  ==========
+Turnaround                     Budget      Measured
+=============================  ==========  ==========
+head from the own tile,        P + n + 20  P + n + 20
+k even, 2 to 12
+head across a hop,             P + n + 19  P + n + 20
+k odd, 1 to 13
+k = 0, tile 0                  25          25
+k = 14, tile 7                 32          38
+reflector 15 to reflector 0    20          10
+of the next merge
+merge period                   448         445
+=============================  ==========  ==========
+
+Here n is ceil((k+2)/L). The merge period is the mean interval of eight
+back-to-back merges.
+
 5.3 Lane work
 -------------
 

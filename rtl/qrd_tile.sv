@@ -192,6 +192,7 @@ module qrd_tile
   logic [LANES-1:0]              issue_mask;
   logic [LANES-1:0]              issue_write_mask;
   logic                          issue_from_return;
+  logic                          issue_from_hold;
   logic [4:0]                    issue_shift;
   logic [35:0]                   stage_scale;
   logic [ENTRY_W-1:0]            read_upper;
@@ -379,6 +380,7 @@ module qrd_tile
     .issue_mask         (issue_mask),
     .issue_write_mask   (issue_write_mask),
     .issue_from_return  (issue_from_return),
+    .issue_from_hold    (issue_from_hold),
     .issue_forward_slot (forward_read_slot),
     .issue_return_slot  (return_read_slot),
     .issue_shift        (issue_shift),
@@ -416,6 +418,7 @@ module qrd_tile
     .prepare_column     (prepare_column),
     .prepare_upper      (prepare_upper),
     .generate_done      (generate_done),
+    .own_data           (own_data),
     .own_valid          (own_valid),
     .own_head           (own_head),
     .own_tag            (own_tag),
@@ -434,6 +437,8 @@ module qrd_tile
   localparam logic [1:0] KIND_NORM   = 2'd1;
   localparam logic [1:0] KIND_UPDATE = 2'd2;
 
+  logic [ENTRY_W-1:0]            held_body;
+  logic [REFL_W-1:0]             held_head;
   logic [LANES-1:0][ENTRY_W-1:0] body;
   logic [LANES-1:0][ENTRY_W-1:0] lower;
   logic [LANES-1:0][ENTRY_W-1:0] operand_x;
@@ -447,7 +452,13 @@ module qrd_tile
   // the products.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      body[l]  = issue_mask[l] ? (issue_from_return ? return_body[l] : forward_body[l]) : '0;
+      if (!issue_mask[l]) begin
+        body[l] = '0;
+      end else if (issue_from_hold) begin
+        body[l] = (l == 0) ? held_body : '0;
+      end else begin
+        body[l] = issue_from_return ? return_body[l] : forward_body[l];
+      end
       lower[l] = issue_write_mask[l] ? read_lower[l] : '0;
       operand_x[l] = (issue_kind == KIND_NORM) ? lower[l] : body[l];
       if (issue_kind == KIND_UPDATE) begin
@@ -567,11 +578,6 @@ module qrd_tile
   logic [LANES-1:0][ENTRY_W-1:0] norm_body;
   logic [LANES-1:0][ENTRY_W-1:0] written_body;
 
-  // Own body beats are the rows read for the norm, or the rows written by
-  // the update just before the column generates its reflector
-  logic [ENTRY_W-1:0] held_body;
-  logic [REFL_W-1:0]  held_head;
-
   // First reflector of a merge at tile 0, generated ahead of its turn
   always_ff @(posedge clk) begin
     if (hold_body) begin
@@ -582,6 +588,8 @@ module qrd_tile
     end
   end
 
+  // Own body beats are the rows read for the norm, or the rows written by
+  // the update just before the column generates its reflector
   always_comb begin
     own_data = '0;
     if (own_from_hold) begin
@@ -609,6 +617,7 @@ module qrd_tile
   // ===========================================================================
   // Scaling multiplier and reflector generator
   // ===========================================================================
+  logic [1:0]       scale_sum_column;
   logic [ACC_W-1:0] scale_sum_real;
   logic [ACC_W-1:0] scale_sum_imag;
   logic [ACC_W-1:0] generate_energy;
@@ -618,7 +627,7 @@ module qrd_tile
     scale_sum_imag  = sum_imag[0];
     generate_energy = sum_real[0];
     for (int c = 1; c < 3; c++) begin
-      if (scale_column == 2'(c)) begin
+      if (scale_sum_column == 2'(c)) begin
         scale_sum_real = sum_real[c];
         scale_sum_imag = sum_imag[c];
       end
@@ -637,6 +646,7 @@ module qrd_tile
     .request_row      (scale_row),
     .head             (scale_head),
     .upper            (scale_upper),
+    .sum_column       (scale_sum_column),
     .sum_real         (scale_sum_real),
     .sum_imag         (scale_sum_imag),
     .early            (scale_early),
@@ -748,14 +758,19 @@ module qrd_tile
   // ===========================================================================
   // Checks
   // ===========================================================================
+  // From a random start the tile reset register of the top passes the
+  // synchronized reset on only at the fourth edge. $past(1'b1, 3) reads 0
+  // before the third edge in a two-state simulation, so it holds the checks
+  // off until the reset itself disables them, and changes nothing later.
+  //
   // Every link is a single register, so a hop takes one cycle as long as
   // no own beat or word displaces traffic from the left.
   reflector_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(own_valid && refl_in_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 3) |-> !(own_valid && refl_in_valid)
   ) else $error("own reflector %0d met traffic from the left", own_index);
 
   unload_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && unload_in_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 3) |-> !(word_valid && unload_in_valid)
   ) else $error("own result word met traffic from the left");
 
 endmodule

@@ -14,6 +14,9 @@ module qrd_tile_scaler
   input  logic [3:0]         request_row,
   input  logic [REFL_W-1:0]  head,
   input  logic [ENTRY_W-1:0] upper,
+
+  // p of the requesting column, read a cycle after the request
+  output logic [1:0]         sum_column,
   input  logic [ACC_W-1:0]   sum_real,
   input  logic [ACC_W-1:0]   sum_imag,
 
@@ -154,8 +157,6 @@ module qrd_tile_scaler
   logic signed [17:0]  phase_imag_1;
   logic signed [15:0]  c0_real_1;
   logic signed [15:0]  c0_imag_1;
-  logic signed [39:0]  p_real_1;
-  logic signed [39:0]  p_imag_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,9 +180,9 @@ module qrd_tile_scaler
     phase_imag_1   <= head[120:103];
     c0_real_1      <= upper[15:0];
     c0_imag_1      <= upper[31:16];
-    p_real_1       <= sum_real;
-    p_imag_1       <= sum_imag;
   end
+
+  assign sum_column = column_1;
 
   // ---------------------------------------------------------------------------
   // Stage 2: short p and the digits of the c0 products
@@ -245,8 +246,8 @@ module qrd_tile_scaler
     sigma_2    <= sigma_1;
     h_2        <= h_1;
     tau_exponent_2 <= tau_exponent_1;
-    p_real_2   <= shorten(p_real_1, sigma_1);
-    p_imag_2   <= shorten(p_imag_1, sigma_1);
+    p_real_2   <= shorten(sum_real, sigma_1);
+    p_imag_2   <= shorten(sum_imag, sigma_1);
     gain_rr_2  <= multiply(24'(c0_real_1), gain_real_1, 1'b1);
     gain_ii_2  <= multiply(24'(c0_imag_1), gain_imag_1, 1'b1);
     gain_ri_2  <= multiply(24'(c0_imag_1), gain_real_1, 1'b1);

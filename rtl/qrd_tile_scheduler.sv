@@ -62,6 +62,7 @@ module qrd_tile_scheduler
   output logic [LANES-1:0]                issue_mask,
   output logic [LANES-1:0]                issue_write_mask,
   output logic                            issue_from_return,
+  output logic                            issue_from_hold,
   output logic [$clog2(F_DEPTH)-1:0]      issue_forward_slot,
   output logic [$clog2(R_DEPTH)-1:0]      issue_return_slot,
   output logic [4:0]                      issue_shift,
@@ -109,7 +110,8 @@ module qrd_tile_scheduler
   output logic [ENTRY_W-1:0]              prepare_upper,
   input  logic                            generate_done,
 
-  // Own reflector beats
+  // Own reflector beats, and the data of an own head
+  input  logic [REFL_W-1:0]               own_data,
   output logic                            own_valid,
   output logic                            own_head,
   output logic                            own_tag,
@@ -124,6 +126,10 @@ module qrd_tile_scheduler
   output logic [2:0]                      final_bank
 );
 
+  // A factor column is critical while it works on one of the two
+  // reflectors before its own
+  localparam int CRITICAL_SPAN = 2;
+
   localparam int COLUMN_A = 0;
   localparam int COLUMN_B = 1;
   localparam int COLUMN_V = 2;
@@ -133,8 +139,10 @@ module qrd_tile_scheduler
   localparam logic [1:0] KIND_UPDATE = 2'd2;
 
   // Accumulators take a beat from the fourth stage after issue and hold its
-  // sum after it. The store takes an updated entry from the third stage,
-  // and the energy of the updated entries is summed in the fifth.
+  // sum after it. The scaler reads p a cycle after its request, so a column
+  // may request while its last beat is in the fourth stage. The store takes
+  // an updated entry from the third stage, and the energy of the updated
+  // entries is summed in the fifth.
   localparam int STAGES           = 5;
   localparam int WRITE_STAGE      = 3;
   localparam int ACCUMULATE_STAGE = 4;
@@ -169,6 +177,9 @@ module qrd_tile_scheduler
   logic [4:0]             shift      [3];
 
   logic [4:0]             own_column_index [3];
+  logic                   precompute;
+  logic                   own_arrival;
+  logic [2:0]             hold_inner;
   logic                   front_valid      [3];
   logic                   front_tag        [3];
   logic [3:0]             front_index      [3];
@@ -209,25 +220,35 @@ module qrd_tile_scheduler
   logic                   stage_energy [1:STAGES];
 
   logic [2:0]             inner_busy;
+  logic [2:0]             inner_open;
   logic [2:0]             update_busy;
   logic [2:0]             energy_busy;
+  logic [2:0]             write_hazard;
 
   always_comb begin
-    inner_busy  = '0;
-    update_busy = '0;
-    energy_busy = '0;
+    inner_busy   = '0;
+    inner_open   = '0;
+    update_busy  = '0;
+    energy_busy  = '0;
+    write_hazard = '0;
     for (int s = 1; s <= STAGES; s++) begin
       for (int c = 0; c < 3; c++) begin
         if (stage_valid[s] && stage_column[s] == 2'(c)) begin
           if (stage_kind[s] == KIND_UPDATE) begin
             if (s <= WRITE_STAGE) begin
               update_busy[c] = 1'b1;
+              if (stage_beat[s] == beat[c]) begin
+                write_hazard[c] = 1'b1;
+              end
             end
             if (stage_energy[s]) begin
               energy_busy[c] = 1'b1;
             end
           end else if (s <= ACCUMULATE_STAGE) begin
             inner_busy[c] = 1'b1;
+            if (s < ACCUMULATE_STAGE) begin
+              inner_open[c] = 1'b1;
+            end
           end
         end
       end
@@ -284,6 +305,7 @@ module qrd_tile_scheduler
   logic [2:0] in_update;
   logic [2:0] before_generate;
   logic [2:0] head_arrival;
+  logic [2:0] critical;
   logic [4:0] row_limit [3];
 
   // The update before a column generates its own reflector also streams
@@ -297,7 +319,8 @@ module qrd_tile_scheduler
       row_limit[c]       = 5'(reflector[c]) + 5'(in_update[c] & before_generate[c]);
       last_beat[c]       = (7'(beat[c]) + 7'd1) * 7'(LANES) >= 7'(row_limit[c]) + 7'd1;
       case (state[c])
-        S_INNER:  lane_request[c] = front_beats[c] > 5'(beat[c]);
+        S_INNER:  lane_request[c] = (hold_inner[c] | (front_beats[c] > 5'(beat[c])))
+                                  & ~write_hazard[c];
         S_WAIT_S: lane_request[c] = scale_ready[c];
         S_UPDATE: lane_request[c] = 1'b1;
         S_NORM:   lane_request[c] = 1'b1;
@@ -306,16 +329,22 @@ module qrd_tile_scheduler
     end
     head_arrival[COLUMN_A] = forward_arrival & (forward_arrival_index == reflector[COLUMN_A])
                            & (forward_arrival_tag == bank[COLUMN_A]);
-    head_arrival[COLUMN_B] = forward_arrival & (forward_arrival_index == reflector[COLUMN_B])
-                           & (forward_arrival_tag == bank[COLUMN_B]);
+    head_arrival[COLUMN_B] = (forward_arrival & (forward_arrival_index == reflector[COLUMN_B])
+                              & (forward_arrival_tag == bank[COLUMN_B]))
+                           | own_arrival;
     head_arrival[COLUMN_V] = return_arrival & (return_arrival_index == reflector[COLUMN_V])
                            & (return_arrival_tag == bank[COLUMN_V]);
     for (int c = 0; c < 3; c++) begin
-      scale_request[c] = (state[c] == S_SCALE) & (front_head_valid[c] | head_arrival[c]);
+      scale_request[c] = ((state[c] == S_SCALE) | ((state[c] == S_WAIT_P) & ~inner_open[c]))
+                       & ((front_valid[c] & front_head_valid[c]) | head_arrival[c]);
+      critical[c]      = (c != COLUMN_V)
+                       & (own_column_index[c] <= 5'(reflector[c]) + 5'(CRITICAL_SPAN));
     end
-    // The vector column goes first only when its buffer is about to run out
-    // of slots, which happens at LANES = 1 where tile 7 is short of lanes.
-    if (return_nearly_full && lane_request[COLUMN_V]) begin
+    // Factor columns go ahead of the vector column. When the return buffer
+    // is down to its last free slot, the vector column goes first, but never
+    // ahead of a critical factor column, which the chain waits for.
+    if (return_nearly_full && lane_request[COLUMN_V]
+        && !(|(lane_request[1:0] & critical[1:0]))) begin
       lane_grant = 3'b100;
     end else begin
       lane_grant[0] = lane_request[0];
@@ -333,9 +362,28 @@ module qrd_tile_scheduler
   logic [2:0] generate_start;
   logic [2:0] release_front;
   logic [2:0] finished;
+  logic [2:0] hold_take;
+  logic [2:0] update_end;
+  logic [2:0] drain_needed;
   logic       generate_busy;
   logic [1:0] generate_owner;
 
+  // Column 1 of tile 0 forms its inner product with reflector 0 from the
+  // held body while the head waits for the chain, so that only the head's
+  // arrival is left in its turnaround.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      hold_take[c]    = (c == COLUMN_B) & precompute & (next_index[c] == 5'd0)
+                      & (state[COLUMN_A] == S_HOLD);
+      update_end[c]   = in_update[c] & lane_grant[c] & last_beat[c];
+      drain_needed[c] = before_generate[c] | ((c == COLUMN_V) & (reflector[c] == 4'd15));
+    end
+  end
+
+  // A column takes its next reflector while its last update beats are still
+  // in the lanes, and each inner product beat waits for the write of its
+  // rows. Only the update before a generation and the last update of the
+  // vector column drain the lanes first.
   always_comb begin
     start_take = 1'b0;
     for (int c = 0; c < 3; c++) begin
@@ -348,11 +396,15 @@ module qrd_tile_scheduler
         end else if (c != COLUMN_V && next_index[c] == own_column_index[c]
                      && (own_column_index[c] != 5'd0 || start_ok)) begin
           start_take = start_take | (own_column_index[c] == 5'd0);
-        end else if (front_valid[c] && 5'(front_index[c]) >= own_column_index[c]) begin
+        end else if (!hold_take[c] && front_valid[c]
+                     && 5'(front_index[c]) >= own_column_index[c]) begin
           release_front[c] = 1'b1;
         end
       end
       if (state[c] == S_DRAIN && !update_busy[c]) begin
+        release_front[c] = 1'b1;
+      end
+      if (update_end[c] && !drain_needed[c]) begin
         release_front[c] = 1'b1;
       end
       if (state[c] == S_WAIT_N && !inner_busy[c] && !generate_busy) begin
@@ -386,7 +438,8 @@ module qrd_tile_scheduler
             end else if (c != COLUMN_V && next_index[c] == own_column_index[c]
                          && (own_column_index[c] != 5'd0 || start_ok)) begin
               state[c] <= S_NORM;
-            end else if (front_valid[c] && 5'(front_index[c]) < own_column_index[c]) begin
+            end else if (hold_take[c]
+                         || (front_valid[c] && 5'(front_index[c]) < own_column_index[c])) begin
               state[c] <= S_INNER;
             end
           end
@@ -396,7 +449,9 @@ module qrd_tile_scheduler
             end
           end
           S_WAIT_P: begin
-            if (!inner_busy[c]) begin
+            if (scale_grant[c]) begin
+              state[c] <= S_WAIT_S;
+            end else if (!inner_open[c]) begin
               state[c] <= S_SCALE;
             end
           end
@@ -405,16 +460,16 @@ module qrd_tile_scheduler
               state[c] <= S_WAIT_S;
             end
           end
-          S_WAIT_S: begin
-            if (lane_grant[c] && last_beat[c]) begin
-              state[c] <= S_DRAIN;
+          S_WAIT_S, S_UPDATE: begin
+            if (update_end[c]) begin
+              if (drain_needed[c]) begin
+                state[c] <= S_DRAIN;
+              end else begin
+                state[c]      <= S_IDLE;
+                next_index[c] <= 5'(reflector[c]) + 5'd1;
+              end
             end else if (scale_ready[c]) begin
               state[c] <= S_UPDATE;
-            end
-          end
-          S_UPDATE: begin
-            if (lane_grant[c] && last_beat[c]) begin
-              state[c] <= S_DRAIN;
             end
           end
           S_DRAIN: begin
@@ -449,7 +504,7 @@ module qrd_tile_scheduler
             end
           end
           S_HOLD: begin
-            if (chain_free) begin
+            if (chain_take) begin
               state[c] <= S_SEND_BODY;
             end
           end
@@ -482,6 +537,20 @@ module qrd_tile_scheduler
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_inner <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        if (state[c] == S_IDLE) begin
+          hold_inner[c] <= hold_take[c];
+        end else if (state[c] != S_INNER) begin
+          hold_inner[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Job registers
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -492,6 +561,9 @@ module qrd_tile_scheduler
           if (own_column_index[c] == 5'd0) begin
             bank[c] <= pending_tag;
           end
+        end else if (hold_take[c]) begin
+          reflector[c] <= '0;
+          bank[c]      <= bank[COLUMN_A];
         end else begin
           reflector[c] <= front_index[c];
           bank[c]      <= front_tag[c];
@@ -538,6 +610,7 @@ module qrd_tile_scheduler
     issue_beat         = beat[winner];
     issue_row          = 4'(row_limit[winner]);
     issue_from_return  = winner == COLUMN_V;
+    issue_from_hold    = hold_inner[winner];
     issue_forward_slot = forward_slot[winner == COLUMN_B];
     issue_return_slot  = return_slot;
     issue_shift        = (state[winner] == S_WAIT_S) ? scale_shift : shift[winner];
@@ -638,7 +711,9 @@ module qrd_tile_scheduler
     scale_column = 2'(scale_winner);
     scale_bank   = bank[scale_winner];
     scale_row    = reflector[scale_winner];
-    if (head_arrival[scale_winner] && !front_head_valid[scale_winner]) begin
+    if (scale_winner == COLUMN_B && own_arrival) begin
+      scale_head = own_data;
+    end else if (head_arrival[scale_winner] && !front_head_valid[scale_winner]) begin
       scale_head = (scale_winner == COLUMN_V) ? return_arrival_head : forward_arrival_head;
     end else begin
       scale_head = front_head[scale_winner];
@@ -713,7 +788,6 @@ module qrd_tile_scheduler
   // Own reflector beats: body a stage after a norm beat or after the update
   // write-back, head when generated
   // ---------------------------------------------------------------------------
-  logic precompute;
   logic written_valid;
 
   // Body beats of the update leave a stage after the store write, from a
@@ -722,7 +796,16 @@ module qrd_tile_scheduler
                        & stage_energy[WRITE_STAGE+1];
 
   assign precompute = own_column_index[COLUMN_A] == 5'd0;
-  assign chain_take = state[COLUMN_A] == S_HOLD && chain_free;
+  // Reflector 0 leaves once the last chain is back and column 1 holds its
+  // inner product, which matters only for the first merge after reset.
+  assign chain_take = state[COLUMN_A] == S_HOLD && (chain_free || chain_done)
+                    && state[COLUMN_B] == S_SCALE && reflector[COLUMN_B] == 4'd0
+                    && bank[COLUMN_B] == bank[COLUMN_A];
+
+  // Column 1 takes the head of reflector 2t from the generator or the hold
+  // register, a cycle before the link register holds it.
+  assign own_arrival = own_valid & own_head & (own_index == reflector[COLUMN_B])
+                     & (own_tag == bank[COLUMN_B]);
   assign hold_body  = stage_valid[1] && stage_kind[1] == KIND_NORM && precompute;
   assign hold_head  = generate_done && generate_owner == 2'(COLUMN_A) && precompute;
 
@@ -773,6 +856,9 @@ module qrd_tile_scheduler
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Each check waits for $past(1'b1, 3), which holds it off from a random
+  // start until the tile's reset has arrived (see qrd_tile).
+  //
   // Cycles from the last update of a column, and from the head of the
   // reflector before, to the register edge that takes the column's own head
   localparam int G_BUDGET = 19;
@@ -808,13 +894,13 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 2; c++) begin : g_check
     head_within_update_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      (generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      ($past(1'b1, 3) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_update[c] <= 8'(G_BUDGET)
     ) else $error("column %0d head %0d cycles after its last update", c, since_update[c]);
 
     turnaround_within_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      (generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      ($past(1'b1, 3) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_head[c] <= turnaround_budget[c]
     ) else $error("column %0d turnaround of %0d cycles over %0d", c, since_head[c],
                   turnaround_budget[c]);
@@ -823,7 +909,7 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 3; c++) begin : g_order
     reflectors_in_order : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      (state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
+      ($past(1'b1, 3) && state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
        && !(c != COLUMN_V && next_index[c] == own_column_index[c])
        && !(c == COLUMN_V && next_index[c] == 5'd16))
         |-> 5'(front_index[c]) == next_index[c]
