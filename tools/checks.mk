@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : reset X and scan shift simulations
+# checks.mk : simulations and sessions of the project checks
 # =============================================================================
 
 SIM_EXE   ?= poppy
@@ -95,3 +95,22 @@ scan-shift:
 	else \
 	  echo "SCAN SHIFT FAIL, exit $$code, see $$log"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Flat block sessions
+# -----------------------------------------------------------------------------
+# $(call checks_session,SCRIPT,LOG): one place-and-route session on the flat
+# block. The script prints its own summary, so only the status is kept here.
+define checks_session
+$(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Gate-level bench
+# -----------------------------------------------------------------------------
+# $(call checks_gate_sim,FILES,PLUSARGS,LOG,TIME): the top-level bench on the
+# netlists, from X, with its wall time and peak memory written to TIME
+define checks_gate_sim
+/usr/bin/time -f '%e s, %M kB' -o $(4) $(CHECKS_SIM) -nospecify --cache $(dir $(3))cache \
+  --top cardoon_qrd_tb $(1) $(2) > $(3) 2>&1
+endef
