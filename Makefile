@@ -88,7 +88,7 @@ ci-early: ci-flow
 
 # The project's own simulations
 ci-checks: ci-flow
-	$(MAKE) reset-x scan-shift
+	$(MAKE) reset-x scan-shift checks-cases
 
 ci: ci-model ci-function ci-flow ci-early ci-checks
 

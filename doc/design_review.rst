@@ -159,12 +159,15 @@ The findings of the first review are listed below.
      - medium
      - The tile tested where it stands makes its gate-level runs simulate
        eight tile netlists, about 304,000 cells.
-     - Kept. Time and memory are measured at the first full pass, and a tile
-       bench that replays transactions from the reference model takes over if
-       they do not fit.
-     - The tile's gate-level function checks, with their time and memory
-       recorded in runs/.
-     - open
+     - Kept until measured. On the placed netlists (753,125 cells) each bench
+       run took 16 s to 46 s and 1.4 GB in the simulator from X, but the
+       random start of both_resets took 21 minutes and 11 GB, and Verilator's
+       build was stopped after 97 minutes at 10.4 GB. The sign-off set of 80
+       runs does not fit, so a tile bench that replays the reference model's
+       link transactions into one tile netlist takes over.
+     - make gate-sim-size and gate-sim-size-verilator, recorded in
+       runs/gate_sim_size.rst. The tile bench.
+     - run in place, does not fit; tile bench open
    * - DR-13
      - medium
      - Setting L by cell count could drop the rate to one merge in 832

@@ -18,6 +18,14 @@ RIGHT_PORTS = re.compile(r"^parent_")
 BOTTOM_PORTS = re.compile(r"^(ahb_|irq$|hclk$|hresetn$|scan_|test_mode$)")
 CORNER_PORTS = re.compile(r"^(clk|rst_n)$")
 
+# links that enter a tile on its left edge, and the one that enters on its right
+LINKS_RIGHTWARD = ("load", "refl", "unload")
+LINKS_LEFTWARD = ("ret",)
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SLVT_CAP = 0.35
+PIN_TOLERANCE = 0.001
+ROW_HEIGHT = 0.27
+
 
 # -----------------------------------------------------------------------------
 # LEF and DEF reading
@@ -36,7 +44,7 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pin_x": []}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pin_x": [], "pins": {}}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -49,6 +57,7 @@ def read_lefs(paths):
                     pin = "supply"
                 elif words[0] == "RECT" and pin not in (None, "supply"):
                     masters[name]["pin_x"].append(float(words[1]))
+                    masters[name]["pins"].setdefault(pin, tuple(float(w) for w in words[1:5]))
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin or (pin == "supply" and words[1] in ("VDD", "VSS")):
                         pin = None
@@ -76,7 +85,7 @@ def def_statements(path):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "wires": [], "dbu": 1000.0}
+    design = {"components": [], "pins": [], "wires": [], "rows": [], "dbu": 1000.0}
     section = None
     pin = None
     for statement in def_statements(path):
@@ -85,6 +94,9 @@ def read_def(path):
             continue
         if words[0] == "UNITS":
             design["dbu"] = float(words[3])
+        elif words[0] == "ROW" and len(words) >= 12:
+            x, y, count, step = (float(words[3]), float(words[4]), int(words[7]), float(words[11]))
+            design["rows"].append((x / design["dbu"], y / design["dbu"], count * step / design["dbu"]))
         elif words[0] == "DIEAREA":
             numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
             design["die"] = [n / design["dbu"] for n in numbers[:4]]
@@ -122,6 +134,117 @@ def read_def(path):
 
 
 # -----------------------------------------------------------------------------
+# Tile pins and cell shares
+# -----------------------------------------------------------------------------
+def placed_rect(component, master, rect):
+    """A LEF rectangle of a master in block coordinates, for upright orientations."""
+    width, height = master["size"]
+    x0, y0, x1, y1 = rect
+    orient = component["orient"]
+    if orient in ("S", "FN"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("S", "FS"):
+        y0, y1 = height - y1, height - y0
+    return (component["x"] + x0, component["y"] + y0, component["x"] + x1, component["y"] + y1)
+
+
+def link_pins(tile, master):
+    """Each link bit of a tile: (link, bit, input box, output box)."""
+    pins = master["pins"]
+    for name in sorted(pins):
+        match = re.match(r"^(\w+?)_in_(.+)$", name)
+        if not match or match.group(1) not in LINKS_RIGHTWARD + LINKS_LEFTWARD:
+            continue
+        link, bit = match.groups()
+        output = f"{link}_out_{bit}"
+        yield link, bit, placed_rect(tile, master, pins[name]), \
+            placed_rect(tile, master, pins[output]) if output in pins else None
+
+
+def check_tile_pins(tiles, masters, failures):
+    """Every link bit enters and leaves a tile at one height, on the edges that its direction needs."""
+    bits = off_height = off_edge = unmatched = 0
+    heights = {}
+    for tile in tiles:
+        master = masters[tile["master"]]
+        if tile["orient"] not in ("N", "S", "FN", "FS"):
+            failures.append(f"tile {tile['name']} is turned ({tile['orient']})")
+            continue
+        left, _, right, _ = placed_rect(tile, master, (0.0, 0.0) + master["size"])
+        found = 0
+        for link, bit, inside, outside in link_pins(tile, master):
+            if outside is None:
+                unmatched += 1
+                continue
+            found += 1
+            height = (inside[1] + inside[3]) / 2
+            heights[(tile["name"], link, bit)] = height
+            if abs((outside[1] + outside[3]) / 2 - height) > PIN_TOLERANCE:
+                off_height += 1
+            if link in LINKS_RIGHTWARD:
+                on_edges = abs(inside[0] - left) <= PIN_TOLERANCE and abs(outside[2] - right) <= PIN_TOLERANCE
+            else:
+                on_edges = abs(inside[2] - right) <= PIN_TOLERANCE and abs(outside[0] - left) <= PIN_TOLERANCE
+            if not on_edges:
+                off_edge += 1
+        if not found:
+            failures.append(f"tile {tile['name']} has no link pins in its LEF")
+        bits += found
+    if off_height:
+        failures.append(f"{off_height} link bits enter and leave a tile at different heights")
+    if off_edge:
+        failures.append(f"{off_edge} link bits have a pin off the edge that their direction needs")
+    if unmatched:
+        failures.append(f"{unmatched} link inputs have no matching output")
+
+    # A hop runs straight when the bit stands at one height in both tiles.
+    hops = crooked = 0
+    for left, right in zip(tiles, tiles[1:]):
+        for (name, link, bit), height in heights.items():
+            if name == right["name"] and (left["name"], link, bit) in heights:
+                hops += 1
+                if abs(heights[(left["name"], link, bit)] - height) > PIN_TOLERANCE:
+                    crooked += 1
+    if crooked:
+        failures.append(f"{crooked} of {hops} hops between neighbouring tiles are not straight")
+    print(f"tile pins    {bits} link bits on {len(tiles)} tiles, {off_height} off height, {off_edge} off their edge")
+    print(f"hops         {hops} between neighbouring tiles, {crooked} not straight")
+
+
+def slvt_share(components):
+    """SLVT cells and all cells, taps and fillers left out."""
+    cells = [c for c in components if not PHYSICAL_ONLY.match(c["master"])]
+    return sum(1 for c in cells if c["master"].endswith("_ASAP7_75t_SL")), len(cells)
+
+
+def check_tile_level(tile_def, masters, tile_count, top_cells, failures):
+    """Utilization and SLVT share of the tile, and the SLVT share of the block."""
+    design = read_def(tile_def)
+    missing = sorted({c["master"] for c in design["components"] if c["master"] not in masters})
+    if missing or not design["rows"]:
+        failures.append(f"tile DEF {tile_def} cannot be measured: "
+                        + (f"no LEF for {' '.join(missing[:3])}" if missing else "no rows"))
+        return
+    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in design["components"])
+    x_low = min(row[0] for row in design["rows"])
+    x_high = max(row[0] + row[2] for row in design["rows"])
+    y_low = min(row[1] for row in design["rows"])
+    y_high = max(row[1] for row in design["rows"]) + ROW_HEIGHT
+    utilization = area / ((x_high - x_low) * (y_high - y_low))
+
+    tile_slvt, tile_cells = slvt_share(design["components"])
+    top_slvt, top_count = slvt_share(top_cells)
+    block_slvt = tile_count * tile_slvt + top_slvt
+    block_cells = tile_count * tile_cells + top_count
+    print(f"tile util    {100 * utilization:.1f} % (cells over core)")
+    for level, slvt, cells in (("tile", tile_slvt, tile_cells), ("block", block_slvt, block_cells)):
+        share = slvt / cells if cells else 1.0
+        print(f"SLVT {level:<7} {slvt} of {cells} cells ({100 * share:.1f} %)")
+        if share > SLVT_CAP:
+            failures.append(f"SLVT share of the {level} {100 * share:.1f} % over {100 * SLVT_CAP:.0f} %")
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 def main():
@@ -129,6 +252,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--top-layer", default="M7")
+    parser.add_argument("--tile-def", help="placed or routed tile DEF, for the tile and block figures")
     args = parser.parse_args()
 
     masters, layers = read_lefs(args.lef_files)
@@ -261,6 +385,13 @@ def main():
     print(f"SRAMs        {len(rams)} ({ram_area:.0f} um2)")
     print(f"utilization  {100 * (cell_area + ram_area) / top_area:.1f} %")
     print(f"channels     {len(channels)}, {len(in_channels)} cells in them")
+    check_tile_pins(tiles, masters, failures)
+    top_slvt, top_cells = slvt_share(cells)
+    print(f"SLVT top     {top_slvt} of {top_cells} cells ({100 * top_slvt / max(top_cells, 1):.1f} %)")
+    if top_cells and top_slvt / top_cells > SLVT_CAP:
+        failures.append(f"SLVT share of the top {100 * top_slvt / top_cells:.1f} % over {100 * SLVT_CAP:.0f} %")
+    if args.tile_def:
+        check_tile_level(args.tile_def, masters, len(tiles), cells, failures)
 
     for failure in failures:
         print("FAIL " + failure)
