@@ -29,9 +29,16 @@ R7    5fe487e      tile    placement       -108.0    -208.0     --        --    
 R8    0d08ec4      block   RTL bench       --        --         --        --        --     --           this table
 R9    fa97506      tile    global route    -323      --         -14.5     23,869    --     --           tile_first_route.rst
 R10   5fe487e      top     global route    -287.0    -22.7      --        0         --     3,441        doc/floorplan.rst
+R11   ea16e72      tile    detailed route  --        --         --        0         21,259 --           tile_route_utilization.rst
+R12   ea16e72      tile    detailed route  --        --         --        0         6,493  --           tile_route_utilization.rst
+R13   ea16e72      tile    detailed route  -249.2    -653.7     -25.7     0         0      15,886       tile_route_utilization.rst
+R14   6c4e591      tile    ECO, GDS        -249.2    -665.7     1.0       0         0      15,886       this table
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
+R11 to R14 ran the RTL of ea16e72; R11 to R13 differ only in the tile's
+utilization (0.56, 0.50, 0.44). R13 and R14 give slack after routing with the
+router's extraction, and hold at FF.
 R9 ran on the RTL of 0d08ec4's working copy; its hold figure is at the FF
 corner after global route.
 
@@ -78,3 +85,33 @@ in the cycles before the synchronized reset arrives.
    workload: 40 assertion failures; FIGURE merge_cycles 496 BENCH PASS
    cases: 128 assertion failures; BENCH PASS
    both: 36 assertion failures; BENCH PASS
+
+R14 is the whole tile flow of 6c4e591 from synthesis to GDS, on the RTL of
+ea16e72, in a clean build at four threads (the router pinned at six). It
+repeated R13's route violation for violation (the same counts after each of
+the router's iterations) and then ran the ECO stage, which resized three
+cells and cleared the FF hold miss, the final stage, the three timing views,
+the GDS merge and the picture. The route check listed the setup misses
+against ``tile_routed_wns`` and passed, and the final netlist was proved
+equal to the RTL.
+
+.. code-block:: text
+
+   drc_violations 0
+   unrouted_nets 0
+   setup_wns_ps_slow -249.2
+   hold_wns_ps_slow 9.4
+   setup_wns_ps_fast -59.7
+   hold_wns_ps_fast 1.0
+   Verdict: EQUIVALENT (exit 0)
+
+==========  =======
+Stage       Time
+==========  =======
+place       128 s
+cts         92 s
+route       1,152 s
+eco         116 s
+views       68 s
+gds         41 s
+==========  =======
