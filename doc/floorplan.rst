@@ -177,7 +177,9 @@ M5     vertical     0.12    2.16     over each SRAM
 M6     horizontal   0.288   5.4      over each SRAM
 =====  ===========  ======  =======  =====================================
 
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+The block's M5 and M6 straps stop 0.5 um short of every tile, because a
+strap that ended nearer broke the M6 spacing to the tile's obstruction. The
+vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default arrays break the ASAP7 via spacing rules above
 M6. Every strap of VDD and VSS is connected. Static IR drop has not been
 analysed yet (the tile has no power figure).
@@ -237,7 +239,7 @@ On the tile abstract the margin at tile 0's lower-left corner is about one or
 two tracks. Tie cells per load, a cell-free gap at the corner, a strip of
 17 um or 20 um, and placement targets of 0.5 and 0.7 each gave between 0 and
 7 tracks of overflow, mostly at that corner and depending on the placement,
-so none of them was kept. Detailed routing of the top has not been run.
+so none of them was kept.
 
 6.1 Outline on the regrown tile
 -------------------------------
@@ -248,22 +250,94 @@ so the placed tile lands at 68% and its abstract grows to 86.13 um by
 tile 0's lower-left corner (27 wires for 26 tracks), in the same gcell as
 run R4. The least strip was raised to 17.28 um, which adds horizontal tracks
 under tile 0 for the nets that cross from the left end to the strip, and the
-global route then ends with no overflow. The outline that follows is listed
-below, from the top's check of that run. The tables of sections 2 and 3 show
-the derivation at the earlier tile size.
+global route of the placed top then ends with no overflow.
+
+The clock tree, the hold buffers at the SRAM inputs and the scan chains add
+wires across the same corner. After the tree, a global route with a quarter
+of every layer held back overflowed by one track in two or three gcells just
+left of tile 0 (x = 33.6 um, y = 13 to 18 um), with a strip of 17.28 um and
+again with 18.72 um. The strip is kept at 18.72 um, and both global routes
+now hold back a fifth of each layer and 15% of M2, with which they end
+without overflow.
+The outline that follows is listed below, from the top's check of the placed
+run. The tables of sections 2 and 3 show the derivation at the earlier tile
+size.
 
 =======================  ============================  ==========
 Item                     Value                         Target
 =======================  ============================  ==========
-outline                  792.126 x 274.860 um          --
-aspect (width:height)    2.88                          about 2.5
-strip                    17.28 um                      --
-top utilization          23.9% (3,441 + 4,213 um2      62%
-                         over 31,968 um2)
+outline                  792.126 x 276.480 um          --
+aspect (width:height)    2.87                          about 2.5
+strip                    18.72 um                      --
+top utilization          25.3% (4,197 + 4,213 um2      62%
+                         over 33,251 um2)
 global route overflow    0 on every layer              0
 =======================  ============================  ==========
 
-7. Checks
+7. Clock tree
+=============
+
+The ``clk`` pin is at the lower-left corner. A trunk of buffers runs from it
+along the middle of the strip to the middle of the tile row, with a repeater
+every 90 um. There the tree splits into the tile branch and three register
+branches. The tile branch is symmetric: one buffer at the middle of the row
+drives two, four and then eight buffers, each above the middle of its group
+of tiles, the last beside each tile's clock pin, with repeaters on the
+longer runs. The register branches run along the trunk's line to the middle
+of the left end, the strip and the right end, where the tree builder grows a
+local tree for each, and one for each clock gate. The trunk and all branch
+wires are routed on M6 and M7.
+
+The SRAM clock pins are kept off the tree builder, which would otherwise put
+them on a macro tree of their own. Each SRAM is joined to the leaf net of
+the register nearest its clock pin. Each clock gate is moved up its local
+tree by the latency of its own tree, so that the registers behind it arrive
+with the others.
+
+The tile's registers lie the tile's own insertion behind its clock pin
+(249.8 ps at SS and 172.4 ps at FF, from the tile's clock tree). Delay
+buffers are put in front of the earlier of the register branches and the
+tile branch until the two means lie within 12 ps, after the three register
+branches have been brought within 15 ps of each other. The figures are
+listed below for the routed run, from extraction.
+
+============================================  ===========  ===========  ==========
+Figure                                        SS           FF           Target
+============================================  ===========  ===========  ==========
+top registers, mean                           523.2 ps     354.1 ps     --
+tile clock pins                               313 to 315   216 to 218   --
+tile registers, mean                          562.9 ps     388.5 ps     --
+insertion, pin to any register                595.7 ps     397.1 ps     650 ps
+skew over all registers                       106.6 ps     66.9 ps      120 ps
+neighbouring tile clock pins                  4.7 ps       4.4 ps       30 ps
+============================================  ===========  ===========  ==========
+
+Until the tile's timing views exist the tile's insertion is the figure
+above, and neither the hops nor the top's paths into and out of the tiles
+are timed.
+
+8. Scan chains
+==============
+
+The top's flops are swapped for their scan twins after the floorplan and
+stitched after global placement, each chain within one clock. Chains 32 to
+34 are on ``clk`` and cut by x into three equal parts, from the left end to
+the right end. Chain 35 holds every ``hclk`` flop. Each chain runs out from its ports
+in the middle of the bottom edge along every other upright lane of 5 um and
+back along the others, so that both its ends lie near its ports, because the
+scan ports are also timed in functional mode. No chain ends on the first
+stage of a synchronizer. The lengths are listed below.
+
+=====  =====  ================================  ======
+Chain  Clock  Flops                             Length
+=====  =====  ================================  ======
+32     clk    left end and the strip's start    1,704
+33     clk    middle of the strip               1,705
+34     clk    end of the strip and right end    1,705
+35     hclk   register file and crossings       246
+=====  =====  ================================  ======
+
+9. Checks
 =========
 
 A placed DEF of the top is checked against the rules below. The check fails

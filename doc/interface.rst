@@ -228,8 +228,8 @@ LAST_MERGE 25:24  HEADROOM          its headroom g
 =========  =====  ================  ===============================================
 
 STATUS reads 0x0000_0001 while the compute domain is in reset and 0 after it,
-until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change when
-the last beat of a parent problem is transferred. An all-zero result, whose
+until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change in
+the ``clk`` cycle after the last beat of a parent problem is transferred. An all-zero result, whose
 exponent is -32 by rule, does not set EXP_OVERFLOW.
 
 4.4 Crossing rules

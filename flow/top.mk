@@ -1,12 +1,15 @@
 # =============================================================================
-# top.mk : top flow from synthesis to global route
+# top.mk : top flow from synthesis to GDS
 # =============================================================================
 
 TOP_BUILD   := $(BUILD)/cardoon_qrd
 TOP_SDC     := constraints/cardoon_qrd_func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
-TOP_SETUP   := flow/top/setup.tcl flow/common/platform.tcl
+TOP_SETUP   := flow/top/setup.tcl flow/common/platform.tcl flow/common/reports.tcl flow/common/scan.tcl
+TOP_TIMING  := $(TOP_SETUP) flow/tile/corners.tcl flow/top/clock_figures.tcl flow/common/vt_share.tcl \
+               constraints/cardoon_qrd_shift.sdc
 TOP_REPORTS := $(TOP_BUILD)/reports
+PYTHON_EXE  ?= python3
 
 # The tile's own abstract replaces the planned one as soon as the tile flow
 # has written it.
@@ -17,7 +20,11 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)
 
-export TOP_BUILD TOP_NETLIST TILE_LEF TOP_SDC
+# Routed tile views, read by the later stages wherever they exist
+TILE_VIEW_DIR := $(BUILD)/qrd_tile
+TILE_GDS      := $(TILE_VIEW_DIR)/final.gds
+
+export TOP_BUILD TOP_NETLIST TILE_LEF TOP_SDC TILE_VIEW_DIR
 
 # -----------------------------------------------------------------------------
 # Stamps
@@ -39,6 +46,21 @@ $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.sum FORCE
 
 $(TOP_BUILD)/groute.sum: $(TOP_BUILD)/place.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/groute.tcl $(TOP_SETUP))
+
+$(TOP_BUILD)/tile_views.sum: FORCE
+	@$(call content_stamp,$@,$(wildcard $(TILE_VIEW_DIR)/qrd_tile_*.lib) flow/top/cts.tcl)
+
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum $(TOP_BUILD)/tile_views.sum FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/cts.tcl $(TOP_TIMING))
+
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
+	@$(call content_stamp,$@,$< flow/top/route.tcl $(TOP_TIMING))
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.sum FORCE
+	@$(call content_stamp,$@,$< flow/top/final.tcl $(TOP_TIMING))
+
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/top/gds.py $(wildcard $(TILE_GDS)))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -62,6 +84,34 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum | $(TOP_BUILD)/pdn.odb
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sum | $(TOP_BUILD)/place.odb
 	@$(call timed,$(TOP_BUILD),groute,$(call run_pnr,flow/top/groute.tcl,$(TOP_BUILD)/logs/groute.log))
 
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum | $(TOP_BUILD)/place.odb
+	@$(call timed,$(TOP_BUILD),cts,$(call run_pnr,flow/top/cts.tcl,$(TOP_BUILD)/logs/cts.log))
+
+# The per-layer overflow table is taken from the log whether or not the
+# route closed.
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.odb
+	@mkdir -p $(TOP_REPORTS); \
+	$(call timed,$(TOP_BUILD),route,( $(call run_pnr,flow/top/route.tcl,$(TOP_BUILD)/logs/route.log) )); \
+	status=$$?; \
+	$(call pnr_congestion_table,$(TOP_BUILD)/logs/route.log) > $(TOP_REPORTS)/route_groute_layers.txt; \
+	exit $$status
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum | $(TOP_BUILD)/route.odb
+	@$(call timed,$(TOP_BUILD),final,$(call run_pnr,flow/top/final.tcl,$(TOP_BUILD)/logs/final.log))
+
+# The tile's own GDS goes in with the cells. The kit ships the SRAM as a
+# black box with no layout, so it keeps its LEF view. Until the routed tile
+# exists the merge stops, because an empty tile would pass for a real one.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum | $(TOP_BUILD)/final.odb
+	@test -f $(TILE_GDS) || { echo "top-gds: no tile GDS at $(TILE_GDS)"; exit 1; }
+	@$(call timed,$(TOP_BUILD),gds,$(PYTHON_EXE) flow/top/gds.py \
+	    --def $(TOP_BUILD)/final.def --top cardoon_qrd --out $@ \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TOP_LEFS) \
+	    --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS) \
+	    --black-box 'fakeram_*' \
+	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; })
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
@@ -77,6 +127,11 @@ $(TOP_REPORTS)/check_top.txt: $(TOP_BUILD)/place.odb flow/top/check_top.py
 	mkdir -p $(TOP_REPORTS)
 	python3 flow/top/check_top.py $(TOP_BUILD)/place.def $(TOP_LEFS) > $@.new; \
 	    status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+$(TOP_REPORTS)/final.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
+	mkdir -p $(TOP_REPORTS)
+	IMAGE_DEF=$(abspath $(TOP_BUILD)/final.def) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/logs/image_final.log 2>&1
 
 $(TOP_REPORTS)/groute.png: $(TOP_BUILD)/groute.odb flow/top/image.tcl
 	mkdir -p $(TOP_REPORTS)
@@ -99,6 +154,12 @@ top-place:     $(TOP_BUILD)/place.odb
 top-check:     $(TOP_REPORTS)/check_top.txt
 top-groute:    $(TOP_REPORTS)/groute_layers.txt top-check
 top-image:     $(TOP_REPORTS)/groute.png
+top-cts:       $(TOP_BUILD)/cts.odb
+top-route:     $(TOP_BUILD)/route.odb
+top-final:     $(TOP_BUILD)/final.odb
+top-gds:       $(TOP_BUILD)/final.gds
+top-final-image: $(TOP_REPORTS)/final.png
 .PHONY: readme-image
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
+        top-cts top-route top-final top-gds top-final-image

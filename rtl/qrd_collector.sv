@@ -57,20 +57,20 @@ module qrd_collector
   // ---------------------------------------------------------------------------
   // Unload register
   // ---------------------------------------------------------------------------
-  logic                     word_valid;
-  logic [7:0]               word_addr;
-  logic [63:0]              word_data;
-  logic                     word_sat;
+  logic                     arrive_valid;
+  logic [7:0]               arrive_addr;
+  logic [63:0]              arrive_data;
+  logic                     arrive_sat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
+      arrive_valid <= 1'b0;
     end else begin
-      word_valid <= unload_valid;
+      arrive_valid <= unload_valid;
     end
-    word_addr <= unload_addr;
-    word_data <= unload_data;
-    word_sat  <= unload_sat;
+    arrive_addr <= unload_addr;
+    arrive_data <= unload_data;
+    arrive_sat  <= unload_sat;
   end
 
   // ---------------------------------------------------------------------------
@@ -89,7 +89,46 @@ module qrd_collector
   logic                         last_word;
   logic [14:0]                  magnitude_next;
 
-  assign word_buffer = write_select ^ received[write_select][word_addr];
+  // The address is looked up in both buffers one cycle ahead. The word ahead
+  // of it updates the buffers only at the end of that cycle, so its own mark
+  // (or the clearing of its buffer on the last word) is applied here.
+  logic                         word_valid;
+  logic [7:0]                   word_addr;
+  logic [63:0]                  word_data;
+  logic                         word_sat;
+  logic [1:0]                   word_held;
+  logic                         word_same;
+  logic                         ahead_buffer;
+  logic                         ahead_last;
+  logic [1:0]                   held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= arrive_valid;
+    end
+    word_addr    <= arrive_addr;
+    word_data    <= arrive_data;
+    word_sat     <= arrive_sat;
+    word_held[0] <= received[0][arrive_addr];
+    word_held[1] <= received[1][arrive_addr];
+    word_same    <= word_valid & (arrive_addr == word_addr);
+    ahead_buffer <= word_buffer;
+    ahead_last   <= last_word;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (ahead_last && (ahead_buffer == 1'(b))) begin
+        held[b] = 1'b0;
+      end else begin
+        held[b] = word_held[b] | (word_same & (ahead_buffer == 1'(b)));
+      end
+    end
+  end
+
+  assign word_buffer = write_select ^ held[write_select];
   assign last_word   = word_valid & (word_count[word_buffer] == 8'(LAST_WORD));
 
   always_comb begin
@@ -477,13 +516,16 @@ module qrd_collector
   logic [64:0] queue_in;
   logic        queue_pop;
   logic        transfer;
+  logic        skid_valid;
+  logic [64:0] skid_beat;
+  logic        port_free;
 
   assign header_push = (state == HEADER) & (queue_credit != 6'd0);
   assign queue_push  = header_push | shift_valid[1];
   assign queue_in    = header_push ? {1'b0, 32'd0, buffer_index[read_select], 10'd0, header_exponent}
                                    : {shift_last[1], shifted_data};
   assign transfer    = parent_valid & parent_ready;
-  assign queue_pop   = (queue_count != 3'd0) & (~parent_valid | parent_ready);
+  assign queue_pop   = (queue_count != 3'd0) & ~skid_valid;
 
   logic queue_clk;
 
@@ -520,31 +562,42 @@ module qrd_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parent_valid <= 1'b0;
-    end else if (queue_pop) begin
-      parent_valid <= 1'b1;
-    end else if (transfer) begin
-      parent_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      parent_data <= queue_slot[queue_read][63:0];
-    end
-  end
+  // parent_ready reaches only the port and skid registers. The queue pops
+  // into whichever is free, so a beat that the port cannot take waits in the
+  // skid register.
+  assign port_free = ~parent_valid | parent_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parent_last <= 1'b0;
+      parent_valid <= 1'b0;
+      parent_last  <= 1'b0;
+      skid_valid   <= 1'b0;
+    end else if (port_free) begin
+      parent_valid <= skid_valid | queue_pop;
+      parent_last  <= skid_valid ? skid_beat[64] : queue_slot[queue_read][64];
+      skid_valid   <= 1'b0;
     end else if (queue_pop) begin
-      parent_last <= queue_slot[queue_read][64];
+      skid_valid   <= 1'b1;
     end
   end
 
-  assign last_sent = transfer & parent_last;
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      parent_data <= skid_valid ? skid_beat[63:0] : queue_slot[queue_read][63:0];
+    end
+    if (!port_free && queue_pop) begin
+      skid_beat <= queue_slot[queue_read];
+    end
+  end
+
+  // The end of a problem is acted on one cycle after its last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_sent <= 1'b0;
+    end else begin
+      last_sent <= transfer & parent_last;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Merge sent
@@ -581,24 +634,35 @@ module qrd_collector
     end
   end
 
-  assign busy = (|ready) | (|received) | (state != IDLE);
+  // Status only, so the wide OR over the buffers is registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|ready) | (|received) | (state != IDLE) | arrive_valid | word_valid;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // From a random start the synchronized reset reaches these registers only at
+  // the third edge. A two-state simulation reads the sampled history as 0
+  // before the second edge, so $past(1'b1, 2) holds each check off until then
+  // and changes nothing once the clock has run two edges.
   no_beat_in_reset: assert property (@(posedge clk) !rst_n |=> !parent_valid);
   unload_into_free_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    word_valid |-> !ready[word_buffer]);
+    $past(1'b1, 2) && word_valid |-> !ready[word_buffer]);
   merges_finish_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    last_word |-> (word_buffer == write_select));
+    $past(1'b1, 2) && last_word |-> (word_buffer == write_select));
   no_read_write_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(word_valid && read_issue && (word_buffer == read_select)));
+    $past(1'b1, 2) |-> !(word_valid && read_issue && (word_buffer == read_select)));
   // The bound is checked as its reset value and its step, which together hold
   // it on every cycle after reset but say nothing about a start before it.
   entry_queue_empty_at_reset: assert property (@(posedge clk) rst_n === 1'b0 |=> entry_count == '0);
   entry_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    entry_count <= 5'(ENTRY_SLOTS) |=> entry_count <= 5'(ENTRY_SLOTS));
+    $past(1'b1, 2) && (entry_count <= 5'(ENTRY_SLOTS)) |=> entry_count <= 5'(ENTRY_SLOTS));
   parent_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    parent_valid && !parent_ready |=> parent_valid && $stable(parent_data) && $stable(parent_last));
+    $past(1'b1, 2) && parent_valid && !parent_ready |=> parent_valid && $stable(parent_data) && $stable(parent_last));
 
 endmodule

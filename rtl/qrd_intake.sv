@@ -259,11 +259,9 @@ module qrd_intake
   end
 
   // ---------------------------------------------------------------------------
-  // Statistics stage 2: entry energies
+  // Statistics stage 2: squares of the parts
   // ---------------------------------------------------------------------------
   logic [3:0][31:0] square;
-  logic [31:0]      energy_low;
-  logic [31:0]      energy_high;
   logic             stage2_valid;
   logic             stage2_first;
   logic             stage2_end_low;
@@ -271,17 +269,12 @@ module qrd_intake
   logic             stage2_complete;
   logic             stage2_buffer;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      square[p] = 32'($signed({square_high[p], 16'd0}))
-                + 32'($signed({square_cross[p], 9'd0}))
-                + 32'(square_low[p]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    energy_low      <= square[0] + square[1];
-    energy_high     <= square[2] + square[3];
+    for (int p = 0; p < 4; p++) begin
+      square[p] <= 32'($signed({square_high[p], 16'd0}))
+                 + 32'($signed({square_cross[p], 9'd0}))
+                 + 32'(square_low[p]);
+    end
     stage2_first    <= stage1_first;
     stage2_end_low  <= stage1_end_low;
     stage2_end_high <= stage1_end_high;
@@ -299,65 +292,133 @@ module qrd_intake
   end
 
   // ---------------------------------------------------------------------------
-  // Statistics stage 3: column sums
+  // Statistics stage 3: entry energies
+  // ---------------------------------------------------------------------------
+  logic [31:0]      energy_low;
+  logic [31:0]      energy_high;
+  logic             stage3_valid;
+  logic             stage3_first;
+  logic             stage3_end_low;
+  logic             stage3_end_high;
+  logic             stage3_complete;
+  logic             stage3_buffer;
+
+  always_ff @(posedge clk) begin
+    energy_low      <= square[0] + square[1];
+    energy_high     <= square[2] + square[3];
+    stage3_first    <= stage2_first;
+    stage3_end_low  <= stage2_end_low;
+    stage3_end_high <= stage2_end_high;
+    stage3_buffer   <= stage2_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid    <= 1'b0;
+      stage3_complete <= 1'b0;
+    end else begin
+      stage3_valid    <= stage2_valid;
+      stage3_complete <= stage2_complete;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Statistics stage 4: sum of the beat
+  // ---------------------------------------------------------------------------
+  logic [31:0]      pair_low;
+  logic [31:0]      pair_high;
+  logic [32:0]      pair_sum;
+  logic             stage4_valid;
+  logic             stage4_first;
+  logic             stage4_end_low;
+  logic             stage4_end_high;
+  logic             stage4_complete;
+  logic             stage4_buffer;
+
+  always_ff @(posedge clk) begin
+    pair_low        <= energy_low;
+    pair_high       <= energy_high;
+    pair_sum        <= 33'(energy_low) + 33'(energy_high);
+    stage4_first    <= stage3_first;
+    stage4_end_low  <= stage3_end_low;
+    stage4_end_high <= stage3_end_high;
+    stage4_buffer   <= stage3_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid    <= 1'b0;
+      stage4_complete <= 1'b0;
+    end else begin
+      stage4_valid    <= stage3_valid;
+      stage4_complete <= stage3_complete;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Statistics stage 5: column sums
   // ---------------------------------------------------------------------------
   logic [ENERGY_W-1:0] column_sum;
   logic [ENERGY_W-1:0] column_base;
+  logic [ENERGY_W-1:0] column_added;
   logic [ENERGY_W-1:0] column_done;
   logic                column_done_valid;
-  logic                stage3_first;
-  logic                stage3_complete;
-  logic                stage3_buffer;
+  logic                stage5_first;
+  logic                stage5_complete;
+  logic                stage5_buffer;
 
-  assign column_base = stage2_first ? '0 : column_sum;
+  // A column that ends on the low entry takes only that entry's energy, and
+  // the high entry starts the next column.
+  assign column_base  = stage4_first ? '0 : column_sum;
+  assign column_added = column_base + (stage4_end_low ? ENERGY_W'(pair_low) : ENERGY_W'(pair_sum));
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      if (stage2_end_low) begin
-        column_done <= column_base + ENERGY_W'(energy_low);
-        column_sum  <= ENERGY_W'(energy_high);
-      end else if (stage2_end_high) begin
-        column_done <= column_base + ENERGY_W'(energy_low) + ENERGY_W'(energy_high);
+    if (stage4_valid) begin
+      if (stage4_end_low) begin
+        column_done <= column_added;
+        column_sum  <= ENERGY_W'(pair_high);
+      end else if (stage4_end_high) begin
+        column_done <= column_added;
         column_sum  <= '0;
       end else begin
-        column_sum  <= column_base + ENERGY_W'(energy_low) + ENERGY_W'(energy_high);
+        column_sum  <= column_added;
       end
     end
-    stage3_first  <= stage2_first;
-    stage3_buffer <= stage2_buffer;
+    stage5_first  <= stage4_first;
+    stage5_buffer <= stage4_buffer;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_done_valid <= 1'b0;
-      stage3_complete   <= 1'b0;
+      stage5_complete   <= 1'b0;
     end else begin
-      column_done_valid <= stage2_valid & (stage2_end_low | stage2_end_high);
-      stage3_complete   <= stage2_complete;
+      column_done_valid <= stage4_valid & (stage4_end_low | stage4_end_high);
+      stage5_complete   <= stage4_complete;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Statistics stage 4: largest column energy
+  // Statistics stage 6: largest column energy
   // ---------------------------------------------------------------------------
   logic [ENERGY_W-1:0] energy_max;
-  logic                stage4_complete;
-  logic                stage4_buffer;
+  logic                stage6_complete;
+  logic                stage6_buffer;
 
   always_ff @(posedge clk) begin
     if (column_done_valid) begin
-      if (stage3_first || (column_done > energy_max)) begin
+      if (stage5_first || (column_done > energy_max)) begin
         energy_max <= column_done;
       end
     end
-    stage4_buffer <= stage3_buffer;
+    stage6_buffer <= stage5_buffer;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage4_complete <= 1'b0;
+      stage6_complete <= 1'b0;
     end else begin
-      stage4_complete <= stage3_complete;
+      stage6_complete <= stage5_complete;
     end
   end
 
@@ -393,8 +454,8 @@ module qrd_intake
       buffer_sign_bits[stage1_buffer] <= sign_bits;
       buffer_zero[stage1_buffer]      <= ~nonzero_bits;
     end
-    if (stage4_complete) begin
-      buffer_energy[stage4_buffer] <= energy_max;
+    if (stage6_complete) begin
+      buffer_energy[stage6_buffer] <= energy_max;
     end
   end
 
@@ -412,7 +473,7 @@ module qrd_intake
           if (complete_now && (write_select == 1'(b))) begin
             claimed[b] <= 1'b1;
           end
-          if (stage4_complete && (stage4_buffer == 1'(b))) begin
+          if (stage6_complete && (stage6_buffer == 1'(b))) begin
             full[b] <= 1'b1;
           end
         end
@@ -458,10 +519,14 @@ module qrd_intake
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // From a random start the synchronized reset reaches these registers only at
+  // the third edge. A two-state simulation reads the sampled history as 0
+  // before the second edge, so $past(1'b1, 2) holds each check off until then
+  // and changes nothing once the clock has run two edges.
   no_beat_in_reset: assert property (@(posedge clk) !rst_n |=> !child_ready);
   no_read_write_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(beat_write && read_enable && (beat_buffer == read_select)));
+    $past(1'b1, 2) |-> !(beat_write && read_enable && (beat_buffer == read_select)));
   release_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    head_release |-> head_valid);
+    $past(1'b1, 2) && head_release |-> head_valid);
 
 endmodule

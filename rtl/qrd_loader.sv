@@ -291,9 +291,13 @@ module qrd_loader
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // From a random start the synchronized reset reaches these registers only at
+  // the third edge. A two-state simulation reads the sampled history as 0
+  // before the second edge, so $past(1'b1, 2) holds each check off until then
+  // and changes nothing once the clock has run two edges.
   start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    start_request |-> (state == IDLE) && !load_request);
+    $past(1'b1, 2) && start_request |-> (state == IDLE) && !load_request);
   load_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    load_request |-> (state == IDLE));
+    $past(1'b1, 2) && load_request |-> (state == IDLE));
 
 endmodule

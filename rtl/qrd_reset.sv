@@ -28,7 +28,15 @@ module qrd_reset
     .q   (compute_sync)
   );
 
-  assign compute_rst_n = test_mode ? rst_n : compute_sync;
+  // Test mode hands the reset to its port. Each leg is a kept net of its own,
+  // so that case analysis on test_mode removes the port from the functional
+  // reset. A plain multiplexer was built with a consensus term that kept it.
+  (* keep *) logic compute_from_port;
+  (* keep *) logic compute_from_sync;
+
+  assign compute_from_port = test_mode & rst_n;
+  assign compute_from_sync = ~test_mode & compute_sync;
+  assign compute_rst_n     = compute_from_port | compute_from_sync;
 
   // ---------------------------------------------------------------------------
   // One reset register per tile
@@ -39,7 +47,12 @@ module qrd_reset
     tile_reset_q <= {TILES{compute_rst_n}};
   end
 
-  assign tile_rst_n = test_mode ? {TILES{rst_n}} : tile_reset_q;
+  (* keep *) logic [TILES-1:0] tile_from_port;
+  (* keep *) logic [TILES-1:0] tile_from_register;
+
+  assign tile_from_port     = {TILES{test_mode & rst_n}};
+  assign tile_from_register = {TILES{~test_mode}} & tile_reset_q;
+  assign tile_rst_n         = tile_from_port | tile_from_register;
 
   // ---------------------------------------------------------------------------
   // Each reset seen from the other domain
@@ -66,7 +79,16 @@ module qrd_reset
     .q   (compute_in_hclk_sync)
   );
 
-  assign ahb_reset_in_clk      = test_mode ? ~hresetn : ~ahb_sync;
-  assign compute_reset_in_hclk = test_mode ? ~rst_n : ~compute_in_hclk_sync;
+  (* keep *) logic ahb_from_port;
+  (* keep *) logic ahb_from_sync;
+  (* keep *) logic compute_in_hclk_from_port;
+  (* keep *) logic compute_in_hclk_from_sync;
+
+  assign ahb_from_port             = test_mode & ~hresetn;
+  assign ahb_from_sync             = ~test_mode & ~ahb_sync;
+  assign ahb_reset_in_clk          = ahb_from_port | ahb_from_sync;
+  assign compute_in_hclk_from_port = test_mode & ~rst_n;
+  assign compute_in_hclk_from_sync = ~test_mode & ~compute_in_hclk_sync;
+  assign compute_reset_in_hclk     = compute_in_hclk_from_port | compute_in_hclk_from_sync;
 
 endmodule

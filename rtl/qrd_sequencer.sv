@@ -38,7 +38,8 @@ module qrd_sequencer
     PAIR   = 3'd0,
     SETTLE = 3'd1,
     LOAD   = 3'd2,
-    START  = 3'd3
+    START  = 3'd3,
+    RENEW  = 3'd4
   } state_t;
 
   state_t              state;
@@ -51,7 +52,12 @@ module qrd_sequencer
   logic                start_now;
   logic                load_now;
 
-  assign difference = head_index[0] - head_index[1];
+  // The index difference is registered, so after a release the heads are
+  // compared again only once it has been taken from the new heads (RENEW).
+  always_ff @(posedge clk) begin
+    difference <= head_index[0] - head_index[1];
+  end
+
   assign both_valid = head_valid[0] & head_valid[1];
   assign load_now   = (state == PAIR) & both_valid & (difference == '0) & ~bank_busy[tag] & loader_idle;
   assign start_now  = (state == START) & ~result_busy[tag] & loader_idle;
@@ -90,6 +96,10 @@ module qrd_sequencer
           if (start_request) begin
             tag <= ~tag;
           end
+          state <= RENEW;
+        end
+
+        RENEW: begin
           state <= PAIR;
         end
 
@@ -100,12 +110,16 @@ module qrd_sequencer
           end
         end
 
-        default: begin
+        START: begin
           if (start_now) begin
             start_request <= 1'b1;
             context_write <= 1'b1;
             state         <= SETTLE;
           end
+        end
+
+        default: begin
+          state <= PAIR;
         end
       endcase
     end
@@ -153,9 +167,13 @@ module qrd_sequencer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // From a random start the synchronized reset reaches these registers only at
+  // the third edge. A two-state simulation reads the sampled history as 0
+  // before the second edge, so $past(1'b1, 2) holds each check off until then
+  // and changes nothing once the clock has run two edges.
   unload_of_started_merge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    unload_done |-> bank_busy[unload_tag] && result_busy[unload_tag]);
+    $past(1'b1, 2) && unload_done |-> bank_busy[unload_tag] && result_busy[unload_tag]);
   send_of_started_merge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    send_done |-> result_busy[send_tag]);
+    $past(1'b1, 2) && send_done |-> result_busy[send_tag]);
 
 endmodule

@@ -33,10 +33,12 @@ R11   ea16e72      tile    detailed route  --        --         --        0     
 R12   ea16e72      tile    detailed route  --        --         --        0         6,493  --           tile_route_utilization.rst
 R13   ea16e72      tile    detailed route  -249.2    -653.7     -25.7     0         0      15,886       tile_route_utilization.rst
 R14   6c4e591      tile    ECO, GDS        -249.2    -665.7     1.0       0         0      15,886       this table
+R17   see below    top     detailed route  -12.5     -0.27      7.2       0         0      4,442        top_route.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
-R11 to R14 ran the RTL of ea16e72; R11 to R13 differ only in the tile's
+R17 ran the top scripts and top RTL of the commit that added them, on the
+tile's placed abstract of R7 (86.13 um by 256.5 um). R11 to R14 ran the RTL of ea16e72; R11 to R13 differ only in the tile's
 utilization (0.56, 0.50, 0.44). R13 and R14 give slack after routing with the
 router's extraction, and hold at FF.
 R9 ran on the RTL of 0d08ec4's working copy; its hold figure is at the FF

@@ -64,21 +64,62 @@ proc scan_swap_flops {} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock of a flop
+# -----------------------------------------------------------------------------
+# The clock port that reaches a flop, through clock gates and buffers. Before
+# the tree is built a clock net is driven by a port, a gate or a buffer.
+proc scan_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$net ne "NULL" && $hops < 64} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set next "NULL"
+        foreach pin {CLK A} {
+            set iterm [$source findITerm $pin]
+            if {$iterm ne "NULL"} { set next [$iterm getNet]; break }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# -----------------------------------------------------------------------------
 # Stitch
 # -----------------------------------------------------------------------------
 # Chains are cut from the flops sorted by height, so that each chain owns one
-# horizontal band, and run along the rows in a serpentine inside it.
-proc scan_stitch_chains {count {sync_first_stage {*stage1*}}} {
+# horizontal band, and run along the rows in a serpentine inside it. A wide
+# block cuts them by x instead (-bands columns). Options:
+#   -sync_pattern  first stages of synchronizers, never the end of a chain
+#   -first_chain   number of the first chain's scan_in and scan_out ports
+#   -clock         only the flops that this clock port reaches
+#   -bands         rows (the default) or columns
+#   -near_ports    1 keeps both ends of a chain near its ports, because the
+#                  scan ports are timed in functional mode too. A column band
+#                  then runs out along every other lane and back along the
+#                  rest; a row band is turned round to end at scan_out.
+proc scan_stitch_chains {count args} {
+    set options [dict merge {-sync_pattern {*stage1*} -first_chain 0 -clock {} -bands rows -near_ports 0} $args]
+    set sync_first_stage [dict get $options -sync_pattern]
+    set first_chain      [dict get $options -first_chain]
+    set clock            [dict get $options -clock]
+    set across           [expr {[dict get $options -bands] eq "columns" ? 1 : 2}]
+
     set block [ord::get_db_block]
+    set lane_width [expr {5 * [$block getDbUnitsPerMicron]}]
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {$clock ne "" && [scan_clock_port $inst] ne $clock} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }
     set total [llength $flops]
     if {$total < $count} { error "scan: only $total scan flops for $count chains" }
-    set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+    set flops [lsort -integer -index $across [lsort -integer -index [expr {3 - $across}] $flops]]
 
     set lengths {}
     for {set chain 0} {$chain < $count} {incr chain} {
@@ -86,25 +127,51 @@ proc scan_stitch_chains {count {sync_first_stage {*stage1*}}} {
         set last  [expr {($chain + 1) * $total / $count - 1}]
         set band  [lrange $flops $first $last]
 
-        # Serpentine: rows alternate their direction
+        # Serpentine: rows alternate their direction. In a column band the
+        # lanes are 5 um wide strips that run upright instead.
         set rows [dict create]
-        foreach flop $band { dict lappend rows [lindex $flop 2] $flop }
+        foreach flop $band {
+            if {$across == 1} {
+                dict lappend rows [expr {[lindex $flop 1] / $lane_width}] $flop
+            } else {
+                dict lappend rows [lindex $flop 2] $flop
+            }
+        }
+        set port [expr {$first_chain + $chain}]
+        set near [dict get $options -near_ports]
+        set lanes [lsort -integer [dict keys $rows]]
+        if {$near && $across == 1} {
+            set port_lane [expr {[[[$block findBTerm "scan_out\[$port\]"] getBBox] xCenter] / $lane_width}]
+            set lanes [lsort -command [list scan_lane_compare $port_lane] $lanes]
+            set out  {}
+            set back {}
+            foreach {even odd} $lanes {
+                lappend out $even
+                if {$odd ne ""} { lappend back $odd }
+            }
+            set lanes [concat $out [lreverse $back]]
+        }
         set order {}
         set reverse 0
-        foreach row [lsort -integer [dict keys $rows]] {
-            set cells [lsort -integer -index 1 [dict get $rows $row]]
+        foreach row $lanes {
+            set cells [lsort -integer -index [expr {3 - $across}] [dict get $rows $row]]
             if {$reverse} { set cells [lreverse $cells] }
             lappend order {*}[lmap flop $cells { lindex $flop 0 }]
             set reverse [expr {!$reverse}]
         }
 
-        # A chain never ends on the first stage of a synchronizer
-        set tail [lindex $order end]
-        if {[string match $sync_first_stage [$tail getName]]} {
-            set order [lreplace $order end-1 end $tail [lindex $order end-1]]
+        if {$near && $across == 2 && [scan_port_distance $block $port [lindex $order 0]]
+                < [scan_port_distance $block $port [lindex $order end]]} {
+            set order [lreverse $order]
         }
 
-        set previous [port_net $block "scan_in\[$chain\]"]
+        # A chain never ends on the first stage of a synchronizer
+        for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+            if {![string match $sync_first_stage [[lindex $order $index] getName]]} break
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+        set previous [port_net $block "scan_in\[$port\]"]
         foreach inst $order {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -116,11 +183,21 @@ proc scan_stitch_chains {count {sync_first_stage {*stage1*}}} {
                 $qn connect $previous
             }
         }
-        scan_drive_output $block "scan_out\[$chain\]" $previous
+        scan_drive_output $block "scan_out\[$port\]" $previous
         lappend lengths [llength $order]
     }
-    puts "scan: $count chains of [join $lengths {, }] flops"
+    puts "scan: $count chains[expr {$clock ne {} ? " on $clock" : ""}] of [join $lengths {, }] flops"
     return $lengths
+}
+
+proc scan_lane_compare {port_lane first second} {
+    expr {abs($first - $port_lane) - abs($second - $port_lane)}
+}
+
+proc scan_port_distance {block port inst} {
+    set box [[$block findBTerm "scan_out\[$port\]"] getBBox]
+    lassign [$inst getLocation] x y
+    expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}
 }
 
 # The RTL ties the scan outputs low until stitching. The tie cell is removed

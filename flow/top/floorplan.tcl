@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scan.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design cardoon_qrd
@@ -16,7 +17,7 @@ set core_margin 1.08    ;# keeps the straps clear of the ports
 set channel     5.0     ;# least channel between tiles
 set end_gap     16.0    ;# SRAM column to the end tile, with room for hold buffers
 set port_band   12.96   ;# child and parent ports, below the result column
-set strip_min   17.28   ;# least strip, should a taller tile clear the column
+set strip_min   18.72   ;# least strip, for the wires that cross under tile 0
 set sram_gap    0.48    ;# between stacked SRAMs
 set row_halo_x  2.7     ;# over half a channel, so no row is left in one
 set row_halo_y  1.08
@@ -139,6 +140,11 @@ set_io_pin_constraint -region right:0.5-$port_top \
 set_io_pin_constraint -region bottom:[expr {$middle - 50}]-[expr {$middle + 50}] \
   -pin_names [get_ports {ahb_* irq hclk hresetn scan_en test_mode scan_in* scan_out*}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+scan_swap_flops
 
 # -----------------------------------------------------------------------------
 # Figures and database

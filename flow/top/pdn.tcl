@@ -40,7 +40,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Tiles
 # -----------------------------------------------------------------------------
-define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE
+# The halo keeps the block's M5 and M6 straps clear of the tiles' M6
+# obstruction. Without it a strap in a channel began 54 nm from tile 5's
+# edge, within the M6 spacing.
+define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # -----------------------------------------------------------------------------

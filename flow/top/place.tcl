@@ -1,11 +1,19 @@
 # =============================================================================
-# place.tcl : global and detailed placement of the top cells
+# place.tcl : top placement, scan stitching and timing repair
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/vt_share.tcl
 
 load_stage pdn
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+buffer_ports -inputs -outputs
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -17,29 +25,37 @@ set_placement_padding -global -left 1 -right 1
 
 # Most of the top is free area, so a low target keeps each unit gathered near
 # its SRAM or tile edge instead of spreading it over the strip.
-set density 0.60
-if {[info exists ::env(TOP_SDC)] && [file exists $::env(TOP_SDC)]} {
-  global_placement -timing_driven -routability_driven -density $density
-} else {
-  global_placement -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density 0.60
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+dict for {clock chains} $scan_chains {
+    lassign $chains first count
+    scan_stitch_chains $count -first_chain $first -clock $clock -bands columns -near_ports 1
 }
 
 # -----------------------------------------------------------------------------
-# Legalization
+# Repair and legalization
 # -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
+hold_slvt_share $slvt_cap
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Reports and database
 # -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage place
 report_design_area
-if {[llength [all_clocks]] > 0} {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  report_tns
-}
 
 write_db  $build/place.odb
 write_def $build/place.def
+write_verilog $build/place.v

@@ -1,0 +1,105 @@
+# =============================================================================
+# route.tcl : top global and detailed routing, fill
+# =============================================================================
+
+set top_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/top/clock_figures.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# A fifth of each layer is held back (M2, the least used, 15%). With the
+# clock tree, the SRAM hold buffers and the scan chains in place, a quarter
+# left one track too few where the wires from the left end cross under
+# tile 0's lower-left corner, and a fifth one M2 track in the gcell on the
+# tile's lower edge.
+set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M2 0.15
+set_thread_count $route_threads
+
+# The hops between tiles stay straight wires across their channels
+set block [ord::get_db_block]
+set hop_nets {}
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]]} continue
+    if {[lsearch -not -exact [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}] qrd_tile] < 0} {
+        lappend hop_nets [$net getName]
+    }
+}
+set_dont_touch [get_nets $hop_nets]
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+set congestion_file $report_dir/groute_congestion.rpt
+file delete $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+estimate_parasitics -global_routing
+report_stage groute
+report_corner_slack $report_dir/groute_slack.rpt $top_corners
+
+# Detailed routing does not start on a congested route. The router accepts
+# one so that the figures above are still written.
+proc marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set report [open $file r]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+if {[marker_count $congestion_file]} {
+    error "route: [marker_count $congestion_file] congested gcell edges after global routing"
+}
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+if {[marker_count $congestion_file]} {
+    error "route: [marker_count $congestion_file] congested gcell edges after repair"
+}
+check_placement
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set drc_file $report_dir/route_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -verbose 1
+set violations [marker_count $drc_file]
+puts "route: $violations violations after detailed routing"
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Save
+# -----------------------------------------------------------------------------
+# Saved ahead of extraction, which drops the router's patches.
+write_db  $build/route.odb
+write_def $build/route.def
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corner_slack $report_dir/route_slack.rpt $top_corners
+report_top_clock $report_dir/route_clock.rpt $top_corners $tile_insertion
+report_wire_length -summary -detailed_route
+report_design_area
+
+# A route with violations is saved for inspection, and the stage fails
+if {$violations} { error "route: $violations violations after detailed routing" }
