@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-THREADS ?= 6
+THREADS ?= 4
 BUILD   := build
 
 all: ci-flow
