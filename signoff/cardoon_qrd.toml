@@ -53,3 +53,36 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Coverage exclusions
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "qrd_tile_generator"
+text   = ["if (norm_exponent > 5'd15) begin"]
+reason = "the headroom keeps every column energy at or below 2^30, so the norm exponent never exceeds 15"
+
+[[coverage.exclude]]
+module = "qrd_tile_generator"
+text   = ["assign tau = (tau_wide > 19'h3ffff)"]
+reason = "the reciprocal square root is at most 2^16 - 1, so tau_wide stays below 2^18 - 1 and the clamp never acts"
+
+[[coverage.exclude]]
+module = "qrd_crossing"
+text   = ["end else if (copy_enable) begin"]
+reason = "the copy clock runs only with copy_enable or in hresetn outside test mode, so the register never ticks without either"
+
+[[coverage.exclude]]
+module = "qrd_tile_scheduler"
+text   = ["default: begin"]
+reason = "the column state holds only its named codes from reset on, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "qrd_sequencer"
+text   = ["default: begin"]
+reason = "the state holds only its five named codes from reset on, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "qrd_collector"
+text   = ["header_exponent <= (exponent < -8'sd32) ? 6'h20"]
+reason = "a result is all zero only when both children are, and the loader then sets the merge exponent to -32, so neither clamp of that branch acts"

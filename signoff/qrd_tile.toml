@@ -71,6 +71,24 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # -----------------------------------------------------------------------------
+# Coverage exclusions
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "qrd_tile_generator"
+text   = ["if (norm_exponent > 5'd15) begin"]
+reason = "the headroom keeps every column energy at or below 2^30, so the norm exponent never exceeds 15"
+
+[[coverage.exclude]]
+module = "qrd_tile_generator"
+text   = ["assign tau = (tau_wide > 19'h3ffff)"]
+reason = "the reciprocal square root is at most 2^16 - 1, so tau_wide stays below 2^18 - 1 and the clamp never acts"
+
+[[coverage.exclude]]
+module = "qrd_tile_scheduler"
+text   = ["default: begin"]
+reason = "the column state holds only its named codes from reset on, so no input reaches the default arm"
+
+# -----------------------------------------------------------------------------
 # Unread ports
 # -----------------------------------------------------------------------------
 [[allow]]

@@ -50,6 +50,7 @@ module cardoon_qrd_tb;
   // ---------------------------------------------------------------------------
   string test_name      = "workload";
   string cases_dir      = "tests/cases";
+  string extra_dir      = "tests/cases/extra";
   int    seed           = 1;
   real   clk_period_ns  = 0.709;
   real   hclk_period_ns = 2.857;
@@ -131,6 +132,7 @@ module cardoon_qrd_tb;
   logic [7:0]  case_flags [MAX_CASES];
   logic [31:0] case_count_word [1];
   int          case_count = 0;
+  int          extra_count = 0;
 
   function automatic logic [64:0] case_beat(int number, int stream, int beat);
     return case_words[number * CASE_LINES + stream * BEATS + beat];
@@ -283,9 +285,10 @@ module cardoon_qrd_tb;
   // Case of the header on the wire, for the child monitors
   int wire_number [2];
 
-  function automatic void queue_problem(int ch, logic [15:0] index, int mode = FRAME_GOOD, int cut = 0);
+  function automatic void queue_problem(int ch, logic [15:0] index, int mode = FRAME_GOOD, int cut = 0,
+                                       int number = -1);
     item_t item;
-    item.number = case_of(index);
+    item.number = number < 0 ? case_of(index) : number;
     item.index  = index;
     item.mode   = mode;
     item.cut    = cut;
@@ -1580,10 +1583,17 @@ module cardoon_qrd_tb;
     serial = $test$plusargs("serial");
     enable_node();
     parent_hold_mode = 1'b1;
-    if (!serial) queue_pairs(16'd0, case_count);
+    if (!serial)
+      for (int number = 0; number < case_count + extra_count; number++) begin
+        queue_problem(0, 16'(number), FRAME_GOOD, 0, number);
+        queue_problem(1, 16'(number), FRAME_GOOD, 0, number);
+      end
 
-    for (int number = 0; number < case_count; number++) begin
-      if (serial) queue_pairs(16'(number), 1);
+    for (int number = 0; number < case_count + extra_count; number++) begin
+      if (serial) begin
+        queue_problem(0, 16'(number), FRAME_GOOD, 0, number);
+        queue_problem(1, 16'(number), FRAME_GOOD, 0, number);
+      end
       wait_for(number + 1, 6000, $sformatf("case %0d", number));
       if (parent_done_total < number + 1) break;
       flags = case_flags[number];
@@ -1624,13 +1634,14 @@ module cardoon_qrd_tb;
   // ===========================================================================
   // Case files
   // ===========================================================================
-  task automatic load_cases();
+  // One folder of cases, stored from case number first on
+  task automatic load_case_set(input string folder, input int first, output int count);
     int    handle;
     string path;
-    foreach (case_flags[i]) case_flags[i] = 8'h0;
+    count = 0;
     case_count_word[0] = 32'h0;
 
-    path   = {cases_dir, "/count.mem"};
+    path   = {folder, "/count.mem"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -1638,25 +1649,34 @@ module cardoon_qrd_tb;
     end
     $fclose(handle);
     $readmemh(path, case_count_word);
-    case_count = int'(case_count_word[0]);
-    if (case_count < 1 || case_count > MAX_CASES) begin
-      fail($sformatf("case count %0d out of range", case_count));
-      case_count = 0;
+    count = int'(case_count_word[0]);
+    if (count < 1 || first + count > MAX_CASES) begin
+      fail($sformatf("case count %0d of %s out of range", count, folder));
+      count = 0;
       return;
     end
-    $readmemh({cases_dir, "/cases.mem"}, case_words, 0, case_count * CASE_LINES - 1);
-    $readmemh({cases_dir, "/flags.mem"}, case_flags, 0, case_count - 1);
+    $readmemh({folder, "/cases.mem"}, case_words, first * CASE_LINES, (first + count) * CASE_LINES - 1);
+    $readmemh({folder, "/flags.mem"}, case_flags, first, first + count - 1);
 
     // framing of every stored stream
-    for (int number = 0; number < case_count; number++)
+    for (int number = first; number < first + count; number++)
       for (int stream = 0; stream < 3; stream++)
         for (int beat = 0; beat < BEATS; beat++)
           if ($isunknown(case_beat(number, stream, beat)) ||
               case_beat(number, stream, beat)[64] !== (beat == BEATS - 1)) begin
-            fail($sformatf("case file: case %0d stream %0d beat %0d is malformed", number, stream, beat));
+            fail($sformatf("case file: case %0d stream %0d beat %0d of %s is malformed", number - first,
+                           stream, beat, folder));
+            count = 0;
             return;
           end
-    $display("%0d cases from %s", case_count, cases_dir);
+    $display("%0d cases from %s", count, folder);
+  endtask
+
+  // Reference cases first, so that the index of a problem picks among them alone
+  task automatic load_cases();
+    foreach (case_flags[i]) case_flags[i] = 8'h0;
+    load_case_set(cases_dir, 0, case_count);
+    if (case_count > 0 && extra_dir != "none") load_case_set(extra_dir, case_count, extra_count);
   endtask
 
   // ===========================================================================
@@ -1696,6 +1716,7 @@ module cardoon_qrd_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("extra_cases=%s", extra_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
