@@ -33,12 +33,19 @@ R11   ea16e72      tile    detailed route  --        --         --        0     
 R12   ea16e72      tile    detailed route  --        --         --        0         6,493  --           tile_route_utilization.rst
 R13   ea16e72      tile    detailed route  -249.2    -653.7     -25.7     0         0      15,886       tile_route_utilization.rst
 R14   6c4e591      tile    ECO, GDS        -249.2    -665.7     1.0       0         0      15,886       this table
-R17   see below    top     detailed route  -12.5     -0.27      7.2       0         0      4,442        top_route.rst
+R15   943030c      tile    detailed route  -221.0    --         -2.9      0         17,165 --           tile_route_utilization.rst
+R16   943030c      tile    ECO             -217.9    -534.2     1.7       0         0      16,145       tile_route_utilization.rst
+R17   a367409      top     detailed route  -12.5     -0.27      7.2       0         0      4,442        top_route.rst
+R18   9865fb5      block   RTL bench       --        --         --        --        --     --           this table
+S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --     --           tile_signoff_first.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
-R17 ran the top scripts and top RTL of the commit that added them, on the
-tile's placed abstract of R7 (86.13 um by 256.5 um). R11 to R14 ran the RTL of ea16e72; R11 to R13 differ only in the tile's
+R17 ran the top scripts and top RTL of a367409 on the tile's placed
+abstract of R7 (86.13 um by 256.5 um). R15 and R16 ran the flow of 6c4e591
+on the RTL of 943030c at 0.44 and 0.40 utilization; R16's ECO figures come
+from the ECO stage of the commit that set 0.40, run on R16's route. S1 is the
+sign-off command on R13's layout, before the ECO stage existed. R11 to R14 ran the RTL of ea16e72; R11 to R13 differ only in the tile's
 utilization (0.56, 0.50, 0.44). R13 and R14 give slack after routing with the
 router's extraction, and hold at FF.
 R9 ran on the RTL of 0d08ec4's working copy; its hold figure is at the FF
@@ -117,3 +124,10 @@ eco         116 s
 views       68 s
 gds         41 s
 ==========  =======
+
+
+R18 is the top-level testbench on 9865fb5 in the sign-off command's own
+build, with the assertion error limit raised so that each run reaches its
+end. The workload prints ``FIGURE merge_cycles 446`` and every run ends
+BENCH PASS; the only assertion that fails is turnaround_within_budget of tile
+7 column 1 (54 times in the case run).

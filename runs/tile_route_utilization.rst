@@ -74,8 +74,8 @@ the router's clean-up on R12's result                  6,611 violations left
 4. Decision
 ===========
 
-The flow's utilization is set to 0.44 with a placement density of 0.49, the
-highest of the runs that routed. The tile misses the 68% of the requirements
+The flow's utilization was set to 0.44 with a placement density of 0.49, the
+highest of these runs that routed, and lowered to 0.40 later (section 5). The tile misses the 68% of the requirements
 by 22 points, which is listed in the pending list as ``tile_utilization``
 with its cause. Restructuring the buffers' storage so that their selects are
 local is the fix that would let the utilization rise again.
@@ -97,7 +97,29 @@ clock spread (ps)          31.8       28.4
 The worst setup path starts at ``rst_n``, which reaches the tile's registers
 through seven hold buffers and an OA331 gate after its 450 ps input budget.
 
-5. Unchecked
+5. Shorter turnarounds
+======================
+
+The RTL of 943030c shortens the tile's turnarounds with more scheduler and
+scaler logic (95,952 placed cells, 18,553 flops). At 0.44 it no longer
+routed. R15 left 17,165 violations when the router gave up, and R16, at 0.40
+with a density of 0.45, closed after about 20 rounds, restarts included, in about 40 minutes.
+
+=====  ======  =======  =======  ======  ======  ======  ======  =====  ======
+Run    0       1        2        3       4       5       9       20     end
+=====  ======  =======  =======  ======  ======  ======  ======  =====  ======
+R15    67,319  81,402   41,340   24,643  18,734  14,994  --      --     17,165
+R16    43,421  38,873   9,662    5,192   4,620   1,706   194     17     0
+=====  ======  =======  =======  ======  ======  ======  ======  =====  ======
+
+R15's violations lay in the lower third of the tile, between 40 and 70 um
+across, where the column store's entries and their write selects sit
+(AO32 cells); R16's last 200 sat in the same place, at 51% cell density
+against 42% over the tile. The store's write and read selects, like the
+buffers', are therefore the next target for the RTL. The flow's utilization
+is now 0.40 with a placement density of 0.45.
+
+6. Unchecked
 ============
 
 The utilization between 0.44 and 0.50 was not tried. Timing at the tile's

@@ -22,9 +22,12 @@ set_thread_count $route_threads
 # Hold misses after extraction are mended here with routing patches. Setup is
 # left to the RTL: the setup aim lies far below the worst slack, so that the
 # rounds spend nothing on it. The 5 ps of hold margin cover the difference
-# between the router's extraction and sign-off's.
+# between the router's extraction and sign-off's. Hold buffers may take setup
+# slack from the hop inputs that miss setup already, since a hold miss cannot
+# be cured by a slower clock and a setup miss can.
 remove_fillers
-repair_routed_timing -setup_margin -1000 -hold_margin 5 \
+repair_routed_timing -setup_margin -1000 -hold_margin 5 -all_gains \
+    -hold_args {-allow_setup_violations} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 filler_placement $fill_cells
 global_connect

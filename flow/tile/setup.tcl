@@ -19,11 +19,12 @@ set sdc_file   constraints/qrd_tile_func.sdc
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The planned 68% does not route with this netlist. The wiring of the two
-# reflector buffers crowds one band of the tile, so that the detailed router
-# stalled at 6,500 violations at 50% and closed at 44%
-# (runs/tile_route_utilization.rst).
-set utilization   0.44
+# The planned 68% does not route. The reflector buffers and the column store
+# crowd their bands with read and write selects, so that with the RTL of
+# ea16e72 the router stalled at 6,500 violations at 50% and closed at 44%,
+# and with the shorter turnarounds of 943030c it left 17,000 at 44% and
+# closed only at 40% (runs/tile_route_utilization.rst).
+set utilization   0.40
 # Timing repair and hold buffers grew the placed cell area by 7% over the
 # floorplan's estimate (68.3% at floorplan, 73.2% placed), so the core is
 # sized for that growth and the placed tile lands at the target.
@@ -54,7 +55,7 @@ set scan_chains  4
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density 0.49
+set place_density 0.45
 set place_seed    1
 
 # -----------------------------------------------------------------------------

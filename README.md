@@ -9,60 +9,79 @@ columns and one vector column, over a strip of top logic with six 256x64
 SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 (1.41 GHz, 0.63 V, 100 C) with AHB-Lite control on a 350 MHz fabric clock.
 
-![Top level after global route](doc/images/cardoon_qrd.png)
+![Routed tile](doc/images/qrd_tile.png) ![Top level after global route](doc/images/cardoon_qrd.png)
 
-The picture is the top after global route, with the tiles as abstracts
-(`make readme-image`, run R10 below).
+The pictures are the routed tile of run R14 (`make readme-tile-image`) and
+the top after global route with the tiles as abstracts (run R10,
+`make readme-image`).
 
-**Status: not signed off.** RTL freeze has not been declared. The design
-exists at full size at both levels: the RTL merges bit for bit with the
-reference model, and both levels are synthesized and placed on their designed
-floorplans. The merge rate, placed timing, the tile's routability, the
-outline targets and the size estimate are missed, as the table below shows,
-and each miss stands in `signoff/pending` with its figure. LANES is 2
+**Status: not signed off.** RTL freeze has not been declared. The RTL merges
+bit for bit with the reference model at 446 cycles a merge against the 448
+that LANES = 2 must sustain. The tile routes without a violation and has GDS,
+timing views and an equivalence proof of its final netlist, but only at
+41% utilization against 68%, and it misses setup by about 220 ps at SS. The top has been routed on the tile's placed abstract only.
+Every miss stands in `signoff/pending` with its figure. LANES is 2
 (`runs/tile_lanes_choice.rst`).
 
 ## Targets and measured results
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
-on.
+on. Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the clock's
+uncertainty. Figures that rest on the SRAM's typical-only view or on the
+tile's placed abstract are estimates.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Merge interval, LANES = 2 | at most 448 cycles | 496 cycles | R8, 0d08ec4 | missed |
-| Bit-exact against the reference model | every case | all 32 cases and every bench run match | R8, 0d08ec4 | met on the RTL |
-| Tile setup WNS at SS after placement | no worse than -35 ps | -108.0 ps | R7, 5fe487e | missed |
-| Top setup WNS at SS after placement | no worse than -35 ps | -287.0 ps, no repair | R10, 5fe487e | missed |
-| Global route overflow, top | 0 | 0 | R10, 5fe487e | met |
-| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 78,840 | R7, 5fe487e | met |
-| Instances per tile | about 38,000 | 91,013 placed | R7, 5fe487e | missed (2.4 x) |
-| Synthesized cells, top | at most 60,000 (1.5 x 40,000) | 22,850 | R10, 5fe487e | met |
-| Tile utilization | 68% | 68.3% placed | R7, 5fe487e | met |
-| Top utilization | 62% | 23.9% | R10, 5fe487e | missed |
-| Block aspect | about 2.5:1 | 2.88:1 (792.1 x 274.9 um) | R10, 5fe487e | missed |
-| Tile aspect | about 1:3 | 1:2.98 (86.1 x 256.5 um) | R7, 5fe487e | met |
-| Channels | at most 10 um, no top cells | 5.3 um, no rows, 0 cells | R10, 5fe487e | met |
-| SLVT share, tile | at most 35% | 24.7% | R7, 5fe487e | met |
-| Matched tile pin offsets | every pair | 476 of 476 pairs | R7, 5fe487e | met |
-| Scan chains of the tile | 4, flushed | 4 chains of 4,587 flops flushed, SCAN SHIFT PASS | CI run of 2d102e0 | met |
-| Reset from an unknown state | no control output or reset register unknown | RESET X PASS, each reset alone and both | CI run of 2d102e0 | met |
-| Equivalence, placed tile against RTL | proved | EQUIVALENT, scan held off | CI run of 2d102e0 | met |
-| Tile global route | no overflow | about 24,000 on M2, M4 and M6 | R9, fa97506 | missed |
-| Tile clock insertion at SS | within the 650 ps block budget | 239 to 261 ps | R9, fa97506 | tile only |
-| Block insertion and skew, IR drop, hold, detailed routing, DRC, LVS | requirements 4 and 5 | not run | | open |
+| Merge interval, LANES = 2 | at most 448 cycles | 446 cycles | R18, 9865fb5 | met |
+| Turnaround P + G | within budget on every turnaround | one miss: tile 7 column 1, 37 cycles against 31 | R18, 9865fb5 | missed |
+| Bit-exact against the reference model | every case | all 32 cases, 23 corner cases and every bench run | R18, 9865fb5 | met on the RTL |
+| Tile setup WNS after placement | no worse than -35 ps | -146.6 ps at 0.40 utilization | R16, 943030c | missed |
+| Tile setup after routing and ECO, SS / FF | 0 | -217.9 / -32.8 ps | R16, 943030c | missed |
+| Tile hold after the ECO stage, SS / FF | 0 | +19.3 / +1.7 ps | R16, 943030c | met |
+| Tile router violations | 0 | 0 at 0.40 utilization (17,165 left at 0.44) | R16 (R15), 943030c | met |
+| Tile utilization | 68% | 40.9% placed | R16, 943030c | missed |
+| Tile aspect | about 1:3 | 1:2.98 (112.4 x 335.3 um) | R16, 943030c | met |
+| Instances per tile | about 38,000 | 103,405 after routing | R16, 943030c | missed (2.7 x) |
+| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 79,695 | R15, 943030c | met |
+| SLVT share, tile | at most 35% | 20.9% | R16, 943030c | met |
+| Tile clock insertion, SS mean and spread | inside the 650 ps block budget | 295.1 ps, 31.8 ps spread | R13, ea16e72 | tile only |
+| Equivalence, final tile netlist against RTL | proved | EQUIVALENT, scan held off | R14, 6c4e591 | met |
+| Tile LVS (sign-off) | clean | 7 of 7 passed | S1, ea16e72 (R13 layout) | met |
+| Top setup WNS after placement | no worse than -35 ps | +24.9 ps | R17, a367409 | met |
+| Top setup and hold after routing, SS / FF | 0 | -12.5 ps setup, +7.2 ps hold | R17, a367409 | setup missed |
+| Top router violations, global overflow | 0 | 0 and 0 | R17, a367409 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 595.7 ps, tile insertion taken as 249.8 ps | R17, a367409 | estimate |
+| Skew across the block, SS / FF | at most 120 ps | 106.6 / 66.9 ps | R17, a367409 | estimate |
+| Skew between neighbouring tile clock pins | 30 ps | 4.7 ps | R17, a367409 | met |
+| Top utilization | 62% | 26.0% | R17, a367409 | missed |
+| Block aspect | about 2.5:1 | 2.87:1 on the placed tile abstract of R7 | R17, a367409 | missed |
+| Channels | at most 10 um, no top cells | 5.3 um, 0 cells | R17, a367409 | met |
+| Matched tile pin offsets | every pair | every pair on every tile | R17, a367409 | met |
+| Scan chains | 36, flushed | tile: 4 flushed (SCAN SHIFT PASS); top: 4 stitched, not flushed | CI of 2d102e0, R17 | partly |
+| Coverage, lines and branches | 90% | top 99.7% and 99.05%, tile 99.49% and 98.53% | C1 (RTL copy without the failing assertions) | met on a copy |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 26 and 16, top 23 and 13 | C1 | missed at the top |
+| Gate-level bench with eight tile netlists | fits the machine | does not fit (21 min and 11 GB for one run, Verilator build not finished) | DR-12 | open |
+| Flat hop timing, routed, SS and FF | every hop meets setup and hold | not run on routed data; passes on the clock-tree stage with estimates | | open |
+| Static IR drop | 1% tile, 3% block | tile 0.50% (ideal supplies at its M6 pins); block not run | S1, ea16e72 | tile met |
+| Sign-off of the tile | SIGNOFF PASS | fails on slack, electrical, structure and the bench; DRC not finished | S1, ea16e72 (R13 layout) | open |
+| Sign-off of the block | SIGNOFF PASS | lock, design and bench only (bench open) | CI | open |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's test, the sign-off command's lock,
-design and bench checks at both levels, the flow at full size as far as it
-goes (synthesis, floorplan, power grid, scan, placement and the equivalence
-proof of the tile; synthesis to global route of the top), the early
-constraint check on each placed database, and the project's own reset and
-scan simulations.
+needs. It runs the reference model's test and the flow scripts' own tests, the
+sign-off command's lock, design and bench checks at both levels, the flow at
+full size as far as CI takes it (the tile from synthesis through detailed
+routing, the ECO stage, the route check against the pending list and the
+equivalence proof of its final netlist; the top from synthesis to global
+route), the early constraint check on each placed database, and the
+project's own reset, scan and check-case runs. It takes about an hour, most
+of it in the tile's detailed routing, against the 30 minutes aimed at.
 
 Stages are make targets per level (`tile-synth`, `tile-place`,
-`top-groute` and so on). Each saves its database under `build/` and reruns
+`tile-route`, `tile-eco`, `tile-final`, `tile-views`, `tile-gds`,
+`top-groute`, `top-cts`, `top-route`, `top-final`, `top-gds` and so on), and
+the block checks are `flat-timing`, `clock-report` and `block-geometry`. Each saves its database under `build/` and reruns
 only when the content of its inputs changes. `build/` may be a link to a
 folder elsewhere.
 
