@@ -311,6 +311,12 @@ its number, in all three headers.
 ``flags.mem`` holds one byte per case as two hex digits: bit 3 exponent
 overflow, bit 2 saturation, bits 1:0 headroom g. ``count.mem`` holds the
 number of cases in hex. ``cases.rst`` lists the cases.
+
+The folder ``extra`` holds arithmetic corner cases in the same format, which
+only the bench's case run sends (saturation of an upper entry in each tile,
+the collector's rounding of negative ties, the generator's clamps). They are
+written by ``model/make_extra_cases.py``, which checks on the model's own
+steps that each case reaches its target. ``extra/cases.rst`` lists them.
 """
 
 
