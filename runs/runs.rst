@@ -37,6 +37,7 @@ R15   943030c      tile    detailed route  -221.0    --         -2.9      0     
 R16   943030c      tile    ECO             -217.9    -534.2     1.7       0         0      16,145       tile_route_utilization.rst
 R17   a367409      top     detailed route  -12.5     -0.27      7.2       0         0      4,442        top_route.rst
 R18   9865fb5      block   RTL bench       --        --         --        --        --     --           this table
+R19   4fbba49      top     GDS, flat       -293.7    -9.2       0.7       0         0      4,285        block_first_route.rst
 S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --     --           tile_signoff_first.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 

@@ -13,13 +13,16 @@ SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 
 The pictures are the routed tile of run R14 (`make readme-tile-image`) and
 the top after global route with the tiles as abstracts (run R10,
-`make readme-image`).
+`make readme-image`); the block routed on the tile's views (R19) has no
+picture yet.
 
 **Status: not signed off.** RTL freeze has not been declared. The RTL merges
 bit for bit with the reference model at 446 cycles a merge against the 448
 that LANES = 2 must sustain. The tile routes without a violation and has GDS,
 timing views and an equivalence proof of its final netlist, but only at
-41% utilization against 68%, and it misses setup by about 220 ps at SS. The top has been routed on the tile's placed abstract only.
+41% utilization against 68%, and it misses setup by about 220 ps at SS. The top routes on the tile's views and has GDS, and every tile-to-tile hop
+meets setup and hold at both corners in flat extracted timing, but the clock
+insertion misses by 48 ps and the top's scan outputs miss setup in func.
 Every miss stands in `signoff/pending` with its figure. LANES is 2
 (`runs/tile_lanes_choice.rst`).
 
@@ -48,20 +51,20 @@ tile's placed abstract are estimates.
 | Equivalence, final tile netlist against RTL | proved | EQUIVALENT, scan held off | R14, 6c4e591 | met |
 | Tile LVS (sign-off) | clean | 7 of 7 passed | S1, ea16e72 (R13 layout) | met |
 | Top setup WNS after placement | no worse than -35 ps | +24.9 ps | R17, a367409 | met |
-| Top setup and hold after routing, SS / FF | 0 | -12.5 ps setup, +7.2 ps hold | R17, a367409 | setup missed |
-| Top router violations, global overflow | 0 | 0 and 0 | R17, a367409 | met |
-| Insertion from the clk pin, SS | at most 650 ps | 595.7 ps, tile insertion taken as 249.8 ps | R17, a367409 | estimate |
-| Skew across the block, SS / FF | at most 120 ps | 106.6 / 66.9 ps | R17, a367409 | estimate |
-| Skew between neighbouring tile clock pins | 30 ps | 4.7 ps | R17, a367409 | met |
-| Top utilization | 62% | 26.0% | R17, a367409 | missed |
-| Block aspect | about 2.5:1 | 2.87:1 on the placed tile abstract of R7 | R17, a367409 | missed |
-| Channels | at most 10 um, no top cells | 5.3 um, 0 cells | R17, a367409 | met |
-| Matched tile pin offsets | every pair | every pair on every tile | R17, a367409 | met |
+| Top setup and hold after routing | 0 | -293.7 ps setup at SS (tile scan ends to scan_out in func), +0.7 ps hold at FF | R19, 4fbba49 | setup missed |
+| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R19, 4fbba49 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 697.7 ps, flat on both routed levels | R19, 4fbba49 | missed |
+| Skew across the block, SS | at most 120 ps | 117.1 ps, flat | R19, 4fbba49 | met |
+| Skew between neighbouring tiles | 30 ps | 5.6 ps, flat | R19, 4fbba49 | met |
+| Top utilization | 62% | 19.8% | R19, 4fbba49 | missed |
+| Block aspect | about 2.5:1 | 2.82:1 (1002.8 x 355.3 um) | R19, 4fbba49 | missed |
+| Channels | at most 10 um, no top cells | 7 channels, 0 cells | R19, 4fbba49 | met |
+| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height; 3,332 straight hops | R19, 4fbba49 | met |
 | Scan chains | 36, flushed | tile: 4 flushed (SCAN SHIFT PASS); top: 4 stitched, not flushed | CI of 2d102e0, R17 | partly |
 | Coverage, lines and branches | 90% | top 99.7% and 99.05%, tile 99.49% and 98.53% | C1 (RTL copy without the failing assertions) | met on a copy |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 26 and 16, top 23 and 13 | C1 | missed at the top |
 | Gate-level bench with eight tile netlists | fits the machine | does not fit (21 min and 11 GB for one run, Verilator build not finished) | DR-12 | open |
-| Flat hop timing, routed, SS and FF | every hop meets setup and hold | not run on routed data; passes on the clock-tree stage with estimates | | open |
+| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 50.8 ps, hold 25.6 ps | R19, 4fbba49 | met |
 | Static IR drop | 1% tile, 3% block | tile 0.50% (ideal supplies at its M6 pins); block not run | S1, ea16e72 | tile met |
 | Sign-off of the tile | SIGNOFF PASS | fails on slack, electrical, structure and the bench; DRC not finished | S1, ea16e72 (R13 layout) | open |
 | Sign-off of the block | SIGNOFF PASS | lock, design and bench only (bench open) | CI | open |
