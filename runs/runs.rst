@@ -39,6 +39,7 @@ R17   a367409      top     detailed route  -12.5     -0.27      7.2       0     
 R18   9865fb5      block   RTL bench       --        --         --        --        --     --           this table
 R19   4fbba49      top     GDS, flat       -293.7    -9.2       0.7       0         0      4,285        block_first_route.rst
 S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --     --           tile_signoff_first.rst
+C1    ea16e72      block   coverage        --        --         --        --        --     --           coverage_mutants.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -20,7 +20,8 @@ picture yet.
 bit for bit with the reference model at 446 cycles a merge against the 448
 that LANES = 2 must sustain. The tile routes without a violation and has GDS,
 timing views and an equivalence proof of its final netlist, but only at
-41% utilization against 68%, and it misses setup by about 220 ps at SS. The top routes on the tile's views and has GDS, and every tile-to-tile hop
+41% utilization against 68%, and it misses setup by about 220 ps at SS.
+The top routes on the tile's views and has GDS, and every tile-to-tile hop
 meets setup and hold at both corners in flat extracted timing, but the clock
 insertion misses by 48 ps and the top's scan outputs miss setup in func.
 Every miss stands in `signoff/pending` with its figure. LANES is 2
