@@ -16,8 +16,9 @@ violation), with four jobs::
     signoff run signoff/qrd_tile.toml -j 4 --out build/signoff/tile_full
 
 The layout predates the ECO stage, so its FF hold was the -25.7 ps that R13's
-route left. The run took more than two hours. The DRC deck was still running
-when this record was written, so its result is missing here.
+route left. The run took 2 hours 26 minutes and ended with::
+
+    SIGNOFF FAIL qrd_tile (not signed off): 14 passed; failed: coverage, mutants, gatesim, structure, slack, clocks, electrical, sdc, constrained, exceptions, record; open: bench
 
 2. Results
 ==========
@@ -45,7 +46,14 @@ slack          FAIL     21 of 30: setup at SS, TT and FF in func, hold at TT and
 bench          OPEN     0 of 10, every run on the listed turnaround assertion
 coverage       ERROR    the check takes no figure from a failing run
 mutants        ERROR    the unmutated both_resets run failed on the loader's assertion
-drc            --       not finished when recorded
+routing        PASS     6 of 6
+drc            PASS     3 of 3, on 71 of 352 windows; 49,168 markers in 11 rules that stock blocks break too
+gatesim        FAIL     0 of 20: every run stopped on the loader's load_when_idle assertion from a random start
+sdc            ERROR    the timing audit had not finished after 60 minutes
+exceptions     ERROR    the same audit
+constrained    ERROR    the same audit
+clocks         ERROR    the same audit
+record         ERROR    no row in runs/signoff.csv (the run was not made with --record)
 =============  =======  ===========================================================
 
 The failing lines of the slack and electrical checks were:
@@ -70,9 +78,13 @@ the return buffer's clock gates, which the flow's repair did not see because
 the enable has no timing in func. The 14 unbuffered ports are reflector
 inputs whose first cell is the link's select rather than a buffer.
 
+The gate-level runs did complete in this run, with the tile's netlist in
+every tile position, but each stopped on the loader's assertion in the first
+cycles of its random start. That guard was added in a367409, after this run.
+
 4. Not checked
 ==============
 
-The DRC result, gate-level simulation of eight tile netlists (DR-12) and the
-mutants on a passing bench were not obtained in this run. The run is on the
-RTL of ea16e72, before the turnaround changes of 943030c.
+The timing audit behind the sdc, exceptions, constrained and clocks checks
+did not finish, and mutants need a passing bench. The run is on the RTL of
+ea16e72, before the turnaround changes of 943030c and the ECO stage.

@@ -67,7 +67,7 @@ tile's placed abstract are estimates.
 | Gate-level bench with eight tile netlists | fits the machine | does not fit (21 min and 11 GB for one run, Verilator build not finished) | DR-12 | open |
 | Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 50.8 ps, hold 25.6 ps | R19, 4fbba49 | met |
 | Static IR drop | 1% tile, 3% block | tile 0.50% (ideal supplies at its M6 pins); block not run | S1, ea16e72 | tile met |
-| Sign-off of the tile | SIGNOFF PASS | fails on slack, electrical, structure and the bench; DRC not finished | S1, ea16e72 (R13 layout) | open |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass (DRC, LVS, routing, IR, equivalence among them); slack, electrical, gatesim and the timing audit fail | S1, ea16e72 (R13 layout) | open |
 | Sign-off of the block | SIGNOFF PASS | lock, design and bench only (bench open) | CI | open |
 
 ## Using the repository
