@@ -574,8 +574,16 @@ module qrd_collector
       skid_valid   <= 1'b0;
     end else if (port_free) begin
       parent_valid <= skid_valid | queue_pop;
-      parent_last  <= skid_valid ? skid_beat[64] : queue_slot[queue_read][64];
       skid_valid   <= 1'b0;
+      // last stays low without a beat, since an empty queue slot holds no
+      // value after reset
+      if (skid_valid) begin
+        parent_last <= skid_beat[64];
+      end else if (queue_pop) begin
+        parent_last <= queue_slot[queue_read][64];
+      end else begin
+        parent_last <= 1'b0;
+      end
     end else if (queue_pop) begin
       skid_valid   <= 1'b1;
     end
