@@ -61,6 +61,7 @@ tile's placed abstract are estimates.
 | Block aspect | about 2.5:1 | 2.82:1 (1002.8 x 355.3 um) | R19, 4fbba49 | missed |
 | Channels | at most 10 um, no top cells | 7 channels, 0 cells | R19, 4fbba49 | met |
 | Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height; 3,332 straight hops | R19, 4fbba49 | met |
+| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | reset-x check, c72665b | met |
 | Scan chains | 36, flushed | tile: 4 flushed (SCAN SHIFT PASS); top: 4 stitched, not flushed | CI of 2d102e0, R17 | partly |
 | Coverage, lines and branches | 90% | top 99.7% and 99.05%, tile 99.49% and 98.53% | C1 (RTL copy without the failing assertions) | met on a copy |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 26 and 16, top 23 and 13 | C1 | missed at the top |
