@@ -280,7 +280,7 @@ four ``hclk`` cycles apart may set the flag once.
 -------------------------
 
 ``rst_n`` is asynchronous to both clocks. Its assertion is synchronized into
-``clk`` and reaches every compute register within 4 ``clk`` cycles. It must be
+``clk`` and reaches every compute register within 5 ``clk`` cycles. It must be
 held low for at least 64 ``clk`` cycles and 16 ``hclk`` cycles. While it is
 applied alone:
 
@@ -354,7 +354,7 @@ link, so each hop between neighbours takes one cycle.
 Port             Dir   Width  Function
 ===============  ====  =====  ==========================================
 clk              in    1      compute clock
-rst_n            in    1      synchronous reset, active low
+rst_n            in    1      synchronous reset, active low, registered
 scan_en          in    1      scan shift enable
 test_mode        in    1      test mode
 scan_in          in    4      scan chain inputs

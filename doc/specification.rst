@@ -355,9 +355,10 @@ first cycle after it ends is taken. Each reset is also synchronized into the
 other domain. Every crossing is held idle while either side is in reset, and
 the receiving side of each toggle synchronizer reloads its history from the
 synchronized value when the sending side leaves reset. The tiles receive the
-compute reset through one reset register each. The clock-gate wrapper is held
-open while its domain's reset is asserted, so every register with a reset
-value is clocked.
+compute reset through one reset register each in the top, and each tile
+registers it once more at its pin, so that the pin reaches no clock gate.
+The clock-gate wrapper is held open while its domain's reset is asserted, so
+every register with a reset value is clocked.
 
 The effect of each reset applied alone is summarized below. The interface
 specification, section 5, gives it cycle by cycle.
@@ -385,7 +386,7 @@ is derived below.
 Step                                                             Length
 ===============================================================  ================
 synchronizer into clk (two stages)                               2 clk
-top reset register and tile reset register                       2 clk
+tile reset register in the top and the tile's own at its pin     2 clk
 one edge with reset at every register, clock gates open          1 clk
 synchronizer into hclk and the COMPUTE_RESET register            3 hclk
 handshake in flight back to idle, two crossings each way         6 hclk + 6 clk

@@ -63,6 +63,18 @@ module qrd_tile
   localparam int F_DEPTH = 4;
   localparam int R_DEPTH = 6;
 
+  // ===========================================================================
+  // Tile reset register
+  // ===========================================================================
+  // The reset pin feeds this one register and nothing else. Gated clocks are
+  // forced open by the reset, so a pin that reached them would gate every
+  // register clock from outside the tile.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -74,7 +86,7 @@ module qrd_tile
   // Load link
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       load_out_valid <= 1'b0;
     end else begin
       load_out_valid <= load_in_valid;
@@ -152,7 +164,7 @@ module qrd_tile
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       refl_out_valid <= 1'b0;
       ret_out_valid  <= 1'b0;
     end else begin
@@ -265,7 +277,7 @@ module qrd_tile
     .READERS (2)
   ) u_forward_buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .beat_valid       (forward_keep),
     .beat_head        (refl_out_head),
@@ -306,7 +318,7 @@ module qrd_tile
     .READERS (1)
   ) u_return_buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .beat_valid       (ret_out_valid),
     .beat_head        (ret_out_head),
@@ -339,7 +351,7 @@ module qrd_tile
     .R_DEPTH (R_DEPTH)
   ) u_scheduler (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
     .tile_id            (tile_id),
     .start_valid        (start_valid & (tile_id == 3'd0)),
     .start_tag          (start_tag),
@@ -490,7 +502,7 @@ module qrd_tile
 
   qrd_tile_accumulator u_accumulator (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .energy_valid      (energy_valid),
     .energy_first      (energy_first),
     .energy_column     (energy_column),
@@ -537,7 +549,7 @@ module qrd_tile
 
   qrd_tile_store u_store (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .load_valid      (intake_valid),
     .load_bank       (intake_bank),
@@ -639,7 +651,7 @@ module qrd_tile
 
   qrd_tile_scaler u_scaler (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .request_valid    (scale_valid),
     .request_column   (scale_column),
     .request_bank     (scale_bank),
@@ -666,7 +678,7 @@ module qrd_tile
 
   qrd_tile_generator u_generator (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
     .prepare_valid      (prepare_valid),
     .prepare_column     (prepare_column),
     .prepare_upper      (prepare_upper),
@@ -695,7 +707,7 @@ module qrd_tile
   assign lane_write_saturated = |(write_lane & lane_saturated);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       saturated <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -720,7 +732,7 @@ module qrd_tile
 
   qrd_tile_unload u_unload (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .tile_id     (tile_id),
     .final_valid (final_valid),
     .final_bank  (final_bank),
@@ -736,22 +748,25 @@ module qrd_tile
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       unload_out_valid <= 1'b0;
     end else begin
       unload_out_valid <= unload_in_valid | word_valid;
     end
   end
 
+  // The select is the own word, a register inside the tile, so that the
+  // pin's budget is not spent on the select's fanout. Both are never valid
+  // together (unload_hop_one_cycle).
   always_ff @(posedge clk) begin
-    if (unload_in_valid) begin
-      unload_out_addr <= unload_in_addr;
-      unload_out_data <= unload_in_data;
-      unload_out_sat  <= unload_in_sat;
-    end else begin
+    if (word_valid) begin
       unload_out_addr <= word_addr;
       unload_out_data <= word_data;
       unload_out_sat  <= saturated[word_bank];
+    end else begin
+      unload_out_addr <= unload_in_addr;
+      unload_out_data <= unload_in_data;
+      unload_out_sat  <= unload_in_sat;
     end
   end
 
@@ -759,18 +774,18 @@ module qrd_tile
   // Checks
   // ===========================================================================
   // From a random start the tile reset register of the top passes the
-  // synchronized reset on only at the fourth edge. $past(1'b1, 3) reads 0
+  // synchronized reset on only at the fourth edge. $past(1'b1, 4) reads 0
   // before the third edge in a two-state simulation, so it holds the checks
   // off until the reset itself disables them, and changes nothing later.
   //
   // Every link is a single register, so a hop takes one cycle as long as
   // no own beat or word displaces traffic from the left.
   reflector_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 3) |-> !(own_valid && refl_in_valid)
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) $past(1'b1, 4) |-> !(own_valid && refl_in_valid)
   ) else $error("own reflector %0d met traffic from the left", own_index);
 
   unload_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 3) |-> !(word_valid && unload_in_valid)
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) $past(1'b1, 4) |-> !(word_valid && unload_in_valid)
   ) else $error("own result word met traffic from the left");
 
 endmodule

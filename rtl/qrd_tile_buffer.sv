@@ -228,10 +228,10 @@ module qrd_tile_buffer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // Held off for three edges, until the tile's reset register has passed the
-  // reset on from a random start
+  // Held off for four edges, until the tile's reset registers have passed
+  // the reset on from a random start
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 3) |-> !overflow
+    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 4) |-> !overflow
   ) else $error("reflector %0d arrived with every slot taken", beat_index);
 
 endmodule

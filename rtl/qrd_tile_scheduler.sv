@@ -856,7 +856,7 @@ module qrd_tile_scheduler
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // Each check waits for $past(1'b1, 3), which holds it off from a random
+  // Each check waits for $past(1'b1, 4), which holds it off from a random
   // start until the tile's reset has arrived (see qrd_tile).
   //
   // Cycles from the last update of a column, and from the head of the
@@ -894,13 +894,13 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 2; c++) begin : g_check
     head_within_update_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 3) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      ($past(1'b1, 4) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_update[c] <= 8'(G_BUDGET)
     ) else $error("column %0d head %0d cycles after its last update", c, since_update[c]);
 
     turnaround_within_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 3) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      ($past(1'b1, 4) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_head[c] <= turnaround_budget[c]
     ) else $error("column %0d turnaround of %0d cycles over %0d", c, since_head[c],
                   turnaround_budget[c]);
@@ -909,7 +909,7 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 3; c++) begin : g_order
     reflectors_in_order : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 3) && state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
+      ($past(1'b1, 4) && state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
        && !(c != COLUMN_V && next_index[c] == own_column_index[c])
        && !(c == COLUMN_V && next_index[c] == 5'd16))
         |-> 5'(front_index[c]) == next_index[c]
