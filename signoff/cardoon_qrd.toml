@@ -24,12 +24,20 @@ sdc  = ["constraints/cardoon_qrd_shift.sdc"]
 # -----------------------------------------------------------------------------
 # Scan ports in functional mode
 # -----------------------------------------------------------------------------
-# Held at the child ports' budget, so that every scan path keeps a bound
+# Scan inputs are held at the child ports' budget, so that every scan path
+# keeps a bound. Scan outputs are sampled only in shift, so in func they get
+# the whole cycle.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

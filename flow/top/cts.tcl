@@ -31,10 +31,13 @@ puts "clock: [llength $hop_nets] hop nets between tiles left as they are"
 # -----------------------------------------------------------------------------
 # Branches
 # -----------------------------------------------------------------------------
-# A branch drives the given pins from a buffer at (x, y), with repeaters every
-# trunk_step um on the way from (from_x, from_y). Branch wires run on M6 and
-# M7, which takes a fifth off their delay against M5. Wires of twice the
-# width took another 30 ps but overflowed M6 along the tiles' lower edge.
+# A branch drives the given pins from a buffer at (x, y), with repeaters
+# about trunk_step um apart on the way from (from_x, from_y). A branch much
+# shorter than a step gets no buffer, since a buffer of its own cost each
+# split of the tile branch 30 ps. from_start adds a buffer at (from_x, from_y),
+# so that the clk port drives no long wire. Branch wires run on M6 and M7,
+# which takes a fifth off their delay against M5. Wires of twice the width
+# took another 30 ps but overflowed M6 along the tiles' lower edge.
 set branch_nets {}
 
 proc pin_names {iterms} {
@@ -43,12 +46,13 @@ proc pin_names {iterms} {
     }
 }
 
-proc clock_branch {iterms from_x from_y x y name} {
+proc clock_branch {iterms from_x from_y x y name {from_start 0}} {
     global trunk_buffer trunk_step branch_nets
     set pins [get_pins [pin_names $iterms]]
-    set steps [expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $trunk_step)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-        set share [expr {double($step) / $steps}]
+    set steps [expr {int(round((abs($x - $from_x) + abs($y - $from_y)) / $trunk_step))}]
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    for {set step [expr {1 - $from_start}]} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / max($steps, 1)}]
         set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins \
             -location [list [expr {$from_x + $share * ($x - $from_x)}] [expr {$from_y + $share * ($y - $from_y)}]] \
             -buffer_name $name -net_name $name]
@@ -106,7 +110,7 @@ foreach iterm [$clock_net getITerms] {
 # register branches start.
 set pin_box [[lindex [$clock_net getBTerms] 0] getBBox]
 set trunk_net [clock_branch [$clock_net getITerms] \
-    [expr {[$pin_box xCenter] / double($dbu)}] 0.0 $middle_x $trunk_y clk_trunk]
+    [expr {[$pin_box xCenter] / double($dbu)}] 0.0 $middle_x $trunk_y clk_trunk 1]
 
 # -----------------------------------------------------------------------------
 # Tile branch

@@ -66,13 +66,13 @@ set scan_chains {clk {32 3} hclk {35 1}}
 # Clock tree
 # -----------------------------------------------------------------------------
 # The tile's own insertion by corner, measured on its clock tree (means of
-# 249.8 ps at SS and 172.4 ps at FF). The tree reaches the tile clock pins
+# 299.9 ps at SS and 200.6 ps at FF). The tree reaches the tile clock pins
 # this much earlier than the top's registers.
-set tile_insertion    {slow 250 fast 172}
+set tile_insertion    {slow 300 fast 201}
 set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
-set trunk_step        90.0
+set trunk_step        110.0
 set clock_max_skew    40
 set hold_margin       10
 
