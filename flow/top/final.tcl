@@ -26,8 +26,6 @@ write_abstract_lef -bloat_occupied_layers $build/cardoon_qrd.lef
 # Parasitics
 # -----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so both corners take the same
-# wires and differ in their cells.
+# wires and differ in their cells, and one file serves both.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $top_corners {
-    write_spef $build/final_$corner.spef
-}
+write_spef $build/final.spef
