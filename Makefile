@@ -67,10 +67,16 @@ include $(wildcard flow/*.mk)
 # -----------------------------------------------------------------------------
 # Continuous integration and cleaning
 # -----------------------------------------------------------------------------
-# Every level as far as its flow goes today. The route check fails on a router
-# violation, an unrouted net or negative slack that signoff/pending does not
-# list.
-ci-flow: tile-flow tile-equiv tile-route-check top-groute
+# Both levels through detailed routing, side by side. The top routes on the
+# planned tile abstract, since the tile's views come only after its own route.
+# Each route check fails on a router violation, an unrouted net or negative
+# slack that signoff/pending does not list.
+ci-flow:
+	$(MAKE) -j 2 ci-flow-tile ci-flow-top
+
+ci-flow-tile: tile-flow tile-equiv tile-route-check
+
+ci-flow-top: top-groute top-route-check
 
 # Reference model and its cases
 ci-model:
@@ -95,4 +101,4 @@ ci: ci-model ci-function ci-flow ci-early ci-checks
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks clean
+.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks clean

@@ -77,11 +77,11 @@ set_output_delay {*}$at_hclk -min 0    $ahb_outputs
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------
-# The chains carry no traffic in this mode. Their inputs get the child
-# streams' share on clk (chains 0 to 34) and the AHB share on hclk (chain 35),
-# so that no input is left open. The clk outputs get no external delay: they
-# are sampled only in shift, and a tile chain's last flop lies up to 900 um
-# from its port, which the child streams' share of the cycle cannot carry.
+# The chains carry no traffic in this mode, and their ports are driven and
+# sampled only in shift. In func they get no external delay, so that every
+# scan path keeps a bound of one cycle: a tile chain's port lies up to 900 um
+# from the tile, which the child streams' share of the cycle cannot carry.
+# Chain 35 is on hclk and keeps the AHB share.
 set scan_clk_inputs  {}
 set scan_clk_outputs {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -89,7 +89,7 @@ for {set chain 0} {$chain < 35} {incr chain} {
     lappend scan_clk_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$at_clk  -max 355  $scan_clk_inputs
+set_input_delay  {*}$at_clk  -max 0    $scan_clk_inputs
 set_input_delay  {*}$at_clk  -min 0    $scan_clk_inputs
 set_output_delay {*}$at_clk  -max 0    $scan_clk_outputs
 set_output_delay {*}$at_clk  -min 0    $scan_clk_outputs

@@ -123,6 +123,12 @@ $(TOP_REPORTS)/groute_layers.txt: $(TOP_BUILD)/groute.odb
 	mv $@.new $@
 	awk '$$1 ~ /^M[0-9]|^Total/ && $$NF != 0 { bad = 1 } END { exit bad }' $@
 
+# A router violation, an unrouted net or negative routed slack fails unless
+# signoff/pending lists it.
+$(TOP_REPORTS)/route_check.txt: $(TOP_BUILD)/route.odb flow/common/check_route.py signoff/pending
+	python3 flow/common/check_route.py $(TOP_REPORTS)/route_summary.txt --level top | tee $@.new
+	mv $@.new $@
+
 $(TOP_REPORTS)/check_top.txt: $(TOP_BUILD)/place.odb flow/top/check_top.py
 	mkdir -p $(TOP_REPORTS)
 	python3 flow/top/check_top.py $(TOP_BUILD)/place.def $(TOP_LEFS) > $@.new; \
@@ -156,10 +162,11 @@ top-groute:    $(TOP_REPORTS)/groute_layers.txt top-check
 top-image:     $(TOP_REPORTS)/groute.png
 top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/route.odb
+top-route-check: $(TOP_REPORTS)/route_check.txt
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-final-image: $(TOP_REPORTS)/final.png
 .PHONY: readme-image
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
-        top-cts top-route top-final top-gds top-final-image
+        top-cts top-route top-route-check top-final top-gds top-final-image

@@ -24,20 +24,21 @@ sdc  = ["constraints/cardoon_qrd_shift.sdc"]
 # -----------------------------------------------------------------------------
 # Scan ports in functional mode
 # -----------------------------------------------------------------------------
-# Scan inputs are held at the child ports' budget, so that every scan path
-# keeps a bound. Scan outputs are sampled only in shift, so in func they get
-# the whole cycle.
+# Scan ports are driven and sampled only in shift, so in func the clk chains
+# get the whole cycle and chain 35 on hclk the AHB share.
 [[timing.port]]
-name      = ["scan_in*"]
+name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.355]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["scan_in[35]", "scan_out[35]"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 1.14]
+output_ns = [0.0, 1.14]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

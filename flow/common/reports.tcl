@@ -134,8 +134,10 @@ proc write_route_summary {file violations corners} {
     puts $summary "unrouted_nets $unrouted"
     foreach corner $corners {
         foreach {delay name} {max setup min hold} {
-            set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
-            puts $summary "${name}_wns_ps_$corner [format %.1f [sta::time_sta_ui [$worst slack]]]"
+            set slacks [lmap path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+                sta::time_sta_ui [$path_end slack]
+            }]
+            puts $summary "${name}_wns_ps_$corner [format %.1f [tcl::mathfunc::min {*}$slacks]]"
         }
     }
     close $summary

@@ -72,18 +72,25 @@ proc report_clock_tree {file corners} {
 # -----------------------------------------------------------------------------
 # Slack by corner
 # -----------------------------------------------------------------------------
+# One path comes back for each path group, so the worst is the least of them
+proc worst_slack_ps {delay corner} {
+    set slacks [lmap path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        sta::time_sta_ui [$path_end slack]
+    }]
+    tcl::mathfunc::min {*}$slacks
+}
+
 proc report_corner_slack {file corners} {
     set out [open $file w]
     puts $out [format "%-8s %10s %12s %10s %12s" corner setup_ps setup_tns_ps hold_ps hold_tns_ps]
     foreach corner $corners {
         set row {}
         foreach delay {max min} {
-            set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
             set total 0.0
             foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
                 set total [expr {$total + [sta::time_sta_ui [$path_end slack]]}]
             }
-            lappend row [sta::time_sta_ui [[lindex $worst 0] slack]] $total
+            lappend row [worst_slack_ps $delay $corner] $total
         }
         puts $out [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner {*}$row]
     }

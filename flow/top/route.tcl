@@ -45,13 +45,6 @@ report_corner_slack $report_dir/groute_slack.rpt $top_corners
 
 # Detailed routing does not start on a congested route. The router accepts
 # one so that the figures above are still written.
-proc marker_count {file} {
-    if {![file exists $file]} { return 0 }
-    set report [open $file r]
-    set count [regexp -all -line {^violation type:} [read $report]]
-    close $report
-    return $count
-}
 if {[marker_count $congestion_file]} {
     error "route: [marker_count $congestion_file] congested gcell edges after global routing"
 }
@@ -100,6 +93,7 @@ report_corner_slack $report_dir/route_slack.rpt $top_corners
 report_top_clock $report_dir/route_clock.rpt $top_corners $tile_insertion
 report_wire_length -summary -detailed_route
 report_design_area
+write_route_summary $report_dir/route_summary.txt $violations $top_corners
 
 # A route with violations is saved for inspection, and the stage fails
 if {$violations} { error "route: $violations violations after detailed routing" }
