@@ -19,6 +19,8 @@ CHECKS_CELLS       := $(CHECKS_BUILD)/cells/asap7_cells.v
 CHECKS_TILE_SYNTH  := $(BUILD)/qrd_tile/synth.v
 CHECKS_TOP_SYNTH   := $(BUILD)/cardoon_qrd/synth.v
 CHECKS_TILE_PLACED := $(BUILD)/qrd_tile/place.v
+CHECKS_TILE_FINAL  := $(BUILD)/qrd_tile/final.v
+CHECKS_TOP_FINAL   := $(BUILD)/cardoon_qrd/final.v
 
 CHECKS_RESET_CASES := rst_n hresetn both
 CHECKS_RESET_LIST  := tests/reset/reset_registers.txt
@@ -78,23 +80,56 @@ reset-x-netlist:
 	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(CHECKS_TILE_SYNTH) $(CHECKS_TOP_SYNTH),-nospecify)
 
 # -----------------------------------------------------------------------------
-# Scan shift through the tile
+# Scan shift
 # -----------------------------------------------------------------------------
+CHECKS_SCAN_SRAM := tests/scan/fakeram_256x64.sv
+
+# $(call checks_scan_shift,DIR,TRACE,FILES): traces the chains with the
+# arguments TRACE, writes the harness into DIR and shifts it through FILES
+define checks_scan_shift
+mkdir -p $(1); \
+python3 tests/scan/scan_shift.py $(2) --harness $(1)/scan_shift_tb.sv || exit 1; \
+log=$(1)/scan_shift.log; \
+$(CHECKS_SIM) -nospecify --top scan_shift_tb $(3) $(1)/scan_shift_tb.sv > $$log 2>&1; code=$$?; \
+grep -e '^chain ' $$log; \
+if [ $$code -eq 0 ] && ! grep -q '^ERROR' $$log && grep -qx 'SCAN SHIFT PASS' $$log; then \
+  echo "SCAN SHIFT PASS"; \
+else \
+  echo "SCAN SHIFT FAIL, exit $$code, see $$log"; exit 1; \
+fi
+endef
+
+# A missing input ends on the same closing line as a broken chain
+define checks_scan_require
+( $(call checks_require,$(1)) ) || { echo "SCAN SHIFT FAIL"; exit 1; }
+endef
+
 .PHONY: scan-shift
 scan-shift:
 	@$(call checks_require,$(CHECKS_TILE_PLACED) tb/models/ICGx1_ASAP7_75t_L.sv)
 	@$(call checks_write_cells)
-	@mkdir -p $(CHECKS_BUILD)/scan
-	@python3 tests/scan/scan_shift.py $(CHECKS_TILE_PLACED) --harness $(CHECKS_BUILD)/scan/scan_shift_tb.sv
-	@log=$(CHECKS_BUILD)/scan/scan_shift.log; \
-	$(CHECKS_SIM) -nospecify --top scan_shift_tb $(CHECKS_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv \
-	  $(CHECKS_TILE_PLACED) $(CHECKS_BUILD)/scan/scan_shift_tb.sv > $$log 2>&1; code=$$?; \
-	grep -e '^chain ' $$log; \
-	if [ $$code -eq 0 ] && ! grep -q '^ERROR' $$log && grep -qx 'SCAN SHIFT PASS' $$log; then \
-	  echo "SCAN SHIFT PASS"; \
-	else \
-	  echo "SCAN SHIFT FAIL, exit $$code, see $$log"; exit 1; \
-	fi
+	@$(call checks_scan_shift,$(CHECKS_BUILD)/scan,$(CHECKS_TILE_PLACED),\
+	  $(CHECKS_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv $(CHECKS_TILE_PLACED))
+
+# Routed tile, after the last repair
+.PHONY: scan-shift-routed
+scan-shift-routed:
+	@$(call checks_scan_require,$(CHECKS_TILE_FINAL) tb/models/ICGx1_ASAP7_75t_L.sv)
+	@$(call checks_write_cells)
+	@$(call checks_scan_shift,$(CHECKS_BUILD)/scan/routed,$(CHECKS_TILE_FINAL),\
+	  $(CHECKS_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv $(CHECKS_TILE_FINAL))
+
+# Routed top with the routed tile in each of its eight places
+.PHONY: scan-shift-block
+scan-shift-block:
+	@$(call checks_scan_require,$(CHECKS_TOP_FINAL) $(CHECKS_TILE_FINAL) $(CHECKS_SCAN_SRAM) \
+	  tb/models/ICGx1_ASAP7_75t_L.sv)
+	@$(call checks_write_cells)
+	@$(call checks_scan_shift,$(CHECKS_BUILD)/scan/block,\
+	  $(CHECKS_TOP_FINAL) --top cardoon_qrd --chains 36 --macro $(CHECKS_TILE_FINAL) \
+	  --blackbox $(CHECKS_SCAN_SRAM),\
+	  $(CHECKS_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv $(CHECKS_SCAN_SRAM) \
+	  $(CHECKS_TILE_FINAL) $(CHECKS_TOP_FINAL))
 
 # -----------------------------------------------------------------------------
 # Flat block sessions
