@@ -159,15 +159,16 @@ The findings of the first review are listed below.
      - medium
      - The tile tested where it stands makes its gate-level runs simulate
        eight tile netlists, about 304,000 cells.
-     - Kept until measured. On the placed netlists (753,125 cells) each bench
-       run took 16 s to 46 s and 1.4 GB in the simulator from X, but the
-       random start of both_resets took 21 minutes and 11 GB, and Verilator's
-       build was stopped after 97 minutes at 10.4 GB. The sign-off set of 80
-       runs does not fit, so a tile bench that replays the reference model's
-       link transactions into one tile netlist takes over.
-     - make gate-sim-size and gate-sim-size-verilator, recorded in
-       runs/gate_sim_size.rst. The tile bench.
-     - run in place, does not fit; tile bench open
+     - Kept. The project's own runs on the placed netlists (753,125 cells)
+       found the random start of both_resets at 21 minutes and 11 GB and a
+       Verilator build of the hierarchy stopped after 97 minutes. Sign-off's
+       own gatesim, which flattens the design first, built the eight-tile
+       final netlist in 1,037 s and 6.7 GB and ran each bench run in at
+       most 216 s and 64 MB, the whole check in 2 hours 11 minutes. The
+       set fits, so no tile bench is written.
+     - make gate-sim-size and gate-sim-size-verilator, and the gatesim check
+       of sign-off run S1, recorded in runs/gate_sim_size.rst.
+     - measured, fits
    * - DR-13
      - medium
      - Setting L by cell count could drop the rate to one merge in 832

@@ -78,9 +78,36 @@ cycle by cycle) and compares every beat that the tile sends. That bench
 simulates one tile netlist, an eighth of the cells, and the top's own netlist
 runs in the top-level bench with its tiles as RTL.
 
-4. Not run
+4. Sign-off's own gate-level runs
+=================================
+
+The first sign-off run of the routed tile (S1, ``runs/tile_signoff_first.rst``)
+ran the gate-level bench set itself, with the synthesized and then the final
+tile netlist in all eight tile positions and the top as RTL. It flattens
+the design into one file and builds it with Verilator, which needed far less
+than the build of section 2. The figures below come from that run's logs,
+with four jobs in parallel on a shared machine.
+
+==================================  ===============  ===============
+Figure                              synthesized      final
+==================================  ===============  ===============
+flattened netlist                   --               15.6 MB
+Verilator build, wall time          815 s            1,037 s
+Verilator build, memory             6.1 GB           6.7 GB
+runs that ended BENCH PASS          10 of 40         10 of 40
+wall time of those ten runs         494 s            939 s
+peak memory of a run                49 MB            64 MB
+==================================  ===============  ===============
+
+The whole gatesim check took 7,858 s (2 hours 11 minutes), including the
+C++ compile. The 30 runs that did not pass each stopped in the first cycle
+on the loader's assertion from a random start, which a367409 holds off, so
+they took no time. The eight-tile gate-level set therefore fits this machine
+as sign-off runs it, and the tile bench of section 3 is not needed.
+
+5. Not run
 ==========
 
-No routed netlist exists at either level, so the runs used the placed ones.
+The runs of sections 1 and 2 used the placed netlists.
 The gate-level runs of the top with its tiles as RTL, and a Verilator build
 of that mix, were not measured. The tile bench proposed above is not written.
