@@ -5,6 +5,10 @@
 include = "signoff/cardoon_qrd.limits.toml"
 design  = "design.json"
 
+# The block's gate-level runs, DRC and LVS read eight tile layouts and
+# netlists, so every tool gets twice its default time.
+patience = 2
+
 [files]
 synth = "build/cardoon_qrd/synth.v"
 def   = "build/cardoon_qrd/final.def"

@@ -5,6 +5,10 @@
 include = "signoff/qrd_tile.limits.toml"
 design  = "designs/qrd_tile.json"
 
+# The timing audit of the 100,000-cell tile ran past its default time-out
+# in sign-off run S1, so every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/qrd_tile/synth.v"
 def   = "build/qrd_tile/final.def"
