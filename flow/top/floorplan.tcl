@@ -17,7 +17,7 @@ set core_margin 1.08    ;# keeps the straps clear of the ports
 set channel     5.0     ;# least channel between tiles
 set end_gap     16.0    ;# SRAM column to the end tile, with room for hold buffers
 set port_band   12.96   ;# child and parent ports, below the result column
-set strip_min   20.16   ;# least strip, for the wires that cross under tile 0
+set strip_min   18.72   ;# least strip, for the wires that cross under tile 0
 set sram_gap    0.48    ;# between stacked SRAMs
 set row_halo_x  2.7     ;# over half a channel, so no row is left in one
 set row_halo_y  1.08

@@ -11,8 +11,10 @@ REFLECTOR = ["valid", "head", "tag"] + [f"index[{i}]" for i in range(4)] + \
 BOTTOM = ["clk", "rst_n", "scan_en", "test_mode"] + [f"scan_in[{i}]" for i in range(4)] + \
          [f"scan_out[{i}]" for i in range(4)] + [f"tile_id[{i}]" for i in range(3)]
 
+# Edge pins stand on the tile's M4 tracks (0.012 um plus a multiple of 0.048),
+# or the router finds no access point to them
 EDGE_PITCH = 0.336
-EDGE_START = 2.004
+EDGE_START = 2.028
 BOTTOM_PITCH = 0.96
 STRAP_PITCH = 5.4
 STRAP_WIDTH = 0.288
