@@ -1,0 +1,23 @@
+# =============================================================================
+# pnr_hooks.tcl : router commands outside OpenROAD's set
+# =============================================================================
+# The layout scripts call these procedures where OpenROAD has no command of
+# its own for the step, so that a change of router touches only this file.
+
+# -----------------------------------------------------------------------------
+# Layers of given nets
+# -----------------------------------------------------------------------------
+proc route_nets_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# -----------------------------------------------------------------------------
+# Hold repair on a routed database
+# -----------------------------------------------------------------------------
+# Setup is left alone (a setup aim far below the worst slack), and hold
+# buffers may take setup slack from paths that miss setup already.
+proc repair_routed_hold {hold_margin extraction_rules} {
+    repair_routed_timing -setup_margin -1000 -hold_margin $hold_margin -all_gains \
+        -hold_args {-allow_setup_violations} \
+        -extract_args [list -ext_model_file $extraction_rules]
+}
