@@ -7,7 +7,7 @@ TOP_SDC     := constraints/cardoon_qrd_func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_SETUP   := flow/top/setup.tcl flow/common/platform.tcl flow/common/reports.tcl flow/common/scan.tcl
 TOP_TIMING  := $(TOP_SETUP) flow/tile/corners.tcl flow/top/clock_figures.tcl flow/common/vt_share.tcl \
-               constraints/cardoon_qrd_shift.sdc
+               constraints/cardoon_qrd_shift.sdc tools/pnr_hooks.tcl
 TOP_REPORTS := $(TOP_BUILD)/reports
 PYTHON_EXE  ?= python3
 
@@ -56,7 +56,10 @@ $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum $(TOP_BUILD)/tile_views.sum FORCE
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/route.tcl $(TOP_TIMING))
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.sum FORCE
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.sum FORCE
+	@$(call content_stamp,$@,$< flow/top/eco.tcl $(TOP_TIMING))
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/final.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.sum FORCE
@@ -96,7 +99,10 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.odb
 	$(call pnr_congestion_table,$(TOP_BUILD)/logs/route.log) > $(TOP_REPORTS)/route_groute_layers.txt; \
 	exit $$status
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum | $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum | $(TOP_BUILD)/route.odb
+	@$(call timed,$(TOP_BUILD),eco,$(call run_pnr,flow/top/eco.tcl,$(TOP_BUILD)/logs/eco.log))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum | $(TOP_BUILD)/eco.odb
 	@$(call timed,$(TOP_BUILD),final,$(call run_pnr,flow/top/final.tcl,$(TOP_BUILD)/logs/final.log))
 
 # The tile's own GDS goes in with the cells. The kit ships the SRAM as a
@@ -125,8 +131,8 @@ $(TOP_REPORTS)/groute_layers.txt: $(TOP_BUILD)/groute.odb
 
 # A router violation, an unrouted net or negative routed slack fails unless
 # signoff/pending lists it.
-$(TOP_REPORTS)/route_check.txt: $(TOP_BUILD)/route.odb flow/common/check_route.py signoff/pending
-	python3 flow/common/check_route.py $(TOP_REPORTS)/route_summary.txt --level top | tee $@.new
+$(TOP_REPORTS)/route_check.txt: $(TOP_BUILD)/eco.odb flow/common/check_route.py signoff/pending
+	python3 flow/common/check_route.py $(TOP_REPORTS)/eco_summary.txt --level top | tee $@.new
 	mv $@.new $@
 
 $(TOP_REPORTS)/check_top.txt: $(TOP_BUILD)/place.odb flow/top/check_top.py
@@ -162,6 +168,7 @@ top-groute:    $(TOP_REPORTS)/groute_layers.txt top-check
 top-image:     $(TOP_REPORTS)/groute.png
 top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/route.odb
+top-eco:       $(TOP_BUILD)/eco.odb
 top-route-check: $(TOP_REPORTS)/route_check.txt
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
@@ -169,4 +176,4 @@ top-final-image: $(TOP_REPORTS)/final.png
 .PHONY: readme-image
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
-        top-cts top-route top-route-check top-final top-gds top-final-image
+        top-cts top-route top-eco top-route-check top-final top-gds top-final-image

@@ -4,6 +4,7 @@
 
 source flow/tile/setup.tcl
 source $flow_dir/tile/corners.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 set corners {slow fast}
 read_corner_libs $corners
@@ -26,9 +27,7 @@ set_thread_count $route_threads
 # slack from the hop inputs that miss setup already, since a hold miss cannot
 # be cured by a slower clock and a setup miss can.
 remove_fillers
-repair_routed_timing -setup_margin -1000 -hold_margin 5 -all_gains \
-    -hold_args {-allow_setup_violations} \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_hold 5 $platform_dir/rcx_patterns.rules
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/top/clock_figures.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/vt_share.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 load_stage place
 set_dont_use $dont_use_cells
@@ -166,7 +167,7 @@ clock_tree_synthesis -clk_nets [concat $region_nets hclk $gated_nets] -max_skew 
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Set only now, since nets behind new buffers would take the layers over
-set_net_routing -layers M6-M7 [get_nets $branch_nets]
+route_nets_on_layers [get_nets $branch_nets] M6-M7
 
 # A clock gate's own tree lies behind it, so the gate moves up its local
 # tree to the net that arrives that much earlier than the leaf it sits on.

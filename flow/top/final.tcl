@@ -6,7 +6,7 @@ set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------

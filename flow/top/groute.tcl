@@ -12,10 +12,8 @@ file delete -force $build/reports/groute_congestion.rpt
 # Layers
 # -----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# As in the route after the clock tree: a quarter held back left one M4
-# track too few where the wires from the left end cross under tile 0.
-set_global_routing_layer_adjustment M2-M7 0.20
-set_global_routing_layer_adjustment M2 0.15
+# As in the route after the clock tree, for the crossing under tile 0.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # -----------------------------------------------------------------------------
 # Global route

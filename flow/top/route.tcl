@@ -11,13 +11,11 @@ load_stage cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# A fifth of each layer is held back (M2, the least used, 15%). With the
-# clock tree, the SRAM hold buffers and the scan chains in place, a quarter
-# left one track too few where the wires from the left end cross under
-# tile 0's lower-left corner, and a fifth one M2 track in the gcell on the
-# tile's lower edge.
-set_global_routing_layer_adjustment M2-M7 0.20
-set_global_routing_layer_adjustment M2 0.15
+# 15% of each layer is held back. The top uses at most an eighth of any
+# layer, but every wire between the left end and the rest of the top crosses
+# under tile 0's lower-left corner, where a fifth held back left one M4 or M6
+# track too few after the clock tree (runs R21 to R23).
+set_global_routing_layer_adjustment M2-M7 0.15
 set_thread_count $route_threads
 
 # The hops between tiles stay straight wires across their channels

@@ -1,0 +1,61 @@
+# =============================================================================
+# eco.tcl : top hold repair on the routed database
+# =============================================================================
+
+set top_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/top/clock_figures.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
+
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+# The hops between tiles stay straight wires across their channels
+set block [ord::get_db_block]
+set hop_nets {}
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]]} continue
+    if {[lsearch -not -exact [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}] qrd_tile] < 0} {
+        lappend hop_nets [$net getName]
+    }
+}
+set_dont_touch [get_nets $hop_nets]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The hold repair at global route leaves a few picoseconds at FF once the
+# wires are extracted (-5.6 ps from parent_ready into the collector in run
+# R24). They are mended here with routing patches, with the tile's margin.
+remove_fillers
+repair_routed_hold 5 $platform/rcx_patterns.rules
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set drc_file $report_dir/eco_drc.rpt
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file
+set violations [marker_count $drc_file]
+puts "eco: $violations violations after repair"
+
+# -----------------------------------------------------------------------------
+# Save
+# -----------------------------------------------------------------------------
+write_db  $build/eco.odb
+write_def $build/eco.def
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corner_slack $report_dir/eco_slack.rpt $top_corners
+report_top_clock $report_dir/eco_clock.rpt $top_corners $tile_insertion
+write_route_summary $report_dir/eco_summary.txt $violations $top_corners
+
+if {$violations} { error "eco: $violations violations after repair" }
