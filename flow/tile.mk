@@ -6,7 +6,7 @@ TILE       := qrd_tile
 TILE_BUILD := $(BUILD)/$(TILE)
 TILE_SDC   := constraints/qrd_tile_func.sdc constraints/qrd_tile_shift.sdc
 TILE_SETUP := flow/tile/setup.tcl $(sort $(wildcard flow/common/*.tcl))
-TILE_TIMING := flow/tile/corners.tcl tools/pnr_hooks.tcl $(TILE_SETUP)
+TILE_TIMING := flow/tile/corners.tcl $(TILE_SETUP)
 TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_BUILD)/$(TILE)_$(corner).lib)
 PYTHON_EXE ?= python3
 export TILE_BUILD
@@ -33,7 +33,7 @@ $(TILE_BUILD)/route.sum: $(TILE_BUILD)/cts.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/route.tcl $(TILE_TIMING))
 
 $(TILE_BUILD)/eco.sum: $(TILE_BUILD)/route.sum FORCE
-	@$(call content_stamp,$@,$< flow/tile/eco.tcl $(TILE_TIMING))
+	@$(call content_stamp,$@,$< flow/tile/eco.tcl tools/pnr_hooks.tcl $(TILE_TIMING))
 
 $(TILE_BUILD)/final.sum: $(TILE_BUILD)/eco.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/final.tcl $(TILE_SETUP))

@@ -7,7 +7,7 @@ TOP_SDC     := constraints/cardoon_qrd_func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_SETUP   := flow/top/setup.tcl flow/common/platform.tcl flow/common/reports.tcl flow/common/scan.tcl
 TOP_TIMING  := $(TOP_SETUP) flow/tile/corners.tcl flow/top/clock_figures.tcl flow/common/vt_share.tcl \
-               constraints/cardoon_qrd_shift.sdc tools/pnr_hooks.tcl
+               constraints/cardoon_qrd_shift.sdc
 TOP_REPORTS := $(TOP_BUILD)/reports
 PYTHON_EXE  ?= python3
 
@@ -51,13 +51,13 @@ $(TOP_BUILD)/tile_views.sum: FORCE
 	@$(call content_stamp,$@,$(wildcard $(TILE_VIEW_DIR)/qrd_tile_*.lib) flow/top/cts.tcl)
 
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum $(TOP_BUILD)/tile_views.sum FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/cts.tcl $(TOP_TIMING))
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/cts.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/route.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.sum FORCE
-	@$(call content_stamp,$@,$< flow/top/eco.tcl $(TOP_TIMING))
+	@$(call content_stamp,$@,$< flow/top/eco.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/final.tcl $(TOP_TIMING))
