@@ -22,6 +22,8 @@ CORNER_PORTS = re.compile(r"^(clk|rst_n)$")
 LINKS_RIGHTWARD = ("load", "refl", "unload")
 LINKS_LEFTWARD = ("ret",)
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Fill counts in no utilization, taps do
+FILL_ONLY = re.compile(r"^(FILLER|DECAP)")
 SLVT_CAP = 0.35
 PIN_TOLERANCE = 0.001
 ROW_HEIGHT = 0.27
@@ -225,7 +227,8 @@ def check_tile_level(tile_def, masters, tile_count, top_cells, failures):
         failures.append(f"tile DEF {tile_def} cannot be measured: "
                         + (f"no LEF for {' '.join(missing[:3])}" if missing else "no rows"))
         return
-    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in design["components"])
+    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in design["components"]
+               if not FILL_ONLY.match(c["master"]))
     x_low = min(row[0] for row in design["rows"])
     x_high = max(row[0] + row[2] for row in design["rows"])
     y_low = min(row[1] for row in design["rows"])
@@ -292,7 +295,8 @@ def main():
             failures.append(f"channel {left['name']} to {right['name']} is {gap:.3f} um")
         channels.append((x1, y0, right["x"], y1))
 
-    cells = [c for c in design["components"] if masters[c["master"]]["class"] == "CORE"]
+    cells = [c for c in design["components"]
+             if masters[c["master"]]["class"] == "CORE" and not FILL_ONLY.match(c["master"])]
     in_channels = []
     for cell in cells:
         cx0, cy0, cx1, cy1 = box(cell)
