@@ -231,7 +231,18 @@ foreach iterm $ram_pins {
             set best $net
         }
     }
-    $iterm connect $best
+    # An SRAM far from that register would see the leaf's whole wire as well
+    # as its own (656.3 ps at u_c1_ram1 in run R24, 62 um away), so it gets a
+    # buffer of its own beside its pin, fed from the leaf buffer's input.
+    if {$best_distance > 20.0 * $dbu} {
+        set best [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+        $iterm connect $best
+        insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins [pin_names [list $iterm]]] \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+            -buffer_name clk_ram -net_name clk_ram
+    } else {
+        $iterm connect $best
+    }
     puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
