@@ -131,9 +131,12 @@ these views is an estimate.
 8. Not yet available
 ====================
 
-The block is not signed off, and the views above have not been built yet. The
-outline is not fixed, because RTL freeze has not been declared, and its sizes
-rest on the estimates of 38,000 instances per tile and 20,000 in the top
-until the first synthesis. The number of lanes, and with it the merge rate, is
-chosen after that synthesis (specification, section 12). The insertion delay,
-the chain lengths and the power figure are not yet known.
+The block is not signed off. The views above are built by make from the
+routed levels, and the README lists each open item with its figure. The
+outline is fixed at RTL freeze (specification, section 10.2), at 815.400 um by
+284.580 um with tiles of 88.938 um by 264.600 um, but the layouts of this pass
+are larger, because the tile routes without a violation only at about 41%
+utilization. LANES is 2, with a merge every 446 cycles. The scan chains hold
+4,568 flops in each tile chain and 1,704, 1,705, 1,705 and 246 flops
+in the top's chains 32 to 35 (tests/scan/README.rst). No power figure exists
+yet.

@@ -523,54 +523,59 @@ edges, so every hop is a straight wire. Inside the tile the hop registers sit
 at the edges at their pins' heights, and the column store, lanes and
 generator lie between them in the order of the data flow.
 
-10.2 Sizes
-----------
+10.2 Outline at RTL freeze
+--------------------------
 
-The sizes below rest on the estimates of 38,000 instances per tile and 20,000
-in the top. The tile of 56 um by 168 um at 68% that those estimates were
-planned with implies a mean of 0.168 um² per instance, and the same mean is
-used for the top. The figures stand until the first synthesis gives the real
-cell areas. The outline is then derived again and is fixed at RTL freeze,
-which has not been declared. The floorplan script rounds each figure up to
-the placement and routing grids.
+RTL freeze is declared with the revision that adds this section. A later
+RTL change needs a reason from a report, a review or a failing test, which
+its commit gives. The outline below follows from the cell areas of the
+routed levels at the utilizations of the requirements, 68% in the tiles and
+62% in the top, and it is fixed with the freeze. The tile figure is the cell
+area of run R20 after routing and the ECO stage, taps included and fill left
+out. The top figure is the cell area of run R25 on the same terms, and the
+SRAMs count in the top's utilization. The floorplan scripts round each
+figure up to the placement grid, as the table does.
 
-==============================  ============================================  ===========
+==============================  ============================================  ==============
 Item                            Derivation                                    Result
-==============================  ============================================  ===========
-tile cell area                  38,000 x 0.168 um²                            6,384 um²
-tile area at 68%                6,384 / 0.68                                  9,388 um²
-tile outline at 1:3             sqrt(9,388 / 3) by 3 times that               56 x 168 um
-tile edge pins                  476 a side (load 132, reflector 135,          26 um of
-                                unload 74, return 135) at about 18 per um     168 um
-                                on M4 and M6
-channels                        7 of 5 um, with a hard placement blockage     35 um
-tile row                        8 x 56 + 35                                   483 um
-end region, each side           1.08 edge margin + 16.72 SRAM + 12 band       29.8 um
-block width                     29.8 + 483 + 29.8                             543 um
-child SRAM column               4 x 42.0 + 3 gaps of 0.48                     169.4 um
-port band and edge margin       10.8 + 1.08                                   11.9 um
-top of the child column         11.9 + 169.4                                  181.3 um
-strip at 62%                    20,000 x 0.168 / 0.62 / 543                   10.0 um
-strip under the child column    181.3 - 168                                   13.3 um
-block height                    181.3 + 1.08 edge margin                      182.4 um
-block                           543 x 182.4 um                                3.0 : 1
-==============================  ============================================  ===========
+==============================  ============================================  ==============
+tile cell area                  run R20, after routing and ECO                15,734 um²
+tile core at 68%                15,734 / 0.68                                 23,138 um²
+tile core at 1:3                1,627 sites by 976 rows                       87.858 x 263.520 um
+tile outline                    core and a 0.54 um margin each side           88.938 x 264.600 um
+channels                        7 of 5.184 um, each under a hard blockage     36.288 um
+tile row                        8 x 88.938 + 36.288                           747.792 um
+end margin, each side           1.08 edge + 16.72 SRAM + 16.0 band            33.800 um
+block width                     33.800 + 747.792 + 33.800                     815.400 um
+strip                           least strip that routes under tile 0          18.720 um
+block height                    18.720 + 264.600 + 1.08 edge, on rows         284.580 um
+block                           815.400 x 284.580 um                          2.87 : 1
+top area                        block less tiles and channels                 34,181 um²
+top utilization                 (4,682 cells + 4,213 SRAMs) / 34,181          26.0%
+==============================  ============================================  ==============
 
-The band of 12 um offers about 770 vertical tracks on M3, M5 and M7. On the
-left it carries about 280 SRAM bus wires and the 132 load wires, which use
-about half of them. The 134 child-port pins need about 7.5 um of the left
-edge and the 67 parent-port pins about 4 um of the right edge, both within the
-10.8 um port band.
+The tile's 476 link pins on each edge take 26 um of its 265 um height. The
+band of 16.0 um between each SRAM column and its end tile holds the SRAMs'
+interface registers, their hold buffers and one write bus and one read bus
+for each pair. The child column (four SRAMs of 42.0 um over a port band of
+12.96 um) stands 182.4 um tall, inside the tile row's height, so the strip is
+set by routing alone. Every wire between the left end and the rest of the
+top crosses under tile 0's lower-left corner, which sets the least strip.
+A strip taller by a whole number of M4 tracks but not of M6 tracks puts the
+tile pins off the M6 grid, so the strip moves in steps of 0.192 um.
 
-At the estimates the child SRAM column, and not the top's cell area, sets the
-strip at 13.3 um. The strip is then filled to about 47% (3,360 um² of cells
-over 543 um by 13.3 um) against the 62% target. The block is 3.0 times as wide
-as it is tall, against about 2.5 in the requirements. The upright SRAMs widen
-the end regions and take the strip's height from the child column. A strip
-tall enough for 2.5:1 (about 48 um) would hold the top's cells at about 13%.
-The aspect ratio and the top's utilization are therefore settled with the
-outline at RTL freeze. The strip's floorplan is checked by a global route
-before then.
+Two targets of the requirements are not met by this outline, and both stand
+in the pending list. The top's 62% would need a top area of 14,347 um², less
+than the two end regions alone (17,887 um² beside the tile row), because the
+upright SRAMs and their bands take the full height of the row. The aspect is
+2.87:1 against about 2.5:1 for the same reason: a strip of 60.5 um would give
+2.50:1 and 13% utilization.
+
+The layouts of this pass are larger than the outline. The tile routes
+without a violation only at about 41% utilization (112.428 x 335.340 um in
+run R20), because the column store's and the reflector buffers' selects crowd
+their bands, and the top follows it (1002.888 x 355.320 um in run R25). A
+tile at 44% already left 17,165 router violations (run R15).
 
 11. Power, layers and Vt
 ========================

@@ -150,11 +150,10 @@ $(TOP_REPORTS)/groute.png: $(TOP_BUILD)/groute.odb flow/top/image.tcl
 	IMAGE_DEF=$(abspath $(TOP_BUILD)/groute.def) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
-# The README's picture, committed; made from the same global-route DEF
-readme-image: $(TOP_BUILD)/groute.odb flow/top/image.tcl
+# The README's picture of the routed block, committed
+readme-image: $(TOP_REPORTS)/final.png
 	mkdir -p doc/images
-	IMAGE_DEF=$(abspath $(TOP_BUILD)/groute.def) IMAGE_PNG=$(abspath doc/images/cardoon_qrd.png) IMAGE_RESOLUTION=1.0 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/logs/readme_image.log 2>&1
+	convert $< -resize 1000x400 doc/images/cardoon_qrd.png
 
 # -----------------------------------------------------------------------------
 # Targets

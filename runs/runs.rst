@@ -40,6 +40,13 @@ R18   9865fb5      block   RTL bench       --        --         --        --    
 R19   4fbba49      top     GDS, flat       -293.7    -9.2       0.7       0         0      4,285        block_first_route.rst
 S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --     --           tile_signoff_first.rst
 C1    ea16e72      block   coverage        --        --         --        --        --     --           coverage_mutants.rst
+R20   4fcbdbf      tile    ECO, GDS        -153.1    -509.8     4.7       0         0      15,734       tile_reset_register.rst
+R21   c4a4ebb      top     global route    --        --         --        1         --     --           top_clock_branches.rst
+R22   674dbc3      top     global route    --        --         --        1 to 39   --     --           top_clock_branches.rst
+R23   7a9cded      top     global route    --        --         --        1         --     --           top_clock_branches.rst
+R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0         0      4,676        top_clock_branches.rst
+R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0      4,682        top_clock_branches.rst
+C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0      --           this table
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
@@ -52,6 +59,14 @@ utilization (0.56, 0.50, 0.44). R13 and R14 give slack after routing with the
 router's extraction, and hold at FF.
 R9 ran on the RTL of 0d08ec4's working copy; its hold figure is at the FF
 corner after global route.
+R20 ran the whole tile flow of 4fcbdbf; its figures are after the ECO stage,
+with slack at SS and hold at FF, and 435f402 repeated it figure for figure.
+R21 to R25 ran the top on the routed tile views of R16 (R21, R22) and R20
+(R23 to R25), each with the scripts of the commit given or its working copy
+just before it; R24 and R25 give slack after the top's ECO stage, and hold at
+FF. R22 stands for five global routes of section 2 of its record. C2 is the
+top as CI ran it at cd4eb54, on the planned 56 x 168 um tile abstract, through
+detailed routing and the route check, before the top had its ECO stage.
 
 2. Notes on runs without a record of their own
 ==============================================
