@@ -98,7 +98,22 @@ ci-checks: ci-flow
 
 ci: ci-model ci-function ci-flow ci-early ci-checks
 
+# Both levels from synthesis to GDS, the top on the routed tile's views, the
+# sign-off command at each level (the tile first, since the top's levels
+# check reads its run) and the project's own block checks. Outside CI; it
+# takes several hours. Every step runs, and the target fails if any failed.
+signoff:
+	$(MAKE) tile-backend tile-route-check tile-equiv
+	$(MAKE) top-route-check top-gds top-final-image
+	status=0; \
+	signoff run signoff/qrd_tile.toml -j 4 || status=1; \
+	signoff run signoff/cardoon_qrd.toml -j 4 || status=1; \
+	for check in flat-timing clock-report block-geometry scan-shift-routed scan-shift-block reset-x; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks clean
+.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks signoff clean
