@@ -13,9 +13,9 @@ The architecture plan was reviewed against the requirements before design
 work began, by reviewers who had no part in writing it and who had only the
 requirements and the plan. They worked concrete cases through the plan and
 recomputed its budgets, and each finding below comes with the case that fails.
-The plan was then corrected, and the specification states the result. Changes
-made later to the architecture were reviewed in the same way (rows DR-14 to
-DR-18).
+The plan was then corrected, and the specification states the result. Later
+changes to the architecture have rows of their own (DR-14 to DR-20), each
+with the case that called for it.
 
 Each row names the test or run that covers the finding, as it is named in the
 repository. Bench runs are named after their plusargs. A status of "open" means
@@ -253,3 +253,26 @@ The findings of the review of later architecture changes are listed below.
      - The sign-off timing checks (port budgets and skew at the port
        registers).
      - open
+   * - DR-19
+     - medium
+     - The tile's ``rst_n`` pin fed every register with a reset value and held
+       every clock gate open, so a pin with a 450 ps budget drove a tree over
+       the whole tile (paths from it 162 to 178 ps short after routing in
+       R16), and an input reached the gated clocks.
+     - The tile registers its reset pin once, and the tile's logic takes its
+       reset from that register. The compute reset reaches the tile
+       registers at the fifth clk edge instead of the fourth, within the
+       minimum reset length of the specification, section 7.2.
+     - Run R20. make reset-x. test=compute_reset, test=both_resets and
+       test=reset_sweep.
+     - test in place
+   * - DR-20
+     - medium
+     - In func the scan ports of the block had the child streams' 355 ps,
+       which the ends of tile chains up to 900 um from their ports cannot
+       meet (-293.7 ps in R19 at scan_out, -157.2 ps at scan_in in R21).
+     - The ports of the clk chains get no external delay in func, where they
+       are neither driven nor sampled; chain 35 keeps the AHB share. In
+       shift every scan port keeps the 3 ns of the requirements.
+     - Runs R24 and R25. The sign-off timing checks in both modes.
+     - test in place
