@@ -31,9 +31,9 @@ set_dont_touch [get_nets $hop_nets]
 # -----------------------------------------------------------------------------
 # The hold repair at global route leaves a few picoseconds at FF once the
 # wires are extracted (-5.6 ps from parent_ready into the collector in run
-# R24). They are mended here with routing patches, with the tile's margin.
+# R24). They are mended here with routing patches, with the tile's aim.
 remove_fillers
-repair_routed_hold 5 $platform/rcx_patterns.rules
+repair_routed_hold 2 $platform/rcx_patterns.rules
 filler_placement $fill_cells
 global_connect
 check_placement
