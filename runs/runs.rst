@@ -47,6 +47,7 @@ R23   7a9cded      top     global route    --        --         --        1     
 R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0         0      4,676        top_clock_branches.rst
 R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0      4,682        top_clock_branches.rst
 C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0      --           this table
+R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0         0      --           tile_reset_register.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
@@ -67,6 +68,10 @@ just before it; R24 and R25 give slack after the top's ECO stage, and hold at
 FF. R22 stands for five global routes of section 2 of its record. C2 is the
 top as CI ran it at cd4eb54, on the planned 56 x 168 um tile abstract, through
 detailed routing and the route check, before the top had its ECO stage.
+R26 is the tile of the CI run of 318de5e, which added the scan-enable tree:
+its route check failed on FF hold (-4.3 ps, not listed), and its worst setup
+path was the unload select of 4fcbdbf; the top of the same run passed with
++30.7 ps.
 
 2. Notes on runs without a record of their own
 ==============================================

@@ -36,7 +36,9 @@ counted. The same commit moved the select of the unload output register from
 the pin ``unload_in_valid`` to the own word's valid. That valid is
 ``active & ~slot_busy``, with ``slot_busy`` the same pin, so the pin still
 reaches the select through one gate: the change gained nothing, and the path
-from ``unload_in_valid`` is still among the worst after the clock tree.
+from ``unload_in_valid`` is still among the worst after the clock tree. In
+the CI run of 318de5e (R26) that path came out worst after routing, at
+-233.9 ps, and 94f0597 puts the select back on the pin.
 
 3. Results
 ==========
