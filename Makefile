@@ -113,7 +113,27 @@ signoff:
 	done; \
 	exit $$status
 
+# Every hand-off view of both levels, then a list of them with their sizes in
+# bytes. The tile runs in a make of its own first, because the top picks its
+# tile abstract and views when make reads the files. Outside CI.
+HANDOFF_VIEWS = $(foreach level,qrd_tile cardoon_qrd, \
+    $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef \
+    $(foreach corner,slow fast typical,$(BUILD)/$(level)/$(level)_$(corner).lib) \
+    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef \
+    constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(BUILD)/$(level)/pin_order.txt) \
+    model/qrd_model.py model/qrd_arith.py
+
+handoff:
+	$(MAKE) tile-views tile-gds tile-pin-order
+	$(MAKE) top-views top-gds top-pin-order
+	@status=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $$view ]; then printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
+	  else echo "missing       $$view"; status=1; fi; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks signoff clean
+.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks signoff handoff clean

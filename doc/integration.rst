@@ -109,24 +109,66 @@ file. In functional operation ``scan_en`` and ``test_mode`` must be held low.
 7. Views handed over
 ====================
 
-The hand-off will consist of the views below, which the Makefile builds from
-a clean checkout.
+The hand-off consists of the views below, which the Makefile builds from a
+clean checkout.
 
-==================  ==============  ================================================
+==================  ==============  ====================================================
 View                Levels          Content
-==================  ==============  ================================================
+==================  ==============  ====================================================
 GDS                 block, tile     full layout
 LEF                 block, tile     abstract with pins and obstructions
-Liberty             block, tile     timing model, one per corner (slow and fast)
+Liberty             block, tile     timing model, one per corner (slow, fast, typical)
 netlist             block, tile     final Verilog netlist with scan
-SPEF                block, tile     extracted parasitics, one per corner
-SDC                 block           constraints by mode (func and shift)
+SPEF                block, tile     extracted parasitics, one file for every corner
+SDC                 block, tile     constraints by mode (func and shift)
 pin order           block, tile     pins by edge and offset, scan chain lengths
 reference model     block           bit-exact Python model of the merge
-==================  ==============  ================================================
+==================  ==============  ====================================================
+
+``make handoff`` builds every view of the tile and then of the block, and
+ends with a list of the files and their sizes. It fails if a view is missing.
+The make target of each view and the file it writes are listed below. The SDC
+files and the model are sources and are handed over as they stand.
+
+==================  ========  ===============  ============================================
+View                Level     Make target      File
+==================  ========  ===============  ============================================
+GDS                 block     top-gds          build/cardoon_qrd/final.gds
+GDS                 tile      tile-gds         build/qrd_tile/final.gds
+LEF                 block     top-final        build/cardoon_qrd/cardoon_qrd.lef
+LEF                 tile      tile-final       build/qrd_tile/qrd_tile.lef
+Liberty             block     top-views        build/cardoon_qrd/cardoon_qrd_<corner>.lib
+Liberty             tile      tile-views       build/qrd_tile/qrd_tile_<corner>.lib
+netlist             block     top-final        build/cardoon_qrd/final.v
+netlist             tile      tile-final       build/qrd_tile/final.v
+SPEF                block     top-final        build/cardoon_qrd/final.spef
+SPEF                tile      tile-final       build/qrd_tile/final.spef
+SDC                 block     (source)         constraints/cardoon_qrd_func.sdc, _shift.sdc
+SDC                 tile      (source)         constraints/qrd_tile_func.sdc, _shift.sdc
+pin order           block     top-pin-order    build/cardoon_qrd/pin_order.txt
+pin order           tile      tile-pin-order   build/qrd_tile/pin_order.txt
+reference model     block     (source)         model/qrd_model.py, model/qrd_arith.py
+==================  ========  ===============  ============================================
+
+Each Liberty view is written in a session of its own corner from the final
+database, the SPEF and the func constraints without their driving cell, which
+would otherwise be counted into every arc from an input. The block's view
+reads the tile's view of the same corner. The kit has one set of extraction
+rules, so one SPEF serves every corner.
+
+The pin order file lists every signal pin with its edge, the offset of its
+centre along that edge in um (from the bottom end of the left and right edges
+and from the left end of the bottom and top edges), its layer and its
+direction, sorted by edge and offset. The length and clock of each scan chain
+follow, as traced in the final netlist, through the tile's netlist at the
+block. The file fails to build if a pin lies on no edge or if the DEF and the
+LEF disagree on the die or the pins.
 
 The SRAM has a typical timing view only, so the timing of paths through it in
-these views is an estimate.
+these views is an estimate. The SDC files place the port budgets at the mean
+clock arrival of the port registers by the procedure ``at_mean_arrival`` of
+the sign-off installation (``/opt/signoff/sdc.tcl``), which a timer of the
+chip must source as well, or replace with the same figures.
 
 8. Not yet available
 ====================

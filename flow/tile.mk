@@ -47,6 +47,9 @@ $(TILE_BUILD)/gds.sum: $(TILE_BUILD)/final.sum FORCE
 $(TILE_BUILD)/image.sum: $(TILE_BUILD)/final.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/image.tcl flow/common/platform.tcl)
 
+$(TILE_BUILD)/pin_order.sum: $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/common/pin_order.py tests/scan/scan_shift.py)
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -118,6 +121,18 @@ $(TILE_BUILD)/reports/route_check.txt: $(TILE_BUILD)/eco.odb flow/common/check_r
 	mv $@.new $@
 
 # -----------------------------------------------------------------------------
+# Pin order
+# -----------------------------------------------------------------------------
+$(TILE_BUILD)/pin_order.txt: $(TILE_BUILD)/pin_order.sum | $(TILE_BUILD)/final.odb
+	mkdir -p $(TILE_BUILD)/pin_order
+	python3 tests/scan/scan_shift.py $(TILE_BUILD)/final.v --top $(TILE) --chains 4 \
+	    --harness $(TILE_BUILD)/pin_order/scan_trace_tb.sv > $(TILE_BUILD)/pin_order/scan_trace.txt \
+	    || { cat $(TILE_BUILD)/pin_order/scan_trace.txt; exit 1; }
+	python3 flow/common/pin_order.py --def $(TILE_BUILD)/final.def --lef $(TILE_BUILD)/$(TILE).lef \
+	    --trace $(TILE_BUILD)/pin_order/scan_trace.txt --netlist $(TILE_BUILD)/final.v \
+	    --chains 4 --level tile -o $@
+
+# -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 # The final netlist against the RTL, with scan held off and the scan outputs
@@ -147,6 +162,7 @@ tile-eco:       $(TILE_BUILD)/eco.odb
 tile-final:     $(TILE_BUILD)/final.odb
 tile-views:     $(TILE_VIEWS)
 tile-gds:       $(TILE_BUILD)/final.gds
+tile-pin-order: $(TILE_BUILD)/pin_order.txt
 tile-image:     $(TILE_BUILD)/reports/final.png
 tile-check:     $(TILE_BUILD)/reports/check_floorplan.txt
 tile-route-check: $(TILE_BUILD)/reports/route_check.txt
@@ -155,5 +171,5 @@ tile-flow:      tile-place tile-check
 tile-backend:   tile-views tile-gds tile-image
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final \
-        tile-views tile-gds tile-image tile-check tile-route-check tile-equiv tile-flow tile-backend \
-        readme-tile-image
+        tile-views tile-gds tile-pin-order tile-image tile-check tile-route-check tile-equiv tile-flow \
+        tile-backend readme-tile-image

@@ -9,6 +9,7 @@ TOP_SETUP   := flow/top/setup.tcl flow/common/platform.tcl flow/common/reports.t
 TOP_TIMING  := $(TOP_SETUP) flow/tile/corners.tcl flow/top/clock_figures.tcl flow/common/vt_share.tcl \
                constraints/cardoon_qrd_shift.sdc
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_VIEWS   := $(foreach corner,slow fast typical,$(TOP_BUILD)/cardoon_qrd_$(corner).lib)
 PYTHON_EXE  ?= python3
 
 # The tile's own abstract replaces the planned one as soon as the tile flow
@@ -65,6 +66,12 @@ $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.sum FORCE
 $(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/gds.py $(wildcard $(TILE_GDS)))
 
+$(TOP_BUILD)/views.sum: $(TOP_BUILD)/final.sum $(TILE_VIEWS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SRAM_LIB) flow/top/views.tcl $(TOP_SETUP) flow/tile/corners.tcl)
+
+$(TOP_BUILD)/pin_order.sum: $(TOP_BUILD)/final.sum $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/pin_order.py tests/scan/scan_shift.py tests/scan/fakeram_256x64.sv)
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -104,6 +111,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum | $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum | $(TOP_BUILD)/eco.odb
 	@$(call timed,$(TOP_BUILD),final,$(call run_pnr,flow/top/final.tcl,$(TOP_BUILD)/logs/final.log))
+
+# One session a corner, each reading the tile's view of its own corner
+$(TOP_BUILD)/cardoon_qrd_%.lib: $(TOP_BUILD)/views.sum | $(TOP_BUILD)/final.odb
+	@$(call timed,$(TOP_BUILD),views_$*,VIEW_CORNER=$* $(call run_pnr,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log))
 
 # The tile's own GDS goes in with the cells. The kit ships the SRAM as a
 # black box with no layout, so it keeps its LEF view. Until the routed tile
@@ -156,6 +167,20 @@ readme-image: $(TOP_REPORTS)/final.png
 	convert $< -resize 1000x400 doc/images/cardoon_qrd.png
 
 # -----------------------------------------------------------------------------
+# Pin order
+# -----------------------------------------------------------------------------
+# The chains are traced through the routed tile's netlist in each tile place.
+$(TOP_BUILD)/pin_order.txt: $(TOP_BUILD)/pin_order.sum | $(TOP_BUILD)/final.odb $(TILE_BUILD)/final.odb
+	mkdir -p $(TOP_BUILD)/pin_order
+	python3 tests/scan/scan_shift.py $(TOP_BUILD)/final.v --top cardoon_qrd --chains 36 \
+	    --macro $(TILE_BUILD)/final.v --blackbox tests/scan/fakeram_256x64.sv \
+	    --harness $(TOP_BUILD)/pin_order/scan_trace_tb.sv > $(TOP_BUILD)/pin_order/scan_trace.txt \
+	    || { cat $(TOP_BUILD)/pin_order/scan_trace.txt; exit 1; }
+	python3 flow/common/pin_order.py --def $(TOP_BUILD)/final.def --lef $(TOP_BUILD)/cardoon_qrd.lef \
+	    --trace $(TOP_BUILD)/pin_order/scan_trace.txt --netlist $(TOP_BUILD)/final.v \
+	    --chains 36 --level block -o $@
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 top-synth:     $(TOP_NETLIST)
@@ -171,8 +196,11 @@ top-eco:       $(TOP_BUILD)/eco.odb
 top-route-check: $(TOP_REPORTS)/route_check.txt
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
+top-views:     $(TOP_VIEWS)
+top-pin-order: $(TOP_BUILD)/pin_order.txt
 top-final-image: $(TOP_REPORTS)/final.png
 .PHONY: readme-image
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
-        top-cts top-route top-eco top-route-check top-final top-gds top-final-image
+        top-cts top-route top-eco top-route-check top-final top-gds top-final-image \
+        top-views top-pin-order

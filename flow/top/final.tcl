@@ -29,3 +29,17 @@ write_abstract_lef -bloat_occupied_layers $build/cardoon_qrd.lef
 # wires and differ in their cells, and one file serves both.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+
+# -----------------------------------------------------------------------------
+# Constraints for the timing views
+# -----------------------------------------------------------------------------
+# The timing model would count the driving cell into every arc from a port,
+# so the views are written from a copy of the SDC without it.
+set source [open $::env(TOP_SDC) r]
+set copy   [open $build/cardoon_qrd_views.sdc w]
+foreach line [split [string trimright [read $source] \n] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    puts $copy $line
+}
+close $source
+close $copy
