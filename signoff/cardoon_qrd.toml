@@ -99,3 +99,18 @@ reason = "the state holds only its five named codes from reset on, so no input r
 module = "qrd_collector"
 text   = ["header_exponent <= (exponent < -8'sd32) ? 6'h20"]
 reason = "a result is all zero only when both children are, and the loader then sets the merge exponent to -32, so neither clamp of that branch acts"
+
+# -----------------------------------------------------------------------------
+# Inputs that no logic needs
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]",
+          "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+          "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+          "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+          "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and every writable field of the register map lies in bits 3 to 0, so the upper write data is read as zero"
