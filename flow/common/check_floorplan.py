@@ -271,7 +271,7 @@ def check_chains(design, args, result):
         for inst, pin in nets.get(net, []):
             if pin == "SI" and inst in scan_flops:
                 found.append(inst)
-            elif depth < 8 and re.match(r"^(BUF|INV|HB)", components.get(inst, "")) and pin == "A":
+            elif depth < 8 and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
                 found.extend(next_flops(pins_of[inst].get("Y"), depth + 1))
         return found
 
@@ -279,7 +279,7 @@ def check_chains(design, args, result):
         for inst, pin in nets.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if depth < 8 and re.match(r"^(BUF|INV|HB)", components.get(inst, "")) and pin == "A":
+            if depth < 8 and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
                 if reaches(pins_of[inst].get("Y"), port, depth + 1):
                     return True
         return False
