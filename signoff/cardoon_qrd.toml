@@ -59,6 +59,34 @@ gds  = "build/qrd_tile/final.gds"
 lib  = { slow = "build/qrd_tile/qrd_tile_slow.lib", fast = "build/qrd_tile/qrd_tile_fast.lib", typical = "build/qrd_tile/qrd_tile_typical.lib" }
 
 # -----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.acknowledge", "u_crossing.g_event[*].u_event.toggle", "u_crossing.request",
+          "u_crossing.u_clear.toggle", "u_regs.ctrl_enable"]
+reason = "single register bits that change once per handshake, toggle or enable, each into a two-stage qrd_sync of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_compute_sync.stage1", "u_reset.u_compute_to_hclk.stage1"]
+modes  = ["func"]
+reason = "the asynchronous compute reset, taken by its synchronizers in clk and in hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.ahb_reset_q"]
+modes  = ["func"]
+reason = "hresetn registered on hclk, then synchronized into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.status_held"]
+to     = ["u_crossing.status_copy"]
+reason = "status held stable on clk from the request until the acknowledge; the hclk copy is enabled by the synchronized request"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
