@@ -48,6 +48,9 @@ R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0     
 R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0      4,682        top_clock_branches.rst
 C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0      --           this table
 R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0         0      --           tile_reset_register.rst
+R27   dfbcc5d      tile    placement (CI)  -33.8     -14.3      --        --        --     15,580       this table
+S3    4fcbdbf      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_second.rst
+S4    b6e6ab6      block   sign-off        -26.9     -1.54      -437.5    --        --     --           signoff_second.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
@@ -71,7 +74,11 @@ detailed routing and the route check, before the top had its ECO stage.
 R26 is the tile of the CI run of 318de5e, which added the scan-enable tree:
 its route check failed on FF hold (-4.3 ps, not listed), and its worst setup
 path was the unload select of 4fcbdbf; the top of the same run passed with
-+30.7 ps.
++30.7 ps. R27 is the tile of the CI run of dfbcc5d, the RTL of 72c35fc: its
+placement matches the one made while that RTL was written figure for
+figure (-33.8 ps, 96,536 cells, 19,394 flops, 27.8% SLVT), and -44.7 ps after
+the clock tree. S3 and S4 give sign-off's own slack: setup at SS in func, and
+the worst hold (FF in func for S3, SS in shift for S4).
 
 2. Notes on runs without a record of their own
 ==============================================
