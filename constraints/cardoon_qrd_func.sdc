@@ -78,10 +78,10 @@ set_output_delay {*}$at_hclk -min 0    $ahb_outputs
 # Scan ports
 # -----------------------------------------------------------------------------
 # The chains carry no traffic in this mode, and their ports are driven and
-# sampled only in shift. In func they get no external delay, so that every
-# scan path keeps a bound of one cycle: a tile chain's port lies up to 900 um
-# from the tile, which the child streams' share of the cycle cannot carry.
-# Chain 35 is on hclk and keeps the AHB share.
+# sampled only in shift. In func they get a token 1 ps, as the tile's strap
+# does, so that every scan path keeps a bound of one cycle: a tile chain's
+# port lies up to 900 um from the tile, which the child streams' share of
+# the cycle cannot carry. Chain 35 is on hclk and keeps the AHB share.
 set scan_clk_inputs  {}
 set scan_clk_outputs {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -89,9 +89,9 @@ for {set chain 0} {$chain < 35} {incr chain} {
     lappend scan_clk_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$at_clk  -max 0    $scan_clk_inputs
+set_input_delay  {*}$at_clk  -max 1    $scan_clk_inputs
 set_input_delay  {*}$at_clk  -min 0    $scan_clk_inputs
-set_output_delay {*}$at_clk  -max 0    $scan_clk_outputs
+set_output_delay {*}$at_clk  -max 1    $scan_clk_outputs
 set_output_delay {*}$at_clk  -min 0    $scan_clk_outputs
 set_input_delay  {*}$at_hclk -max 1140 [get_ports {scan_in[35]}]
 set_input_delay  {*}$at_hclk -min 0    [get_ports {scan_in[35]}]

@@ -61,7 +61,5 @@ set_input_delay  {*}$outside -min 0 [get_ports {tile_id[*]}]
 
 set_input_delay  {*}$outside -max 450 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min -40 [get_ports {scan_in[*]}]
-# A chain ends on whichever flop its stitching reaches last, anywhere in the
-# tile. Its output is sampled only in shift, so in func it gets the cycle.
-set_output_delay {*}$outside -max 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

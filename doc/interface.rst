@@ -83,7 +83,7 @@ every port, shift   both        3000 ps       3000 ps
 
 ``rst_n`` is asynchronous. ``hresetn`` is timed as an AHB-Lite input. In
 functional operation the scan ports are neither driven nor sampled. Their
-budgets are then 0 ps on ``clk`` (chains 0 to 34), which keeps every path
+budgets are then a token 1 ps on ``clk`` (chains 0 to 34), which keeps every path
 through them bounded by one cycle, and the AHB share on ``hclk`` (chain 35).
 
 3. Streams

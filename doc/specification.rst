@@ -276,14 +276,6 @@ the period, against the 832 cycles that the requirements allow for one lane.
 The 45 products s of tile 7 stay on the scaling multiplier, since at L = 1
 they would otherwise add 45 cycles to the lanes.
 
-The scheduler registers each grant, and the column store and the reflector
-buffers are read in the cycle after it. The lanes take their operands from
-that read without a register of their own in front, so the issue costs no
-cycle more than a read in the grant's cycle would. The update of a column's
-head entry, c0 = rnd(h s) - rnd(q c0), takes four stages of the scaling
-multiplier instead of two. No later reflector of the merge reads that entry,
-and the unload reads it at least ten cycles after it is written.
-
 5.4 Return, unload and banks
 ----------------------------
 

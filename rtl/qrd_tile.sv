@@ -755,15 +755,18 @@ module qrd_tile
     end
   end
 
+  // The select is the own word, a register inside the tile, so that the
+  // pin's budget is not spent on the select's fanout. Both are never valid
+  // together (unload_hop_one_cycle).
   always_ff @(posedge clk) begin
-    if (unload_in_valid) begin
-      unload_out_addr <= unload_in_addr;
-      unload_out_data <= unload_in_data;
-      unload_out_sat  <= unload_in_sat;
-    end else begin
+    if (word_valid) begin
       unload_out_addr <= word_addr;
       unload_out_data <= word_data;
       unload_out_sat  <= saturated[word_bank];
+    end else begin
+      unload_out_addr <= unload_in_addr;
+      unload_out_data <= unload_in_data;
+      unload_out_sat  <= unload_in_sat;
     end
   end
 

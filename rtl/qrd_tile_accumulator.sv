@@ -28,48 +28,6 @@ module qrd_tile_accumulator
   // ---------------------------------------------------------------------------
   // Energy of written entries, two stages behind the write
   // ---------------------------------------------------------------------------
-  // Each part m = 2^8 h + l (h signed, l unsigned) squares as
-  // 2^16 h^2 + l^2 + 2^9 h l. The two squares do not overlap, so they sit
-  // side by side in one word, and the mixed product is a second word. The
-  // four words of a lane are reduced to a carry-save pair, which the
-  // accumulator adds in its own stage.
-  typedef logic [ACC_W-1:0] word_t;
-
-  typedef struct packed {
-    word_t carry;
-    word_t sum;
-  } pair_t;
-
-  function automatic pair_t compress(input word_t a, input word_t b, input word_t d);
-    pair_t result;
-    result.sum   = a ^ b ^ d;
-    result.carry = ((a & b) | (a & d) | (b & d)) << 1;
-    return result;
-  endfunction
-
-  function automatic pair_t part_energy(input logic signed [15:0] part);
-    logic signed [7:0]  high;
-    logic [7:0]         low;
-    logic signed [16:0] mixed;
-    pair_t              result;
-    high         = part[15:8];
-    low          = part[7:0];
-    mixed        = high * $signed({1'b0, low});
-    result.sum   = word_t'({16'(high * high), 16'(low * low)});
-    result.carry = word_t'(mixed) << 9;
-    return result;
-  endfunction
-
-  function automatic pair_t lane_energy(input logic [ENTRY_W-1:0] entry);
-    pair_t real_part;
-    pair_t imag_part;
-    pair_t level;
-    real_part = part_energy(entry[15:0]);
-    imag_part = part_energy(entry[31:16]);
-    level     = compress(real_part.sum, real_part.carry, imag_part.sum);
-    return compress(level.sum, level.carry, imag_part.carry);
-  endfunction
-
   logic                          energy_valid_1;
   logic                          energy_first_1;
   logic [1:0]                    energy_column_1;
@@ -77,7 +35,7 @@ module qrd_tile_accumulator
   logic                          energy_valid_2;
   logic                          energy_first_2;
   logic [1:0]                    energy_column_2;
-  pair_t                         energy_pair_2 [LANES];
+  logic [ACC_W-1:0]              beat_energy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,22 +48,20 @@ module qrd_tile_accumulator
   end
 
   always_ff @(posedge clk) begin
+    logic [ACC_W-1:0] squares;
+    squares = '0;
+    for (int l = 0; l < LANES; l++) begin
+      squares = squares
+              + ACC_W'(32'($signed(energy_entry_1[l][15:0]) * $signed(energy_entry_1[l][15:0])))
+              + ACC_W'(32'($signed(energy_entry_1[l][31:16]) * $signed(energy_entry_1[l][31:16])));
+    end
     energy_first_1  <= energy_first;
     energy_column_1 <= energy_column;
     energy_first_2  <= energy_first_1;
     energy_column_2 <= energy_column_1;
+    beat_energy     <= squares;
     for (int l = 0; l < LANES; l++) begin
       energy_entry_1[l] <= energy_mask[l] ? energy_entry[l] : '0;
-      energy_pair_2[l]  <= lane_energy(energy_entry_1[l]);
-    end
-  end
-
-  word_t beat_energy;
-
-  always_comb begin
-    beat_energy = '0;
-    for (int l = 0; l < LANES; l++) begin
-      beat_energy = beat_energy + energy_pair_2[l].sum + energy_pair_2[l].carry;
     end
   end
 
@@ -114,6 +70,7 @@ module qrd_tile_accumulator
   // ---------------------------------------------------------------------------
   // The lane products of a beat join the sum in one carry-save step and one
   // adder.
+  typedef logic [ACC_W-1:0] word_t;
 
   function automatic word_t add_beat(input word_t base, input logic [LANES-1:0][ACC_W-1:0] lanes);
     word_t sum;

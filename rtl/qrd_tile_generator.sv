@@ -31,37 +31,35 @@ module qrd_tile_generator
 );
 
   // Steps at which each group of registers is loaded
-  localparam int STEP_ENERGY     = 1;
-  localparam int STEP_HEAD_IN    = 2;
-  localparam int STEP_NORM_ROOT  = 5;
-  localparam int STEP_HEAD_ROOT  = 6;
-  localparam int STEP_MAGNITUDE  = 7;
-  localparam int STEP_CROSS      = 8;
-  localparam int STEP_DENOM      = 9;
-  localparam int STEP_DENOM_IN   = 10;
-  localparam int STEP_Q_DIGITS   = 7;
-  localparam int STEP_Q_SUM      = 8;
-  localparam int STEP_Q          = 9;
-  localparam int STEP_GQ_DIGITS  = 10;
-  localparam int STEP_GQ_SUM     = 11;
-  localparam int STEP_GQ         = 12;
-  localparam int STEP_TAU_DIGITS = 14;
-  localparam int STEP_TAU        = 15;
-  localparam int STEP_DONE       = 16;
+  localparam logic [4:0] STEP_HEAD_IN    = 5'd2;
+  localparam logic [4:0] STEP_NORM_ROOT  = 5'd5;
+  localparam logic [4:0] STEP_HEAD_ROOT  = 5'd6;
+  localparam logic [4:0] STEP_MAGNITUDE  = 5'd7;
+  localparam logic [4:0] STEP_SUMS       = 5'd8;
+  localparam logic [4:0] STEP_DENOM      = 5'd9;
+  localparam logic [4:0] STEP_DENOM_IN   = 5'd10;
+  localparam logic [4:0] STEP_TAU_DIGITS = 5'd14;
+  localparam logic [4:0] STEP_TAU        = 5'd15;
+  localparam logic [4:0] STEP_DONE       = 5'd16;
 
   // ---------------------------------------------------------------------------
   // Sequencing
   // ---------------------------------------------------------------------------
-  // One flag per step, so that every load enable is a register output
-  logic [STEP_DONE:1] at_step;
+  logic       active;
+  logic [4:0] step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      at_step <= '0;
+      active <= 1'b0;
+      step   <= '0;
     end else if (request_valid) begin
-      at_step <= STEP_DONE'(1);
-    end else begin
-      at_step <= at_step << 1;
+      active <= 1'b1;
+      step   <= 5'd1;
+    end else if (active) begin
+      step <= step + 5'd1;
+      if (step == STEP_DONE) begin
+        active <= 1'b0;
+      end
     end
   end
 
@@ -69,7 +67,7 @@ module qrd_tile_generator
   logic [1:0]                column;
   logic [3:0]                row;
   logic signed [15:0]        x0_real;
-  logic signed [16:0]        x0_imag_negated;
+  logic signed [15:0]        x0_imag;
 
   // ---------------------------------------------------------------------------
   // Energies A = |x0|^2, ahead of the request, and N
@@ -80,59 +78,54 @@ module qrd_tile_generator
   logic [35:0]        request_energy;
   logic [35:0]        head_energy;
   logic [35:0]        energy;
-  logic               head_zero;
-  logic               zero_column;
 
   assign prepare_real = prepare_upper[15:0];
   assign prepare_imag = prepare_upper[31:16];
 
-  // x0 comes from a register of the scheduler. Each square is formed on the
-  // halves of one factor, and the four halves are summed a stage later. A
-  // column requests its reflector at least two cycles after x0 is taken,
-  // so the energies are ready.
+  // The squares and their sum take a stage each. A column requests its
+  // reflector at least five cycles after x0 is taken, so they are ready.
   logic               prepare_valid_1;
   logic               prepare_column_1;
-  logic signed [23:0] square_real_high_1;
-  logic signed [23:0] square_real_low_1;
-  logic signed [23:0] square_imag_high_1;
-  logic signed [23:0] square_imag_low_1;
+  logic signed [15:0] prepare_real_1;
+  logic signed [15:0] prepare_imag_1;
+  logic               prepare_valid_2;
+  logic               prepare_column_2;
+  logic [31:0]        square_real_2;
+  logic [31:0]        square_imag_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_valid_1 <= 1'b0;
+      prepare_valid_2 <= 1'b0;
     end else begin
       prepare_valid_1 <= prepare_valid;
+      prepare_valid_2 <= prepare_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    prepare_column_1   <= prepare_column;
-    square_real_high_1 <= prepare_real * $signed(prepare_real[15:8]);
-    square_real_low_1  <= prepare_real * $signed({1'b0, prepare_real[7:0]});
-    square_imag_high_1 <= prepare_imag * $signed(prepare_imag[15:8]);
-    square_imag_low_1  <= prepare_imag * $signed({1'b0, prepare_imag[7:0]});
-    if (prepare_valid_1) begin
-      prepared_energy[prepare_column_1] <= 36'((36'(square_real_high_1) <<< 8) + 36'(square_real_low_1)
-                                             + (36'(square_imag_high_1) <<< 8) + 36'(square_imag_low_1));
+    prepare_column_1 <= prepare_column;
+    prepare_real_1   <= prepare_real;
+    prepare_imag_1   <= prepare_imag;
+    prepare_column_2 <= prepare_column_1;
+    square_real_2    <= 32'(prepare_real_1 * prepare_real_1);
+    square_imag_2    <= 32'(prepare_imag_1 * prepare_imag_1);
+    if (prepare_valid_2) begin
+      prepared_energy[prepare_column_2] <= 36'(square_real_2) + 36'(square_imag_2);
     end
   end
 
   assign request_energy = request_column[0] ? prepared_energy[1] : prepared_energy[0];
 
-  // The imaginary part of x0 is kept negated, for the conjugate phase
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      column_bank     <= request_bank;
-      column          <= request_column;
-      row             <= request_row;
-      x0_real         <= upper[15:0];
-      x0_imag_negated <= -17'($signed(upper[31:16]));
-      head_energy     <= request_energy;
-      energy          <= request_energy + lower_energy[35:0];
-    end
-    if (at_step[STEP_ENERGY]) begin
-      head_zero   <= head_energy == '0;
-      zero_column <= energy == '0;
+      column_bank <= request_bank;
+      column      <= request_column;
+      row         <= request_row;
+      x0_real     <= upper[15:0];
+      x0_imag     <= upper[31:16];
+      head_energy <= request_energy;
+      energy      <= request_energy + lower_energy[35:0];
     end
   end
 
@@ -142,14 +135,13 @@ module qrd_tile_generator
   logic [35:0] denominator;
   logic [35:0] root_value;
   logic [15:0] root;
-  logic [15:0] root_copy;
   logic [4:0]  root_exponent;
   logic [17:0] root_mantissa;
 
   always_comb begin
-    if (at_step[STEP_HEAD_IN]) begin
+    if (step == STEP_HEAD_IN) begin
       root_value = head_energy;
-    end else if (at_step[STEP_DENOM_IN]) begin
+    end else if (step == STEP_DENOM_IN) begin
       root_value = denominator;
     end else begin
       root_value = energy;
@@ -157,66 +149,46 @@ module qrd_tile_generator
   end
 
   qrd_tile_rsqrt u_rsqrt (
-    .clk       (clk),
-    .value     (root_value),
-    .root      (root),
-    .root_copy (root_copy),
-    .exponent  (root_exponent),
-    .mantissa  (root_mantissa)
+    .clk      (clk),
+    .value    (root_value),
+    .root     (root),
+    .exponent (root_exponent),
+    .mantissa (root_mantissa)
   );
 
   // ---------------------------------------------------------------------------
-  // Products of the roots, on the two bytes of the root
+  // Products of the roots
   // ---------------------------------------------------------------------------
   logic [15:0]        norm_root;
   logic [4:0]         norm_exponent;
   logic [17:0]        norm_mantissa;
-  logic [25:0]        norm_high;
-  logic [25:0]        norm_low;
   logic [4:0]         phase_exponent;
   logic [5:0]         magnitude_shift;
-  logic [25:0]        head_high;
-  logic [25:0]        head_low;
-  logic [15:0]        phase_root;
-  logic signed [23:0] phase_real_high;
-  logic signed [23:0] phase_real_low;
-  logic signed [24:0] phase_imag_high;
-  logic signed [24:0] phase_imag_low;
+  logic [33:0]        norm_product;
+  logic [33:0]        head_product;
+  logic signed [32:0] phase_real_product;
+  logic signed [32:0] phase_imag_product;
 
   always_ff @(posedge clk) begin
-    if (at_step[STEP_NORM_ROOT]) begin
+    if (active && step == STEP_NORM_ROOT) begin
       norm_root     <= root;
       norm_exponent <= root_exponent;
       norm_mantissa <= root_mantissa;
-      norm_high     <= root_mantissa * root[15:8];
-      norm_low      <= root_mantissa * root[7:0];
+      norm_product  <= root_mantissa * root;
     end
-    if (at_step[STEP_HEAD_ROOT]) begin
-      phase_exponent  <= root_exponent;
-      magnitude_shift <= 6'd17 + 6'(norm_exponent) - 6'(root_exponent);
-      head_high       <= root_mantissa * root[15:8];
-      head_low        <= root_mantissa * root[7:0];
-      phase_root      <= root;
-    end
-    // q is needed two steps later than a0, so its products start from a copy
-    // of the root, which keeps them off the root's fan-out
-    if (at_step[STEP_Q_DIGITS]) begin
-      phase_real_high <= x0_real * $signed({1'b0, phase_root[15:8]});
-      phase_real_low  <= x0_real * $signed({1'b0, phase_root[7:0]});
-      phase_imag_high <= x0_imag_negated * $signed({1'b0, phase_root[15:8]});
-      phase_imag_low  <= x0_imag_negated * $signed({1'b0, phase_root[7:0]});
+    if (active && step == STEP_HEAD_ROOT) begin
+      phase_exponent     <= root_exponent;
+      magnitude_shift    <= 6'd17 + 6'(norm_exponent) - 6'(root_exponent);
+      head_product       <= root_mantissa * root;
+      phase_real_product <= x0_real * $signed({1'b0, root});
+      phase_imag_product <= -(x0_imag * $signed({1'b0, root}));
     end
   end
 
   // ---------------------------------------------------------------------------
   // norm, a0 and the conjugate phase q
   // ---------------------------------------------------------------------------
-  // The rounding constant joins the sum of the two byte products, so that
-  // only a shift follows the adder.
-  function automatic logic [34:0] half_unit(input logic [5:0] amount);
-    return (amount == 6'd0) ? '0 : 35'(1) << (amount - 6'd1);
-  endfunction
-
+  // The shift goes ahead of a short increment, not behind a wide add
   function automatic logic [33:0] round_unsigned(input logic [33:0] value, input logic [5:0] amount);
     logic [34:0] halves;
     if (amount == 6'd0) begin
@@ -236,46 +208,27 @@ module qrd_tile_generator
     return 33'(biased >>> amount);
   endfunction
 
-  logic [34:0]        norm_sum;
-  logic [34:0]        magnitude_sum;
-  logic [34:0]        magnitude_wide;
+  logic [33:0]        norm_wide;
+  logic [33:0]        magnitude_wide;
   logic [15:0]        norm;
   logic [15:0]        magnitude;
-  logic signed [32:0] phase_real_product;
-  logic signed [32:0] phase_imag_product;
   logic signed [17:0] phase_real;
   logic signed [17:0] phase_imag;
-  logic [18:0]        diagonal_wide;
+  logic               head_zero;
 
-  assign norm_sum       = (35'(norm_high) << 8) + 35'(norm_low) + 35'(1 << 16);
-  assign magnitude_sum  = (35'(head_high) << 8) + 35'(head_low) + half_unit(magnitude_shift);
-  assign magnitude_wide = magnitude_sum >> magnitude_shift;
+  assign head_zero      = head_energy == '0;
+  assign norm_wide      = round_unsigned(norm_product, 6'd17);
+  assign magnitude_wide = round_unsigned(head_product, magnitude_shift);
 
   always_ff @(posedge clk) begin
-    if (at_step[STEP_HEAD_ROOT]) begin
-      norm <= (norm_sum[34:33] != '0) ? 16'hffff : 16'(norm_sum >> 17);
-    end
-    if (at_step[STEP_MAGNITUDE]) begin
+    if (active && step == STEP_MAGNITUDE) begin
+      norm <= (norm_wide > 34'hffff) ? 16'hffff : norm_wide[15:0];
       if (head_zero) begin
-        magnitude <= '0;
-      end else begin
-        magnitude <= (magnitude_wide > 35'hffff) ? 16'hffff : magnitude_wide[15:0];
-      end
-      if (norm_exponent > 5'd15) begin
-        diagonal_wide <= 19'(norm) << (norm_exponent - 5'd15);
-      end else begin
-        diagonal_wide <= 19'(round_unsigned(34'(norm), 6'd15 - 6'(norm_exponent)));
-      end
-    end
-    if (at_step[STEP_Q_SUM]) begin
-      phase_real_product <= (33'(phase_real_high) <<< 8) + 33'(phase_real_low);
-      phase_imag_product <= (33'(phase_imag_high) <<< 8) + 33'(phase_imag_low);
-    end
-    if (at_step[STEP_Q]) begin
-      if (head_zero) begin
+        magnitude  <= '0;
         phase_real <= 18'sd65536;
         phase_imag <= '0;
       end else begin
+        magnitude  <= (magnitude_wide > 34'hffff) ? 16'hffff : magnitude_wide[15:0];
         phase_real <= 18'(round_signed(phase_real_product, phase_exponent));
         phase_imag <= 18'(round_signed(phase_imag_product, phase_exponent));
       end
@@ -283,29 +236,30 @@ module qrd_tile_generator
   end
 
   // ---------------------------------------------------------------------------
-  // h, a0 norm and tau conj(v0)
+  // h, a0 norm, tau conj(v0) and the diagonal
   // ---------------------------------------------------------------------------
   logic [16:0]        reflector_h;
-  logic [23:0]        cross_high;
-  logic [23:0]        cross_low;
-  logic signed [3:0][22:0] gain_real_digits;
-  logic signed [3:0][22:0] gain_imag_digits;
+  logic [31:0]        cross_product;
   logic signed [33:0] gain_real_product;
   logic signed [33:0] gain_imag_product;
+  logic signed [25:0] gain_real_high;
+  logic signed [25:0] gain_imag_high;
+  logic signed [25:0] gain_real_low;
+  logic signed [25:0] gain_imag_low;
+  logic [18:0]        diagonal_wide;
 
   always_ff @(posedge clk) begin
-    if (at_step[STEP_CROSS]) begin
-      reflector_h <= 17'(magnitude) + 17'(norm);
-      cross_high  <= magnitude * norm[15:8];
-      cross_low   <= magnitude * norm[7:0];
-    end
-    if (at_step[STEP_DENOM]) begin
-      denominator <= 36'(norm_mantissa) * 36'd16384 + (36'(cross_high) << 8) + 36'(cross_low);
-    end
-    if (at_step[STEP_GQ_DIGITS]) begin
-      for (int d = 0; d < 4; d++) begin
-        gain_real_digits[d] <= 23'(phase_real * $signed({1'b0, norm_root[4 * d +: 4]}));
-        gain_imag_digits[d] <= 23'(phase_imag * $signed({1'b0, norm_root[4 * d +: 4]}));
+    if (active && step == STEP_SUMS) begin
+      reflector_h       <= 17'(magnitude) + 17'(norm);
+      cross_product     <= magnitude * norm;
+      gain_real_high    <= phase_real * $signed({1'b0, norm_root[15:8]});
+      gain_imag_high    <= phase_imag * $signed({1'b0, norm_root[15:8]});
+      gain_real_low     <= phase_real * $signed({1'b0, norm_root[7:0]});
+      gain_imag_low     <= phase_imag * $signed({1'b0, norm_root[7:0]});
+      if (norm_exponent > 5'd15) begin
+        diagonal_wide <= 19'(norm) << (norm_exponent - 5'd15);
+      end else begin
+        diagonal_wide <= 19'(round_unsigned(34'(norm), 6'd15 - 6'(norm_exponent)));
       end
     end
   end
@@ -329,60 +283,59 @@ module qrd_tile_generator
   logic signed [17:0] gain_real;
   logic signed [17:0] gain_imag;
 
-  // gq is off the serial path, so its products on the 4-bit digits of the
-  // root, their sum and the rounding take a step each
   always_ff @(posedge clk) begin
-    if (at_step[STEP_GQ_SUM]) begin
-      gain_real_product <= (34'($signed(gain_real_digits[3])) <<< 12)
-                         + (34'($signed(gain_real_digits[2])) <<< 8)
-                         + (34'($signed(gain_real_digits[1])) <<< 4)
-                         + 34'($signed(gain_real_digits[0]));
-      gain_imag_product <= (34'($signed(gain_imag_digits[3])) <<< 12)
-                         + (34'($signed(gain_imag_digits[2])) <<< 8)
-                         + (34'($signed(gain_imag_digits[1])) <<< 4)
-                         + 34'($signed(gain_imag_digits[0]));
+    // gq is off the serial path, so its product and its rounding take a
+    // step each
+    if (active && step == STEP_DENOM) begin
+      denominator       <= 36'(norm_mantissa) * 36'd16384 + 36'(cross_product);
+      gain_real_product <= (34'(gain_real_high) <<< 8) + 34'(gain_real_low);
+      gain_imag_product <= (34'(gain_imag_high) <<< 8) + 34'(gain_imag_low);
     end
-    if (at_step[STEP_GQ]) begin
-      gain_real <= saturate18(round_wide(gain_real_product, 5'd15));
-      gain_imag <= saturate18(round_wide(gain_imag_product, 5'd15));
+    if (active && step == STEP_DENOM_IN) begin
+      gain_real   <= saturate18(round_wide(gain_real_product, 5'd15));
+      gain_imag   <= saturate18(round_wide(gain_imag_product, 5'd15));
     end
   end
 
   // ---------------------------------------------------------------------------
   // tau = RS(D)^2
   // ---------------------------------------------------------------------------
-  // The root is at least 2^15, so its square reaches 2^31 exactly when the
-  // root reaches 46341. That bit picks the rounding ahead of the sum.
+  // The square is split on its second factor over two steps
   logic [23:0] tau_high;
   logic [23:0] tau_low;
-  logic        tau_upper;
+  logic [31:0] tau_square;
   logic [4:0]  tau_root_exponent;
-  logic [32:0] tau_sum;
+
+  always_ff @(posedge clk) begin
+    if (active && step == STEP_TAU_DIGITS) begin
+      tau_high          <= root * root[15:8];
+      tau_low           <= root * root[7:0];
+      tau_root_exponent <= root_exponent;
+    end
+    if (active && step == STEP_TAU) begin
+      tau_square <= (32'(tau_high) << 8) + 32'(tau_low);
+    end
+  end
+
+  logic        tau_upper;
   logic [18:0] tau_wide;
   logic [17:0] tau;
   logic [1:0]  tau_exponent;
   logic [5:0]  tau_exponent_wide;
 
-  assign tau_sum           = (33'(tau_high) << 8) + 33'(tau_low) + (tau_upper ? 33'd8192 : 33'd4096);
-  assign tau_wide          = tau_upper ? 19'(tau_sum >> 14) : 19'(tau_sum >> 13);
+  assign tau_upper         = tau_square[31];
+  assign tau_wide          = 19'(round_unsigned(34'(tau_square), tau_upper ? 6'd14 : 6'd13));
+  assign tau               = (tau_wide > 19'h3ffff) ? 18'h3ffff : tau_wide[17:0];
   assign tau_exponent_wide = 6'(2 * tau_root_exponent) - 6'd29 - 6'(tau_upper);
-
-  always_ff @(posedge clk) begin
-    if (at_step[STEP_TAU_DIGITS]) begin
-      tau_high          <= root_copy * root_copy[15:8];
-      tau_low           <= root_copy * root_copy[7:0];
-      tau_upper         <= root_copy >= 16'd46341;
-      tau_root_exponent <= root_exponent;
-    end
-    if (at_step[STEP_TAU]) begin
-      tau          <= (tau_wide > 19'h3ffff) ? 18'h3ffff : tau_wide[17:0];
-      tau_exponent <= tau_exponent_wide[1:0];
-    end
-  end
+  assign tau_exponent      = tau_exponent_wide[1:0];
 
   // ---------------------------------------------------------------------------
   // Head and diagonal
   // ---------------------------------------------------------------------------
+  logic zero_column;
+
+  assign zero_column = energy == '0;
+
   always_comb begin
     head = '0;
     if (zero_column) begin
@@ -404,7 +357,7 @@ module qrd_tile_generator
 
   assign diagonal_overflow = diagonal_wide > 19'd32767;
 
-  assign done               = at_step[STEP_DONE];
+  assign done               = active & (step == STEP_DONE);
   assign diagonal_write     = done;
   assign diagonal_bank      = column_bank;
   assign diagonal_column    = column;

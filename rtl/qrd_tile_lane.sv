@@ -7,14 +7,14 @@ module qrd_tile_lane
 (
   input  logic               clk,
 
-  // Operands, a cycle after the issue
+  // Operands at issue
   input  logic               update,
   input  logic [ENTRY_W-1:0] x,
   input  logic [35:0]        y,
   input  logic [ENTRY_W-1:0] c,
   input  logic [4:0]         shift,
 
-  // s of an update, in the same cycle
+  // s of an update, a stage after issue
   input  logic [35:0]        scale,
 
   // Fourth stage: conj(x) y
@@ -43,14 +43,35 @@ module qrd_tile_lane
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Operands into the second stage
+  // Operands
   // ---------------------------------------------------------------------------
-  // The operands arrive a cycle after the issue, read from registered
-  // addresses, and go straight into the second stage. An update scales x by
-  // 2^(16 - sigma) here, so that the product is rounded at a fixed 2^-16
-  // instead of behind a variable shift. The body is below 2^sigma in
-  // magnitude and sigma is at most 16, so this is exact.
-  logic [16:0]        amount;
+  // An update scales x by 2^(16 - sigma) here, so that the product is
+  // rounded at a fixed 2^-16 instead of behind a variable shift. The body
+  // is below 2^sigma in magnitude and sigma is at most 16, so this is exact.
+  // The amount is kept one-hot to keep the shift shallow.
+  logic               update_1;
+  logic signed [15:0] x_real_1;
+  logic signed [15:0] x_imag_1;
+  logic signed [17:0] y_real_1;
+  logic signed [17:0] y_imag_1;
+  logic signed [15:0] c_real_1;
+  logic signed [15:0] c_imag_1;
+  logic [16:0]        amount_1;
+
+  always_ff @(posedge clk) begin
+    update_1 <= update;
+    x_real_1 <= x[15:0];
+    x_imag_1 <= x[31:16];
+    y_real_1 <= y[17:0];
+    y_imag_1 <= y[35:18];
+    c_real_1 <= c[15:0];
+    c_imag_1 <= c[31:16];
+    amount_1 <= (update && shift <= 5'd16) ? 17'd1 << (5'd16 - shift) : 17'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scaled x and the y of the beat
+  // ---------------------------------------------------------------------------
   logic               update_2;
   logic signed [16:0] x_real_2;
   logic signed [16:0] x_imag_2;
@@ -59,24 +80,22 @@ module qrd_tile_lane
   logic signed [15:0] c_real_2;
   logic signed [15:0] c_imag_2;
 
-  assign amount = (update && shift <= 5'd16) ? 17'd1 << (5'd16 - shift) : 17'd1;
-
   always_ff @(posedge clk) begin
     logic signed [16:0] x_real_wide;
     logic signed [16:0] x_imag_wide;
     x_real_wide = '0;
     x_imag_wide = '0;
     for (int a = 0; a <= 16; a++) begin
-      x_real_wide |= amount[a] ? 17'($signed(x[15:0])) << a : '0;
-      x_imag_wide |= amount[a] ? 17'($signed(x[31:16])) << a : '0;
+      x_real_wide |= amount_1[a] ? 17'(x_real_1) << a : '0;
+      x_imag_wide |= amount_1[a] ? 17'(x_imag_1) << a : '0;
     end
-    update_2 <= update;
+    update_2 <= update_1;
     x_real_2 <= x_real_wide;
     x_imag_2 <= x_imag_wide;
-    y_real_2 <= update ? scale[17:0] : y[17:0];
-    y_imag_2 <= update ? scale[35:18] : y[35:18];
-    c_real_2 <= c[15:0];
-    c_imag_2 <= c[31:16];
+    y_real_2 <= update_1 ? scale[17:0] : y_real_1;
+    y_imag_2 <= update_1 ? scale[35:18] : y_imag_1;
+    c_real_2 <= c_real_1;
+    c_imag_2 <= c_imag_1;
   end
 
   // ---------------------------------------------------------------------------
@@ -158,74 +177,48 @@ module qrd_tile_lane
   // ---------------------------------------------------------------------------
   // One adder, rounding and saturation
   // ---------------------------------------------------------------------------
-  // The quotient is the upper part of the sum, added with a carry-in of 0
-  // and of 1, while the lower 16 bits give the carry and the rounding. The
-  // sum already holds 2^15 - 1, so a negative value takes the quotient as it
-  // is, and a positive one on a tie (lower bits all ones) takes one more.
-  // The quotient is split at bit 15: its top six bits, which alone decide
-  // saturation, are added and checked for both carries from below while the
-  // lower bits are still adding.
+  // The upper part is added twice, with a carry-in of 0 and of 1, while the
+  // lower 16 bits give the carry and the rounding. The sum already holds
+  // 2^15 - 1, so a negative value takes the quotient as it is, and a
+  // positive one on a tie (lower bits all ones) takes one more.
   typedef struct packed {
     logic [SUM_W-1:0] total;
     logic [15:0]      entry;
     logic             saturated;
   } finish_t;
 
-  typedef struct packed {
-    logic               fits;
-    logic               negative;
-    logic signed [20:0] value;
-  } quotient_t;
-
-  function automatic logic all_same(input logic [5:0] bits);
-    return (bits == 6'b000000) | (bits == 6'b111111);
-  endfunction
-
-  function automatic quotient_t pick(input logic [15:0] middle, input logic [5:0] top_0,
-                                     input logic [5:0] top_1);
-    quotient_t result;
-    logic [5:0] top;
-    top             = middle[15] ? top_1 : top_0;
-    result.fits     = middle[15] ? all_same(top_1) : all_same(top_0);
-    result.negative = top[5];
-    result.value    = {top, middle[14:0]};
-    return result;
-  endfunction
-
-  function automatic logic [16:0] saturate(input quotient_t quotient);
-    if (!quotient.fits) begin
-      return {1'b1, quotient.negative ? 16'h8000 : 16'h7fff};
+  function automatic logic [16:0] saturate(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return {1'b1, 16'h7fff};
+    end else if (value < -21'sd32768) begin
+      return {1'b1, 16'h8000};
     end
-    return {1'b0, quotient.value[15:0]};
+    return {1'b0, value[15:0]};
   endfunction
 
   function automatic finish_t finish(input pair_t operands);
-    logic [16:0] low;
-    logic        all_ones;
-    logic [15:0] middle_0;
-    logic [15:0] middle_1;
-    logic [5:0]  top_0;
-    logic [5:0]  top_1;
-    quotient_t   quotient_0;
-    quotient_t   quotient_1;
-    logic        carry_in;
-    logic        round_up;
-    logic [16:0] entry_0;
-    logic [16:0] entry_1;
-    finish_t     result;
+    logic [16:0]        low;
+    logic               all_ones;
+    logic [21:0]        upper_0;
+    logic [21:0]        upper_1;
+    logic signed [20:0] quotient_0;
+    logic signed [20:0] quotient_1;
+    logic               carry_in;
+    logic               round_up;
+    logic [16:0]        entry_0;
+    logic [16:0]        entry_1;
+    finish_t            result;
     low        = {1'b0, operands.sum[15:0]} + {1'b0, operands.carry[15:0]};
     all_ones   = &(operands.sum[15:0] ^ operands.carry[15:0]);
-    middle_0   = {1'b0, operands.sum[30:16]} + {1'b0, operands.carry[30:16]};
-    middle_1   = {1'b0, operands.sum[30:16]} + {1'b0, operands.carry[30:16]} + 16'd1;
-    top_0      = operands.sum[36:31] + operands.carry[36:31];
-    top_1      = operands.sum[36:31] + operands.carry[36:31] + 6'd1;
-    quotient_0 = pick(middle_0, top_0, top_1);
-    quotient_1 = pick(middle_1, top_0, top_1);
+    upper_0    = {operands.sum[SUM_W-1:16], 1'b0} + {operands.carry[SUM_W-1:16], 1'b0};
+    upper_1    = {operands.sum[SUM_W-1:16], 1'b1} + {operands.carry[SUM_W-1:16], 1'b1};
+    quotient_0 = upper_0[21:1];
+    quotient_1 = upper_1[21:1];
     carry_in   = low[16];
-    round_up   = all_ones ? ~quotient_0.negative : carry_in;
+    round_up   = all_ones ? ~quotient_0[20] : carry_in;
     entry_0    = saturate(quotient_0);
     entry_1    = saturate(quotient_1);
-    result.total     = {carry_in ? quotient_1.value : quotient_0.value, low[15:0]};
+    result.total     = {carry_in ? quotient_1 : quotient_0, low[15:0]};
     result.entry     = round_up ? entry_1[15:0] : entry_0[15:0];
     result.saturated = round_up ? entry_1[16] : entry_0[16];
     return result;

@@ -7,10 +7,8 @@ module qrd_tile_rsqrt (
 
   input  logic [35:0] value,
 
-  // Four stages later: 1/sqrt(value) = root * 2^-(16 + exponent). The copy
-  // of root feeds only the square of RS(D), to share out the fan-out.
+  // Four stages later: 1/sqrt(value) = root * 2^-(16 + exponent)
   output logic [15:0] root,
-  output logic [15:0] root_copy,
   output logic [4:0]  exponent,
   output logic [17:0] mantissa
 );
@@ -135,104 +133,38 @@ module qrd_tile_rsqrt (
   // ---------------------------------------------------------------------------
   // Newton step y1 = y0 + y0 (1 - f y0^2) / 2
   // ---------------------------------------------------------------------------
-  // The error excess - below square is reduced to a carry-save pair: the
-  // rows of below square enter inverted, and their +1 terms are the
-  // constant 10. rnd(error, 10) is then floor((error + 512 - n) / 1024), where
-  // n is 1 for a negative error. The upper part of the pair is added with 0,
-  // 1 and 2 at once, and the low ten bits pick one, so that no adder
-  // follows another.
-  typedef logic [36:0] error_word_t;
-
-  typedef struct packed {
-    error_word_t carry;
-    error_word_t sum;
-  } error_pair_t;
-
-  function automatic error_pair_t compress(input error_word_t a, input error_word_t b,
-                                           input error_word_t d);
-    error_pair_t result;
-    result.sum   = a ^ b ^ d;
-    result.carry = ((a & b) | (a & d) | (b & d)) << 1;
-    return result;
-  endfunction
-
-  function automatic error_pair_t error_terms(input logic [24:0] excess, input logic [17:0] square,
-                                              input logic [9:0] below);
-    error_word_t operands [12];
-    error_pair_t level_a [4];
-    error_pair_t level_b [2];
-    error_pair_t level_c [2];
-    error_pair_t level_d;
-    operands[0] = 37'(excess);
-    operands[1] = 37'd10;
-    for (int i = 0; i < 10; i++) begin
-      operands[2 + i] = ~(37'(below[i] ? square : 18'd0) << i);
-    end
-    for (int g = 0; g < 4; g++) begin
-      level_a[g] = compress(operands[3 * g], operands[3 * g + 1], operands[3 * g + 2]);
-    end
-    level_b[0] = compress(level_a[0].sum, level_a[0].carry, level_a[1].sum);
-    level_b[1] = compress(level_a[1].carry, level_a[2].sum, level_a[2].carry);
-    level_c[0] = compress(level_b[0].sum, level_b[0].carry, level_b[1].sum);
-    level_c[1] = compress(level_b[1].carry, level_a[3].sum, level_a[3].carry);
-    level_d    = compress(level_c[0].sum, level_c[0].carry, level_c[1].sum);
-    return compress(level_d.sum, level_d.carry, level_c[1].carry);
-  endfunction
-
-  error_pair_t        error_pair;
-  logic [10:0]        error_low;
-  logic [26:0]        quotient_0;
-  logic [26:0]        quotient_1;
-  logic [16:0]        quotient_2;
-  logic               error_negative;
-  logic               round_up;
-  logic [1:0]         quotient_pick;
+  logic signed [36:0] error;
+  logic signed [36:0] error_biased;
   logic signed [16:0] error_3;
   logic [15:0]        seed_3;
   logic [17:0]        mantissa_3;
   logic [4:0]         exponent_3;
 
-  assign error_pair     = error_terms(entry_2.excess, entry_2.square, below_2);
-  assign error_low      = {1'b0, error_pair.sum[9:0]} + {1'b0, error_pair.carry[9:0]};
-  assign quotient_0     = error_pair.sum[36:10] + error_pair.carry[36:10];
-  assign quotient_1     = error_pair.sum[36:10] + error_pair.carry[36:10] + 27'd1;
-  assign quotient_2     = error_pair.sum[26:10] + error_pair.carry[26:10] + 17'd2;
-  assign error_negative = error_low[10] ? quotient_1[26] : quotient_0[26];
-  assign round_up       = error_low[9] & (~error_negative | (error_low[8:0] != '0));
-  assign quotient_pick  = 2'(error_low[10]) + 2'(round_up);
+  assign error        = $signed(37'(entry_2.excess)) - $signed(37'(below_2 * entry_2.square));
+  assign error_biased = error + 37'sd512 - ((error < 0) ? 37'sd1 : 37'sd0);
 
   always_ff @(posedge clk) begin
-    case (quotient_pick)
-      2'd0:    error_3 <= quotient_0[16:0];
-      2'd1:    error_3 <= quotient_1[16:0];
-      default: error_3 <= quotient_2;
-    endcase
+    error_3    <= 17'(error_biased >>> 10);
     seed_3     <= entry_2.seed;
     mantissa_3 <= mantissa_2;
     exponent_3 <= exponent_2;
   end
 
-  // y1 = y0 + rnd(y0 error17, 24) as one sum. The seed is positive, so the
-  // correction has the sign of error17 and its rounding constant is known
-  // ahead of the sum.
-  logic signed [42:0] refined_sum;
+  logic signed [33:0] correction;
+  logic signed [33:0] correction_biased;
   logic signed [17:0] refined;
 
-  assign refined_sum = $signed({3'b000, seed_3, 24'd0})
-                     + $signed({1'b0, seed_3}) * error_3
-                     + 43'sd8388607 + $signed(43'(!error_3[16]));
-  assign refined     = 18'(refined_sum >>> 24);
+  assign correction        = $signed({1'b0, seed_3}) * error_3;
+  assign correction_biased = correction + 34'sd8388608 - ((correction < 0) ? 34'sd1 : 34'sd0);
+  assign refined           = $signed({2'b00, seed_3}) + 18'(correction_biased >>> 24);
 
   always_ff @(posedge clk) begin
     if (refined < 18'sd32768) begin
-      root      <= 16'h8000;
-      root_copy <= 16'h8000;
+      root <= 16'h8000;
     end else if (refined > 18'sd65535) begin
-      root      <= 16'hffff;
-      root_copy <= 16'hffff;
+      root <= 16'hffff;
     end else begin
-      root      <= refined[15:0];
-      root_copy <= refined[15:0];
+      root <= refined[15:0];
     end
     exponent <= exponent_3;
     mantissa <= mantissa_3;

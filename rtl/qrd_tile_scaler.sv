@@ -76,29 +76,6 @@ module qrd_tile_scaler
     return compress(widen(high) << 12, widen(middle) << 6, widen(low));
   endfunction
 
-  // Product with tau scaled by 2^(3 - tau_exp), split into three 7-bit digits
-  function automatic pair_t multiply_tau(input logic signed [23:0] a, input logic [20:0] b);
-    logic signed [31:0] high;
-    logic signed [31:0] middle;
-    logic signed [31:0] low;
-    high   = 32'(a * $signed({1'b0, b[20:14]}));
-    middle = 32'(a * $signed({1'b0, b[13:7]}));
-    low    = 32'(a * $signed({1'b0, b[6:0]}));
-    return compress(widen(high) << 14, widen(middle) << 7, widen(low));
-  endfunction
-
-  // (a +/- b) 2^scale + constant from two pairs, as a pair
-  function automatic pair_t combine_pair(input pair_t a, input pair_t b, input logic negate,
-                                         input int scale, input word_t constant);
-    word_t mask;
-    pair_t level_a;
-    pair_t level_b;
-    mask    = negate ? ~word_t'(0) : '0;
-    level_a = compress(a.sum << scale, a.carry << scale, (b.sum << scale) ^ mask);
-    level_b = compress(level_a.sum, level_a.carry, (b.carry << scale) ^ mask);
-    return compress(level_b.sum, level_b.carry, constant + (negate ? word_t'(2) : '0));
-  endfunction
-
   // (a +/- b) 2^scale + constant from two pairs, as one word
   function automatic word_t combine(input pair_t a, input pair_t b, input logic negate,
                                     input int scale, input word_t constant);
@@ -166,7 +143,6 @@ module qrd_tile_scaler
   // ---------------------------------------------------------------------------
   // Stage 1: request
   // ---------------------------------------------------------------------------
-  // sigma is registered twice, once for each shifter of stage 2
   logic                valid_1;
   logic [1:0]          column_1;
   logic                bank_1;
@@ -174,8 +150,6 @@ module qrd_tile_scaler
   logic [17:0]         tau_1;
   logic [1:0]          tau_exponent_1;
   logic [4:0]          sigma_1;
-  logic [4:0]          sigma_real_1;
-  logic [4:0]          sigma_imag_1;
   logic signed [17:0]  gain_real_1;
   logic signed [17:0]  gain_imag_1;
   logic [16:0]         h_1;
@@ -199,8 +173,6 @@ module qrd_tile_scaler
     tau_1          <= head[17:0];
     tau_exponent_1 <= head[19:18];
     sigma_1        <= head[24:20];
-    sigma_real_1   <= head[24:20];
-    sigma_imag_1   <= head[24:20];
     gain_real_1    <= head[49:32];
     gain_imag_1    <= head[67:50];
     h_1            <= head[84:68];
@@ -213,51 +185,50 @@ module qrd_tile_scaler
   assign sum_column = column_1;
 
   // ---------------------------------------------------------------------------
-  // Stage 2: short p, scaled tau and the digits of gq c0
+  // Stage 2: short p and the digits of the c0 products
   // ---------------------------------------------------------------------------
   // p' = sat(rnd(p, sigma - 3), 20) is taken as sat(rnd(8 p, sigma), 20), one
   // right shift that keeps the bits shifted out for the round and sticky
-  // bits. The range is checked on the quotient, so that the increment of
-  // the rounding is only 20 bits wide and runs beside the check.
+  // bits. The quotient and the quotient plus one are formed side by side.
   function automatic logic signed [19:0] shorten(input logic signed [39:0] value,
                                                  input logic [4:0] amount);
     logic signed [73:0] shifted;
     logic signed [42:0] quotient;
+    logic signed [42:0] next;
     logic               round;
     logic               sticky;
     logic               up;
-    logic               fits;
+    logic [20:0]        low;
+    logic [20:0]        high;
     shifted  = $signed({43'(value) <<< 3, 31'd0}) >>> amount;
     quotient = shifted[73:31];
+    next     = quotient + 43'sd1;
     round    = shifted[30];
     sticky   = |shifted[29:0];
     up       = round & (~quotient[42] | sticky);
-    fits     = (quotient[42:19] == '0) | (quotient[42:19] == '1);
-    if (!fits) begin
-      return quotient[42] ? 20'h80000 : 20'h7ffff;
-    end else if (up && quotient[19:0] == 20'h7ffff) begin
-      return 20'h7ffff;
-    end
-    return quotient[19:0] + 20'(up);
+    low      = saturate(W'(quotient), 20);
+    high     = saturate(W'(next), 20);
+    return up ? 20'(high) : 20'(low);
   endfunction
 
   logic                valid_2;
   logic [1:0]          column_2;
   logic                bank_2;
   logic [3:0]          row_2;
-  logic [20:0]         tau_2;
+  logic [17:0]         tau_2;
   logic [4:0]          sigma_2;
   logic [16:0]         h_2;
+  logic [1:0]          tau_exponent_2;
   logic signed [19:0]  p_real_2;
   logic signed [19:0]  p_imag_2;
   pair_t               gain_rr_2;
   pair_t               gain_ii_2;
   pair_t               gain_ri_2;
   pair_t               gain_ir_2;
-  logic signed [17:0]  phase_real_2;
-  logic signed [17:0]  phase_imag_2;
-  logic signed [15:0]  c0_real_2;
-  logic signed [15:0]  c0_imag_2;
+  pair_t               phase_rr_2;
+  pair_t               phase_ii_2;
+  pair_t               phase_ri_2;
+  pair_t               phase_ir_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,44 +242,42 @@ module qrd_tile_scaler
     column_2   <= column_1;
     bank_2     <= bank_1;
     row_2      <= row_1;
-    tau_2      <= 21'(tau_1) << (2'd3 - tau_exponent_1);
+    tau_2      <= tau_1;
     sigma_2    <= sigma_1;
     h_2        <= h_1;
-    p_real_2   <= shorten(sum_real, sigma_real_1);
-    p_imag_2   <= shorten(sum_imag, sigma_imag_1);
+    tau_exponent_2 <= tau_exponent_1;
+    p_real_2   <= shorten(sum_real, sigma_1);
+    p_imag_2   <= shorten(sum_imag, sigma_1);
     gain_rr_2  <= multiply(24'(c0_real_1), gain_real_1, 1'b1);
     gain_ii_2  <= multiply(24'(c0_imag_1), gain_imag_1, 1'b1);
     gain_ri_2  <= multiply(24'(c0_imag_1), gain_real_1, 1'b1);
     gain_ir_2  <= multiply(24'(c0_real_1), gain_imag_1, 1'b1);
-    phase_real_2 <= phase_real_1;
-    phase_imag_2 <= phase_imag_1;
-    c0_real_2    <= c0_real_1;
-    c0_imag_2    <= c0_imag_1;
+    phase_rr_2 <= multiply(24'(c0_real_1), phase_real_1, 1'b1);
+    phase_ii_2 <= multiply(24'(c0_imag_1), phase_imag_1, 1'b1);
+    phase_ri_2 <= multiply(24'(c0_imag_1), phase_real_1, 1'b1);
+    phase_ir_2 <= multiply(24'(c0_real_1), phase_imag_1, 1'b1);
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: digits of tau p' and of q c0, and gq c0
+  // Stage 3: digits of tau p', and the complex c0 products
   // ---------------------------------------------------------------------------
   // s is formed at 2^(3 - tau_exp) times the scale of the reference sum, so
-  // that it is always rounded at bit 22. tau takes that factor in stage 2,
-  // and the gq c0 term takes 2^6 and the rounding constant 2^21 - 1. q c0 is
-  // needed only for the head entry, so it runs a stage behind: its digits
-  // here, their sum as a pair in stage 4 and one word in stage 5.
+  // that it is always rounded at bit 22. p' takes that factor here, and the
+  // gq c0 term takes 2^6 and the rounding constant 2^21 - 1.
   localparam word_t S_HALF = (word_t'(1) << 21) - word_t'(1);
 
   logic                valid_3;
   logic [1:0]          column_3;
   logic                bank_3;
   logic [3:0]          row_3;
+  logic [4:0]          sigma_3;
   logic [16:0]         h_3;
   pair_t               tau_p_real_3;
   pair_t               tau_p_imag_3;
   word_t               gain_c0_real_3;
   word_t               gain_c0_imag_3;
-  pair_t               phase_rr_3;
-  pair_t               phase_ii_3;
-  pair_t               phase_ri_3;
-  pair_t               phase_ir_3;
+  word_t               phase_c0_real_3;
+  word_t               phase_c0_imag_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,15 +291,14 @@ module qrd_tile_scaler
     column_3        <= column_2;
     bank_3          <= bank_2;
     row_3           <= row_2;
+    sigma_3         <= sigma_2;
     h_3             <= h_2;
-    tau_p_real_3    <= multiply_tau(24'(p_real_2), tau_2);
-    tau_p_imag_3    <= multiply_tau(24'(p_imag_2), tau_2);
+    tau_p_real_3    <= multiply(24'(p_real_2) <<< (2'd3 - tau_exponent_2), tau_2, 1'b0);
+    tau_p_imag_3    <= multiply(24'(p_imag_2) <<< (2'd3 - tau_exponent_2), tau_2, 1'b0);
     gain_c0_real_3  <= combine(gain_rr_2, gain_ii_2, 1'b1, 6, S_HALF);
     gain_c0_imag_3  <= combine(gain_ri_2, gain_ir_2, 1'b0, 6, S_HALF);
-    phase_rr_3      <= multiply(24'(c0_real_2), phase_real_2, 1'b1);
-    phase_ii_3      <= multiply(24'(c0_imag_2), phase_imag_2, 1'b1);
-    phase_ri_3      <= multiply(24'(c0_imag_2), phase_real_2, 1'b1);
-    phase_ir_3      <= multiply(24'(c0_real_2), phase_imag_2, 1'b1);
+    phase_c0_real_3 <= combine(phase_rr_2, phase_ii_2, 1'b1, 0, '0);
+    phase_c0_imag_3 <= combine(phase_ri_2, phase_ir_2, 1'b0, 0, '0);
   end
 
   // ---------------------------------------------------------------------------
@@ -338,57 +306,18 @@ module qrd_tile_scaler
   // ---------------------------------------------------------------------------
   localparam int S_POINT = 22;
 
-  // The quotient of stage 4 is split at bit 17. Its top seven bits, which
-  // alone decide saturation to 18 bits, are added and checked for both
-  // carries from below while the lower bits are still adding.
-  typedef struct packed {
-    logic               fits;
-    logic               negative;
-    logic signed [17:0] value;
-  } scale_quotient_t;
-
-  function automatic scale_quotient_t pick_scale(input logic [17:0] middle, input logic [6:0] top_0,
-                                                 input logic [6:0] top_1);
-    scale_quotient_t result;
-    logic [6:0]      top;
-    top             = middle[17] ? top_1 : top_0;
-    result.fits     = middle[17] ? (top_1 == '0 || top_1 == '1) : (top_0 == '0 || top_0 == '1);
-    result.negative = top[6];
-    result.value    = {top[0], middle[16:0]};
-    return result;
-  endfunction
-
-  function automatic logic [17:0] saturate_scale(input scale_quotient_t quotient);
-    if (!quotient.fits) begin
-      return quotient.negative ? 18'h20000 : 18'h1ffff;
-    end
-    return quotient.value;
-  endfunction
-
   function automatic logic [17:0] finish_scale(input pair_t tau_p, input word_t gain);
-    pair_t           operands;
-    word_t           mask;
-    logic [S_POINT:0] low;
-    logic            all_ones;
-    logic [17:0]     middle_0;
-    logic [17:0]     middle_1;
-    logic [6:0]      top_0;
-    logic [6:0]      top_1;
-    scale_quotient_t quotient_0;
-    scale_quotient_t quotient_1;
-    logic            up;
-    operands   = compress(tau_p.sum, tau_p.carry, gain);
-    mask       = (word_t'(1) << S_POINT) - word_t'(1);
-    low        = (S_POINT + 1)'(operands.sum & mask) + (S_POINT + 1)'(operands.carry & mask);
-    all_ones   = ((operands.sum ^ operands.carry) & mask) == mask;
-    middle_0   = {1'b0, operands.sum[S_POINT +: 17]} + {1'b0, operands.carry[S_POINT +: 17]};
-    middle_1   = {1'b0, operands.sum[S_POINT +: 17]} + {1'b0, operands.carry[S_POINT +: 17]} + 18'd1;
-    top_0      = operands.sum[W-1 -: 7] + operands.carry[W-1 -: 7];
-    top_1      = operands.sum[W-1 -: 7] + operands.carry[W-1 -: 7] + 7'd1;
-    quotient_0 = pick_scale(middle_0, top_0, top_1);
-    quotient_1 = pick_scale(middle_1, top_0, top_1);
-    up         = all_ones ? ~quotient_0.negative : low[S_POINT];
-    return up ? saturate_scale(quotient_1) : saturate_scale(quotient_0);
+    pair_t       operands;
+    candidates_t candidate;
+    logic        up;
+    logic [20:0] lower;
+    logic [20:0] upper;
+    operands  = compress(tau_p.sum, tau_p.carry, gain);
+    candidate = quotients(operands, S_POINT);
+    up        = round_up(operands, S_POINT, candidate.lower);
+    lower     = saturate(candidate.lower, 18);
+    upper     = saturate(candidate.upper, 18);
+    return up ? upper[17:0] : lower[17:0];
   endfunction
 
   logic                valid_4;
@@ -397,13 +326,11 @@ module qrd_tile_scaler
   logic [3:0]          row_4;
   logic [16:0]         h_4;
   logic signed [17:0]  s_real_4;
-  logic signed [17:0]  s_real_copy_4;
-  logic signed [17:0]  s_imag_copy_4;
   logic signed [17:0]  s_imag_4;
   logic [17:0]         s_real_next;
   logic [17:0]         s_imag_next;
-  pair_t               phase_c0_real_4;
-  pair_t               phase_c0_imag_4;
+  word_t               phase_c0_real_4;
+  word_t               phase_c0_imag_4;
 
   assign s_real_next = finish_scale(tau_p_real_3, gain_c0_real_3);
   assign s_imag_next = finish_scale(tau_p_imag_3, gain_c0_imag_3);
@@ -422,11 +349,9 @@ module qrd_tile_scaler
     row_4           <= row_3;
     h_4             <= h_3;
     s_real_4        <= s_real_next;
-    s_real_copy_4   <= s_real_next;
-    s_imag_copy_4   <= s_imag_next;
     s_imag_4        <= s_imag_next;
-    phase_c0_real_4 <= combine_pair(phase_rr_3, phase_ii_3, 1'b1, 0, '0);
-    phase_c0_imag_4 <= combine_pair(phase_ri_3, phase_ir_3, 1'b0, 0, '0);
+    phase_c0_real_4 <= phase_c0_real_3;
+    phase_c0_imag_4 <= phase_c0_imag_3;
   end
 
   assign early        = valid_2;
@@ -438,97 +363,22 @@ module qrd_tile_scaler
   assign scale        = {s_imag_4, s_real_4};
 
   // ---------------------------------------------------------------------------
-  // Stages 5 to 8: c0' = rnd(h s - q c0, 16) to the store
+  // Stage 5: digits of h s
   // ---------------------------------------------------------------------------
-  // The head entry of a column is read by no later reflector of the merge,
-  // so its update takes two stages more than the chain would allow for s:
-  // the products of h and the 3-bit digits of s in stage 5, their carry-save
-  // sum with -q c0 in stage 6, the two rounded quotients in stage 7 and the
-  // saturation in stage 8. The constant is 2^15 - 1 for the rounding and 1
-  // for the inverted q c0.
-  localparam int    C0_POINT = 16;
-  localparam word_t C0_HALF  = word_t'(1) << 15;
-
-  localparam int DIGITS = 6;
-
-  typedef logic [DIGITS-1:0][27:0] digits_t;
-
-  // Digit 5 is signed, the others are unsigned
-  function automatic digits_t multiply_digits(input logic signed [23:0] a, input logic [17:0] b);
-    digits_t result;
-    result[DIGITS-1] = 28'(a * $signed(b[17:15]));
-    for (int d = 0; d < DIGITS - 1; d++) begin
-      result[d] = 28'(a * $signed({1'b0, b[3 * d +: 3]}));
-    end
-    return result;
-  endfunction
-
-  function automatic pair_t sum_entry(input digits_t h_s, input word_t phase_c0);
-    word_t words [DIGITS];
-    pair_t level_a;
-    pair_t level_b;
-    pair_t level_c;
-    pair_t level_d;
-    pair_t level_e;
-    for (int d = 0; d < DIGITS; d++) begin
-      words[d] = word_t'($signed(h_s[d])) << (3 * d);
-    end
-    level_a = compress(words[5], words[4], words[3]);
-    level_b = compress(words[2], words[1], words[0]);
-    level_c = compress(level_a.sum, level_a.carry, level_b.sum);
-    level_d = compress(level_b.carry, ~phase_c0, C0_HALF);
-    level_e = compress(level_c.sum, level_c.carry, level_d.sum);
-    return compress(level_e.sum, level_e.carry, level_d.carry);
-  endfunction
-
-  localparam int Q_W = W - C0_POINT;
-
-  typedef struct packed {
-    logic           up;
-    logic [Q_W-1:0] lower;
-    logic [Q_W-1:0] upper;
-  } rounded_t;
-
-  function automatic rounded_t round_entry(input pair_t operands);
-    candidates_t candidate;
-    rounded_t    result;
-    candidate    = quotients(operands, C0_POINT);
-    result.up    = round_up(operands, C0_POINT, candidate.lower);
-    result.lower = candidate.lower[Q_W-1:0];
-    result.upper = candidate.upper[Q_W-1:0];
-    return result;
-  endfunction
-
-  function automatic logic [16:0] finish_entry(input rounded_t rounded);
-    logic [20:0] lower;
-    logic [20:0] upper;
-    lower = saturate(extend(word_t'(rounded.lower), Q_W), 16);
-    upper = saturate(extend(word_t'(rounded.upper), Q_W), 16);
-    return rounded.up ? {upper[20], upper[15:0]} : {lower[20], lower[15:0]};
-  endfunction
-
   logic                valid_5;
   logic [1:0]          column_5;
   logic                bank_5;
   logic [3:0]          row_5;
-  digits_t             h_s_real_5;
-  digits_t             h_s_imag_5;
+  pair_t               h_s_real_5;
+  pair_t               h_s_imag_5;
   word_t               phase_c0_real_5;
   word_t               phase_c0_imag_5;
-  logic                valid_6;
-  logic [1:0]          column_6;
-  logic                bank_6;
-  logic [3:0]          row_6;
-  pair_t               c0_real_6;
-  pair_t               c0_imag_6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_5 <= 1'b0;
-      valid_6 <= 1'b0;
     end else begin
       valid_5 <= valid_4;
-      valid_6 <= valid_5;
     end
   end
 
@@ -536,58 +386,52 @@ module qrd_tile_scaler
     column_5        <= column_4;
     bank_5          <= bank_4;
     row_5           <= row_4;
-    h_s_real_5      <= multiply_digits(24'(h_4), s_real_copy_4);
-    h_s_imag_5      <= multiply_digits(24'(h_4), s_imag_copy_4);
-    phase_c0_real_5 <= phase_c0_real_4.sum + phase_c0_real_4.carry;
-    phase_c0_imag_5 <= phase_c0_imag_4.sum + phase_c0_imag_4.carry;
-    column_6        <= column_5;
-    bank_6          <= bank_5;
-    row_6           <= row_5;
-    c0_real_6       <= sum_entry(h_s_real_5, phase_c0_real_5);
-    c0_imag_6       <= sum_entry(h_s_imag_5, phase_c0_imag_5);
+    h_s_real_5      <= multiply(24'(h_4), s_real_4, 1'b1);
+    h_s_imag_5      <= multiply(24'(h_4), s_imag_4, 1'b1);
+    phase_c0_real_5 <= phase_c0_real_4;
+    phase_c0_imag_5 <= phase_c0_imag_4;
   end
 
-  logic                valid_7;
-  logic [1:0]          column_7;
-  logic                bank_7;
-  logic [3:0]          row_7;
-  rounded_t            c0_real_7;
-  rounded_t            c0_imag_7;
+  // ---------------------------------------------------------------------------
+  // Stage 6: c0' = rnd(h s - q c0, 16) to the store
+  // ---------------------------------------------------------------------------
+  // The constant is 2^15 - 1 for the rounding and 1 for the inverted q c0.
+  localparam int    C0_POINT = 16;
+  localparam word_t C0_HALF  = word_t'(1) << 15;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_7 <= 1'b0;
-    end else begin
-      valid_7 <= valid_6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    column_7  <= column_6;
-    bank_7    <= bank_6;
-    row_7     <= row_6;
-    c0_real_7 <= round_entry(c0_real_6);
-    c0_imag_7 <= round_entry(c0_imag_6);
-  end
+  function automatic logic [16:0] finish_entry(input pair_t h_s, input word_t phase_c0);
+    pair_t       operands;
+    candidates_t candidate;
+    logic        up;
+    logic [20:0] lower;
+    logic [20:0] upper;
+    operands  = compress(h_s.sum, h_s.carry, ~phase_c0);
+    operands  = compress(operands.sum, operands.carry, C0_HALF);
+    candidate = quotients(operands, C0_POINT);
+    up        = round_up(operands, C0_POINT, candidate.lower);
+    lower     = saturate(candidate.lower, 16);
+    upper     = saturate(candidate.upper, 16);
+    return up ? {upper[20], upper[15:0]} : {lower[20], lower[15:0]};
+  endfunction
 
   logic [16:0] c0_real_new;
   logic [16:0] c0_imag_new;
 
-  assign c0_real_new = finish_entry(c0_real_7);
-  assign c0_imag_new = finish_entry(c0_imag_7);
+  assign c0_real_new = finish_entry(h_s_real_5, phase_c0_real_5);
+  assign c0_imag_new = finish_entry(h_s_imag_5, phase_c0_imag_5);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper_write <= 1'b0;
     end else begin
-      upper_write <= valid_7;
+      upper_write <= valid_5;
     end
   end
 
   always_ff @(posedge clk) begin
-    upper_bank      <= bank_7;
-    upper_column    <= column_7;
-    upper_row       <= row_7;
+    upper_bank      <= bank_5;
+    upper_column    <= column_5;
+    upper_row       <= row_5;
     upper_data      <= {c0_imag_new[15:0], c0_real_new[15:0]};
     upper_saturated <= c0_real_new[16] | c0_imag_new[16];
   end

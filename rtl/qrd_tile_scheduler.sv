@@ -52,7 +52,7 @@ module qrd_tile_scheduler
   input  logic                            return_nearly_full,
   output logic                            return_release,
 
-  // Issue, registered a cycle after the grant
+  // Issue, read in the same cycle
   output logic                            issue_valid,
   output logic [1:0]                      issue_kind,
   output logic [1:0]                      issue_column,
@@ -187,16 +187,10 @@ module qrd_tile_scheduler
   logic                   front_head_valid [3];
   logic [REFL_W-1:0]      front_head       [3];
 
-  // Column numbers and the precompute flag are registered from the strap,
-  // so that no request or grant path starts at the tile_id pins
-  always_ff @(posedge clk) begin
-    own_column_index[COLUMN_A] <= {1'b0, tile_id, 1'b0};
-    own_column_index[COLUMN_B] <= {1'b0, tile_id, 1'b1};
-    own_column_index[COLUMN_V] <= 5'd16;
-    precompute                 <= tile_id == 3'd0;
-  end
-
   always_comb begin
+    own_column_index[COLUMN_A] = {1'b0, tile_id, 1'b0};
+    own_column_index[COLUMN_B] = {1'b0, tile_id, 1'b1};
+    own_column_index[COLUMN_V] = 5'd16;
     for (int c = 0; c < 2; c++) begin
       front_valid[c]      = forward_valid[c];
       front_tag[c]        = forward_tag[c];
@@ -321,6 +315,7 @@ module qrd_tile_scheduler
     for (int c = 0; c < 3; c++) begin
       scale_ready[c]     = scale_early & (scale_early_column == 2'(c));
       in_update[c]       = (state[c] == S_UPDATE) | ((state[c] == S_WAIT_S) & scale_ready[c]);
+      before_generate[c] = (c != COLUMN_V) & (5'(reflector[c]) + 5'd1 == own_column_index[c]);
       row_limit[c]       = 5'(reflector[c]) + 5'(in_update[c] & before_generate[c]);
       last_beat[c]       = (7'(beat[c]) + 7'd1) * 7'(LANES) >= 7'(row_limit[c]) + 7'd1;
       case (state[c])
@@ -342,6 +337,8 @@ module qrd_tile_scheduler
     for (int c = 0; c < 3; c++) begin
       scale_request[c] = ((state[c] == S_SCALE) | ((state[c] == S_WAIT_P) & ~inner_open[c]))
                        & ((front_valid[c] & front_head_valid[c]) | head_arrival[c]);
+      critical[c]      = (c != COLUMN_V)
+                       & (own_column_index[c] <= 5'(reflector[c]) + 5'(CRITICAL_SPAN));
     end
     // Factor columns go ahead of the vector column. When the return buffer
     // is down to its last free slot, the vector column goes first, but never
@@ -526,20 +523,17 @@ module qrd_tile_scheduler
     end
   end
 
-  // The upper entry is read from the issue registered once more, two
-  // cycles after the grant.
-  logic [2:0] upper_grant;
+  // The upper entry is read a cycle after the issue, from a registered
+  // address, so that the lane grant does not reach the store's row select.
   logic [2:0] upper_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upper_grant <= '0;
-      upper_load  <= '0;
+      upper_load <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
-        upper_grant[c] <= lane_grant[c] && beat[c] == 4'd0 && (!in_update[c] || before_generate[c]);
+        upper_load[c] <= lane_grant[c] && beat[c] == 4'd0 && (!in_update[c] || before_generate[c]);
       end
-      upper_load <= upper_grant;
     end
   end
 
@@ -557,50 +551,31 @@ module qrd_tile_scheduler
     end
   end
 
-  // Job registers. The position of a column's reflector against its own
-  // column is registered with the reflector, off the request paths.
-  logic [3:0] reflector_next [3];
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      reflector_next[c] = reflector[c];
-      if (state[c] == S_IDLE) begin
-        if (c != COLUMN_V && next_index[c] == own_column_index[c]) begin
-          reflector_next[c] = own_column_index[c][3:0];
-        end else if (hold_take[c]) begin
-          reflector_next[c] = '0;
-        end else begin
-          reflector_next[c] = front_index[c];
-        end
-      end
-      if (state[c] == S_DRAIN && !update_busy[c] && before_generate[c]) begin
-        reflector_next[c] = reflector[c] + 4'd1;
-      end
-    end
-  end
-
+  // Job registers
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      reflector[c]       <= reflector_next[c];
-      before_generate[c] <= (c != COLUMN_V) & (5'(reflector_next[c]) + 5'd1 == own_column_index[c]);
-      critical[c]        <= (c != COLUMN_V)
-                          & (own_column_index[c] <= 5'(reflector_next[c]) + 5'(CRITICAL_SPAN));
       if (state[c] == S_IDLE) begin
         beat[c] <= '0;
         if (c != COLUMN_V && next_index[c] == own_column_index[c]) begin
+          reflector[c] <= own_column_index[c][3:0];
           if (own_column_index[c] == 5'd0) begin
             bank[c] <= pending_tag;
           end
         end else if (hold_take[c]) begin
-          bank[c] <= bank[COLUMN_A];
+          reflector[c] <= '0;
+          bank[c]      <= bank[COLUMN_A];
         end else begin
-          bank[c] <= front_tag[c];
+          reflector[c] <= front_index[c];
+          bank[c]      <= front_tag[c];
         end
       end else if (lane_grant[c]) begin
         beat[c] <= last_beat[c] ? 4'd0 : beat[c] + 4'd1;
       end
       if (upper_load[c]) begin
         upper[c] <= read_upper;
+      end
+      if (state[c] == S_DRAIN && !update_busy[c] && before_generate[c]) begin
+        reflector[c] <= reflector[c] + 4'd1;
       end
       if (scale_ready[c]) begin
         shift[c] <= scale_shift;
@@ -617,96 +592,41 @@ module qrd_tile_scheduler
   // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
-  // Every field of a column's beat is formed beside the grant, and the
-  // grant only picks one of three. Without a grant the fields are column
-  // A's, as a priority select gives them.
-  logic [1:0]       column_kind       [3];
-  logic [4:0]       column_shift      [3];
-  logic [LANES-1:0] column_mask       [3];
-  logic [LANES-1:0] column_write_mask [3];
-  logic [2:0]       column_energy;
-  logic [2:0]       column_early;
+  int unsigned winner;
 
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      if (in_update[c]) begin
-        column_kind[c] = KIND_UPDATE;
-      end else if (state[c] == S_NORM) begin
-        column_kind[c] = KIND_NORM;
-      end else begin
-        column_kind[c] = KIND_INNER;
+    winner = 0;
+    for (int c = 2; c >= 0; c--) begin
+      if (lane_grant[c]) begin
+        winner = c;
       end
-      column_shift[c] = (state[c] == S_WAIT_S) ? scale_shift : shift[c];
-      for (int l = 0; l < LANES; l++) begin
-        column_mask[c][l]       = 7'(beat[c]) * 7'(LANES) + 7'(l) <= 7'(reflector[c]);
-        column_write_mask[c][l] = 7'(beat[c]) * 7'(LANES) + 7'(l) <= 7'(row_limit[c]);
-      end
-      column_energy[c] = in_update[c] & before_generate[c];
-      column_early[c]  = state[c] == S_WAIT_S;
     end
   end
 
-  logic                       grant_valid;
-  logic [1:0]                 grant_kind;
-  logic [1:0]                 grant_column;
-  logic                       grant_bank;
-  logic [3:0]                 grant_beat;
-  logic [3:0]                 grant_row;
-  logic [LANES-1:0]           grant_mask;
-  logic [LANES-1:0]           grant_write_mask;
-  logic                       grant_from_hold;
-  logic [4:0]                 grant_shift;
-
   always_comb begin
-    grant_valid      = |lane_grant;
-    grant_column     = lane_grant[1] ? 2'(COLUMN_B) : lane_grant[2] ? 2'(COLUMN_V) : 2'(COLUMN_A);
-    grant_bank       = lane_grant[1] ? bank[1] : lane_grant[2] ? bank[2] : bank[0];
-    grant_beat       = lane_grant[1] ? beat[1] : lane_grant[2] ? beat[2] : beat[0];
-    grant_row        = lane_grant[1] ? 4'(row_limit[1]) : lane_grant[2] ? 4'(row_limit[2])
-                                     : 4'(row_limit[0]);
-    grant_from_hold  = lane_grant[1] ? hold_inner[1] : lane_grant[2] ? hold_inner[2]
-                                     : hold_inner[0];
-    grant_shift      = lane_grant[1] ? column_shift[1] : lane_grant[2] ? column_shift[2]
-                                     : column_shift[0];
-    grant_kind       = lane_grant[1] ? column_kind[1] : lane_grant[2] ? column_kind[2]
-                                     : column_kind[0];
-    grant_mask       = '0;
-    grant_write_mask = '0;
-    for (int c = 0; c < 3; c++) begin
-      grant_mask       |= lane_grant[c] ? column_mask[c] : '0;
-      grant_write_mask |= lane_grant[c] ? column_write_mask[c] : '0;
-    end
-  end
-
-  // The granted beat is read from the store and the buffers a cycle after
-  // its grant, from registers, and the lanes take their operands straight
-  // into their second stage. A slot released with the last beat is written
-  // again no earlier than the end of the read cycle, and a row written then
-  // is one that the write hazard holds back, so the later read sees the
-  // same entries.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid      <= 1'b0;
-      issue_mask       <= '0;
-      issue_write_mask <= '0;
+    issue_valid        = |lane_grant;
+    issue_column       = 2'(winner);
+    issue_bank         = bank[winner];
+    issue_beat         = beat[winner];
+    issue_row          = 4'(row_limit[winner]);
+    issue_from_return  = winner == COLUMN_V;
+    issue_from_hold    = hold_inner[winner];
+    issue_forward_slot = forward_slot[winner == COLUMN_B];
+    issue_return_slot  = return_slot;
+    issue_shift        = (state[winner] == S_WAIT_S) ? scale_shift : shift[winner];
+    if (in_update[winner]) begin
+      issue_kind = KIND_UPDATE;
+    end else if (state[winner] == S_NORM) begin
+      issue_kind = KIND_NORM;
     end else begin
-      issue_valid      <= grant_valid;
-      issue_mask       <= grant_mask;
-      issue_write_mask <= grant_write_mask;
+      issue_kind = KIND_INNER;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    issue_kind         <= grant_kind;
-    issue_column       <= grant_column;
-    issue_bank         <= grant_bank;
-    issue_beat         <= grant_beat;
-    issue_row          <= grant_row;
-    issue_from_return  <= lane_grant[2];
-    issue_from_hold    <= grant_from_hold;
-    issue_forward_slot <= forward_slot[lane_grant[1]];
-    issue_return_slot  <= return_slot;
-    issue_shift        <= grant_shift;
+    for (int l = 0; l < LANES; l++) begin
+      issue_mask[l]       = issue_valid
+                          && (7'(beat[winner]) * 7'(LANES) + 7'(l) <= 7'(reflector[winner]));
+      issue_write_mask[l] = issue_valid
+                          && (7'(beat[winner]) * 7'(LANES) + 7'(l) <= 7'(row_limit[winner]));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -715,7 +635,7 @@ module qrd_tile_scheduler
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage_valid[1] <= grant_valid;
+      stage_valid[1] <= issue_valid;
       for (int s = 2; s <= STAGES; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
@@ -723,14 +643,13 @@ module qrd_tile_scheduler
   end
 
   always_ff @(posedge clk) begin
-    stage_kind[1]   <= grant_kind;
-    stage_column[1] <= grant_column;
-    stage_bank[1]   <= grant_bank;
-    stage_beat[1]   <= grant_beat;
-    stage_mask[1]   <= grant_write_mask;
-    stage_first[1]  <= grant_beat == 4'd0;
-    stage_energy[1] <= lane_grant[1] ? column_energy[1] : lane_grant[2] ? column_energy[2]
-                                     : column_energy[0];
+    stage_kind[1]   <= issue_kind;
+    stage_column[1] <= issue_column;
+    stage_bank[1]   <= issue_bank;
+    stage_beat[1]   <= issue_beat;
+    stage_mask[1]   <= issue_write_mask;
+    stage_first[1]  <= issue_beat == 4'd0;
+    stage_energy[1] <= in_update[winner] & before_generate[winner];
     for (int s = 2; s <= STAGES; s++) begin
       stage_kind[s]   <= stage_kind[s-1];
       stage_column[s] <= stage_column[s-1];
@@ -748,8 +667,7 @@ module qrd_tile_scheduler
   logic stage_early;
 
   always_ff @(posedge clk) begin
-    stage_early <= lane_grant[1] ? column_early[1] : lane_grant[2] ? column_early[2]
-                                 : column_early[0];
+    stage_early <= state[winner] == S_WAIT_S;
   end
 
   always_comb begin
@@ -780,29 +698,27 @@ module qrd_tile_scheduler
   // ---------------------------------------------------------------------------
   // Scaling multiplier request
   // ---------------------------------------------------------------------------
-  // Each column's head is chosen beside the grant, as for the lanes
-  logic [REFL_W-1:0] column_head [3];
+  int unsigned scale_winner;
 
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      if (c == COLUMN_B && own_arrival) begin
-        column_head[c] = own_data;
-      end else if (head_arrival[c] && !front_head_valid[c]) begin
-        column_head[c] = (c == COLUMN_V) ? return_arrival_head : forward_arrival_head;
-      end else begin
-        column_head[c] = front_head[c];
+    scale_winner = 0;
+    for (int c = 2; c >= 0; c--) begin
+      if (scale_grant[c]) begin
+        scale_winner = c;
       end
     end
-  end
-
-  always_comb begin
     scale_valid  = |scale_grant;
-    scale_column = scale_grant[1] ? 2'(COLUMN_B) : scale_grant[2] ? 2'(COLUMN_V) : 2'(COLUMN_A);
-    scale_bank   = scale_grant[1] ? bank[1] : scale_grant[2] ? bank[2] : bank[0];
-    scale_row    = scale_grant[1] ? reflector[1] : scale_grant[2] ? reflector[2] : reflector[0];
-    scale_head   = scale_grant[1] ? column_head[1] : scale_grant[2] ? column_head[2]
-                                  : column_head[0];
-    scale_upper  = scale_grant[1] ? upper[1] : scale_grant[2] ? upper[2] : upper[0];
+    scale_column = 2'(scale_winner);
+    scale_bank   = bank[scale_winner];
+    scale_row    = reflector[scale_winner];
+    if (scale_winner == COLUMN_B && own_arrival) begin
+      scale_head = own_data;
+    end else if (head_arrival[scale_winner] && !front_head_valid[scale_winner]) begin
+      scale_head = (scale_winner == COLUMN_V) ? return_arrival_head : forward_arrival_head;
+    end else begin
+      scale_head = front_head[scale_winner];
+    end
+    scale_upper  = upper[scale_winner];
   end
 
   // ---------------------------------------------------------------------------
@@ -824,15 +740,12 @@ module qrd_tile_scheduler
     end
   end
 
-  // x0 of a column is taken from the store read that also loads its upper
-  // entry, two cycles after its norm or its last update starts, and is
-  // passed on from its own register a cycle later.
+  // x0 of a column is taken two cycles after its norm or its last update
+  // starts, once its upper entry is loaded.
   logic prepare_next;
   logic prepare_next_column;
   logic prepare_wait;
   logic prepare_wait_column;
-  logic prepare_load;
-  logic prepare_load_column;
 
   always_comb begin
     prepare_next        = 1'b0;
@@ -849,23 +762,19 @@ module qrd_tile_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_wait  <= 1'b0;
-      prepare_load  <= 1'b0;
       prepare_valid <= 1'b0;
     end else begin
       prepare_wait  <= prepare_next;
-      prepare_load  <= prepare_wait;
-      prepare_valid <= prepare_load;
+      prepare_valid <= prepare_wait;
     end
   end
 
   always_ff @(posedge clk) begin
     prepare_wait_column <= prepare_next_column;
-    prepare_load_column <= prepare_wait_column;
-    prepare_column      <= prepare_load_column;
-    if (prepare_load) begin
-      prepare_upper <= read_upper;
-    end
+    prepare_column      <= prepare_wait_column;
   end
+
+  assign prepare_upper = prepare_column ? upper[COLUMN_B] : upper[COLUMN_A];
 
   always_comb begin
     generate_valid  = |generate_start;
@@ -876,9 +785,8 @@ module qrd_tile_scheduler
   end
 
   // ---------------------------------------------------------------------------
-  // Own reflector beats: body two stages after a norm beat, as its rows are
-  // read a cycle after the grant, or a stage after the update write-back,
-  // and head when generated
+  // Own reflector beats: body a stage after a norm beat or after the update
+  // write-back, head when generated
   // ---------------------------------------------------------------------------
   logic written_valid;
 
@@ -887,6 +795,7 @@ module qrd_tile_scheduler
   assign written_valid = stage_valid[WRITE_STAGE+1] & (stage_kind[WRITE_STAGE+1] == KIND_UPDATE)
                        & stage_energy[WRITE_STAGE+1];
 
+  assign precompute = own_column_index[COLUMN_A] == 5'd0;
   // Reflector 0 leaves once the last chain is back and column 1 holds its
   // inner product, which matters only for the first merge after reset.
   assign chain_take = state[COLUMN_A] == S_HOLD && (chain_free || chain_done)
@@ -897,7 +806,7 @@ module qrd_tile_scheduler
   // register, a cycle before the link register holds it.
   assign own_arrival = own_valid & own_head & (own_index == reflector[COLUMN_B])
                      & (own_tag == bank[COLUMN_B]);
-  assign hold_body  = stage_valid[2] && stage_kind[2] == KIND_NORM && precompute;
+  assign hold_body  = stage_valid[1] && stage_kind[1] == KIND_NORM && precompute;
   assign hold_head  = generate_done && generate_owner == 2'(COLUMN_A) && precompute;
 
   always_comb begin
@@ -913,11 +822,11 @@ module qrd_tile_scheduler
       own_head      = state[COLUMN_A] == S_SEND_HEAD;
       own_tag       = bank[COLUMN_A];
       own_index     = reflector[COLUMN_A];
-    end else if (stage_valid[2] && stage_kind[2] == KIND_NORM && !precompute) begin
+    end else if (stage_valid[1] && stage_kind[1] == KIND_NORM && !precompute) begin
       own_valid = 1'b1;
-      own_tag   = stage_bank[2];
+      own_tag   = stage_bank[1];
       own_index = reflector[COLUMN_A];
-      if (stage_column[2] == 2'(COLUMN_B)) begin
+      if (stage_column[1] == 2'(COLUMN_B)) begin
         own_index = reflector[COLUMN_B];
       end
     end else if (written_valid) begin

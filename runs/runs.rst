@@ -48,7 +48,7 @@ R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0     
 R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0      4,682        top_clock_branches.rst
 C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0      --           this table
 R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0         0      --           tile_reset_register.rst
-R27   dfbcc5d      tile    placement (CI)  -33.8     -14.3      --        --        --     15,580       this table
+R27   dfbcc5d      tile    route (CI)      -152.0    --         -8.2      0         10,689 15,580       this table
 S3    4fcbdbf      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_second.rst
 S4    b6e6ab6      block   sign-off        -26.9     -1.54      -437.5    --        --     --           signoff_second.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
@@ -74,10 +74,17 @@ detailed routing and the route check, before the top had its ECO stage.
 R26 is the tile of the CI run of 318de5e, which added the scan-enable tree:
 its route check failed on FF hold (-4.3 ps, not listed), and its worst setup
 path was the unload select of 4fcbdbf; the top of the same run passed with
-+30.7 ps. R27 is the tile of the CI run of dfbcc5d, the RTL of 72c35fc: its
-placement matches the one made while that RTL was written figure for
-figure (-33.8 ps, 96,536 cells, 19,394 flops, 27.8% SLVT), and -44.7 ps after
-the clock tree. S3 and S4 give sign-off's own slack: setup at SS in func, and
++30.7 ps. R27 is the tile of the CI run of dfbcc5d, the RTL of 72c35fc, which cut
+logic depth in every unit without a cycle more on the chain. Its placement
+matches the one made while that RTL was written figure for figure (-33.8 ps,
+96,536 cells, 19,394 flops, 27.8% SLVT; the table gives it under WNS at the
+placement stage's area) and reached -44.7 ps after the clock tree, but
+detailed routing left 10,689 violations, with -152.0 ps of setup at SS and
+-8.2 ps of hold at FF after the ECO stage, and the final stage refused the
+layout. With 840 flops more at the same 0.41 utilization the core was too
+crowded for the router. The tile's RTL, its placement script, its SDC and
+its ECO aim were therefore put back to those of 435f402, which repeats R20
+figure for figure; the restructured RTL stays in the history at 72c35fc. S3 and S4 give sign-off's own slack: setup at SS in func, and
 the worst hold (FF in func for S3, SS in shift for S4).
 
 2. Notes on runs without a record of their own

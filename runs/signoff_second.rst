@@ -97,4 +97,5 @@ registers within the limit of the mean.
 
 S3 did not judge the tile's gate-level runs, mutants, DRC, routing, timing
 audit, levels and record; S1 ran those on R13 (DRC and routing passed). No
-sign-off has run on the tile RTL of 72c35fc, whose placed WNS is -33.8 ps.
+sign-off has run on the tile RTL of 72c35fc, which placed at -33.8 ps but did
+not route (R27) and was taken back.

@@ -38,7 +38,9 @@ the pin ``unload_in_valid`` to the own word's valid. That valid is
 reaches the select through one gate: the change gained nothing, and the path
 from ``unload_in_valid`` is still among the worst after the clock tree. In
 the CI run of 318de5e (R26) that path came out worst after routing, at
--233.9 ps, and 94f0597 puts the select back on the pin.
+-233.9 ps, and 94f0597 put the select back on the pin. That change was
+taken back again with the RTL of 72c35fc (runs/runs.rst, R27), so the tile's
+RTL is R20's.
 
 3. Results
 ==========

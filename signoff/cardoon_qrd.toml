@@ -29,12 +29,12 @@ sdc  = ["constraints/cardoon_qrd_shift.sdc"]
 # Scan ports in functional mode
 # -----------------------------------------------------------------------------
 # Scan ports are driven and sampled only in shift, so in func the clk chains
-# get the whole cycle and chain 35 on hclk the AHB share.
+# get a token 1 ps and chain 35 on hclk the AHB share.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

@@ -47,21 +47,12 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # Hop inputs arrive 450 ps after the launching tile's clock and hold is
 # repaired inside the capturing tile, so inputs carry -40 ps at least.
 [[timing.port]]
-name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*"]
+name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
 modes    = ["func"]
 input_ns = [-0.04, 0.45]
 output_ns = [0.0, 0.45]
 driver   = "BUFx4_ASAP7_75t_L"
 load_ff  = 10
-
-# Scan outputs are sampled only in shift, and the block gives its own clk
-# scan outputs the whole cycle in func, so the tile's do too.
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.0]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 10
 
 [[timing.port]]
 name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]

@@ -17,11 +17,6 @@ set_routing_layers -signal $signal_layers
 # -----------------------------------------------------------------------------
 # Port buffers and hop registers
 # -----------------------------------------------------------------------------
-# scan_en is held by case analysis in both modes, which keeps the port
-# buffer and repair off it: its 18,000 scan enables then hung on the pin and
-# broke the slew limit by 130 ps in sign-off run S3. It is released until
-# repair has built its tree.
-unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 place_edge_registers {load_* refl_* unload_* ret_*}
 
@@ -36,7 +31,6 @@ scan_stitch_chains $scan_chains
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
 

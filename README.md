@@ -22,8 +22,9 @@ the 448 that LANES = 2 must sustain, but one turnaround misses its budget.
 Both levels route without a violation and have GDS, and the block's clock
 tree and every tile-to-tile hop meet their limits in flat extracted timing
 at both corners. The tile routes only at 41% utilization against 68% and
-misses setup by 153 ps at SS after routing on the RTL of R20; the RTL of
-72c35fc places within 34 ps, not yet routed and signed off. The top misses
+misses setup by 153 ps at SS after routing. A restructured tile RTL placed
+within 34 ps of timing but left 10,689 router violations, so it was taken
+back (`runs/runs.rst`, R27). The top misses
 setup by 29 ps at its child ports. The sign-off runs of both levels (S3,
 S4) and their failures are recorded in `runs/signoff_second.rst`. Every miss stands in `signoff/pending` with its figure. LANES is 2
 (`runs/tile_lanes_choice.rst`).
@@ -40,7 +41,7 @@ estimates.
 | Merge interval, LANES = 2 | at most 448 cycles | 446 cycles | bench workload, 4fcbdbf | met |
 | Turnaround P + G | within budget on every turnaround | one miss: tile 7 column 1, 37 cycles against 31 (38 in the project's simulator) | S3, 4fcbdbf | missed |
 | Bit-exact against the reference model | every case | all 32 cases, 23 corner cases and every bench run | R18, 9865fb5 | met on the RTL |
-| Tile setup WNS after placement | no worse than -35 ps | -33.8 ps at 0.41 utilization (-98.5 ps in R20) | R27 (CI), 72c35fc | met, 1 ps to spare |
+| Tile setup WNS after placement | no worse than -35 ps | -98.5 ps at 0.41 utilization; the RTL of 72c35fc placed at -33.8 ps but did not route (R27) and was taken back | R20, 4fcbdbf | missed |
 | Tile setup after routing and ECO, SS / FF | 0 | -153.1 / +4.0 ps | R20, 4fcbdbf | SS missed |
 | Tile hold after the ECO stage, SS / FF | 0 | +15.3 / +4.7 ps | R20, 4fcbdbf | met |
 | Tile router violations | 0 | 0 at 0.41 utilization (17,165 left at 0.44 in R15) | R20, 4fcbdbf | met |
