@@ -55,7 +55,7 @@ sdc            --                                          FAIL: zero scan-port 
 constrained    --                                          PASS
 exceptions     --                                          PASS
 clocks         --                                          PASS
-drc            --                                          see section 4
+drc            --                                          not ended, see section 4
 =============  ==========================================  ==========================================
 
 The failing lines were:
@@ -95,7 +95,10 @@ registers within the limit of the mean.
 4. Not checked
 ==============
 
-S3 did not judge the tile's gate-level runs, mutants, DRC, routing, timing
+S4's DRC of the merged block had not ended after 4 hours (it started after
+the LVS at 54 minutes) and was stopped with the session, so the block's DRC,
+levels, goals, faults and record checks were not judged. S3 did not judge
+the tile's gate-level runs, mutants, DRC, routing, timing
 audit, levels and record; S1 ran those on R13 (DRC and routing passed). No
 sign-off has run on the tile RTL of 72c35fc, which placed at -33.8 ps but did
 not route (R27) and was taken back.

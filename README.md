@@ -70,7 +70,7 @@ estimates.
 | Gate-level bench with eight tile netlists | fits the machine | fits: built in 1,037 s and 6.7 GB, the set in 2 h 11 min | S1 (DR-12) | met |
 | Static IR drop | 1% tile, 3% block | tile 0.50% on VDD and 0.48% on VSS with ideal supplies at its M6 pins; block not judged (no activity from the failing workload run) | S3 on R20, S4 on R25 | tile met, block open |
 | Sign-off of the tile | SIGNOFF PASS | stopped after 17 checks: 13 pass (LVS, equivalence, IR, power, grid, placement, crossings among them), electrical and slack fail, bench open, coverage error; every failure listed | S3, 4fcbdbf (R20 layout) | open |
-| Sign-off of the block | SIGNOFF PASS | equivalence, LVS, routing, electrical, constrained, exceptions and clocks pass; structure and crossings failed (answered since), slack, sdc, gatesim and mutants fail, bench open, coverage, power and IR error; every failure listed | S4, b6e6ab6 (R25 layout) | open |
+| Sign-off of the block | SIGNOFF PASS | equivalence, LVS, routing, electrical, constrained, exceptions and clocks pass; structure, crossings and sdc failed (answered since), slack, gatesim and mutants fail, bench open, coverage, power and IR error, DRC did not end; every failure listed | S4, b6e6ab6 (R25 layout) | open |
 
 ## Using the repository
 
