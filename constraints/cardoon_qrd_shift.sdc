@@ -32,6 +32,12 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released while it shifts. Test mode takes
+# hresetn straight to clk registers, so a moving hresetn would be an hclk to
+# clk path with no hold margin against the clk tree's insertion.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
