@@ -21,3 +21,13 @@ proc repair_routed_hold {hold_margin extraction_rules} {
         -hold_args {-allow_setup_violations} \
         -extract_args [list -ext_model_file $extraction_rules]
 }
+
+# -----------------------------------------------------------------------------
+# Prices of setup repair
+# -----------------------------------------------------------------------------
+# The core has room, so a percent of period is worth AREA_PER_PERIOD percent
+# of cell area, and repair goes on closing the ends within reach where the
+# worst stays missed.
+proc set_repair_prices {area_per_period} {
+    set_opt_config -area_per_period $area_per_period -close_reachable 1
+}

@@ -47,14 +47,17 @@ endef
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
-# $(call write_reference,TOP,SOURCES,OUT,REMOVED_PORTS,LIBS): the proof's
-# reference from the RTL, without ports that the netlist gains later (scan
-# outputs).
+# $(call write_reference,TOP,SOURCES,OUT,REMOVED_PORTS,LIBS,BOXES): the
+# proof's reference from the RTL, without ports that the netlist gains later
+# (scan outputs), and with the named modules as black boxes.
 define write_reference
-$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) -o $(3) $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) -o $(3) $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
-# $(call write_equiv_job,JOB,TOP,REFERENCE,NETLIST,STAGES,CLOCKS,RESET,CONSTANTS,LIBS)
+# $(call write_equiv_job,JOB,TOP,REFERENCE,NETLIST,STAGES,CLOCKS,RESET,CONSTANTS,LIBS,SEVERAL_CLOCKS)
+# With SEVERAL_CLOCKS set, the checker's rule on clock and reset control is
+# off, as it must be for more than one clock: glitches on clocks and resets and
+# the crossings between clocks are then not looked at.
 # Paths in the job count from the job's folder, and the inputs lie one folder
 # below it, as the checker wants. The RTL reads arrays past their end (the
 # reference's findings name x there), so an x of the reference may take any
@@ -76,7 +79,8 @@ define write_equiv_job
   echo "constants: {$(8)}"; \
   echo "hints: ['$(5)']"; \
   echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; } > $(1)
+  echo "budget_wall_s: 1800"; \
+  $(if $(10),echo "control_rule: off";) } > $(1)
 endef
 
 comma := ,
