@@ -70,13 +70,14 @@ include $(wildcard flow/*.mk)
 # Both levels through detailed routing, side by side. The top routes on the
 # planned tile abstract, since the tile's views come only after its own route.
 # Each route check fails on a router violation, an unrouted net or negative
-# slack that signoff/pending does not list.
+# slack that signoff/pending does not list, and each level's final netlist is
+# proved against the RTL.
 ci-flow:
 	$(MAKE) -j 2 ci-flow-tile ci-flow-top
 
 ci-flow-tile: tile-flow tile-equiv tile-route-check
 
-ci-flow-top: top-groute top-route-check
+ci-flow-top: top-groute top-route-check top-equiv
 
 # Reference model and its cases
 ci-model:
@@ -104,7 +105,7 @@ ci: ci-model ci-function ci-flow ci-early ci-checks
 # takes several hours. Every step runs, and the target fails if any failed.
 signoff:
 	$(MAKE) tile-backend tile-route-check tile-equiv
-	$(MAKE) top-route-check top-gds top-final-image
+	$(MAKE) top-route-check top-equiv top-gds top-final-image
 	status=0; \
 	signoff run signoff/qrd_tile.toml -j 4 || status=1; \
 	signoff run signoff/cardoon_qrd.toml -j 4 || status=1; \

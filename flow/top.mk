@@ -167,6 +167,24 @@ readme-image: $(TOP_REPORTS)/final.png
 	convert $< -resize 1000x400 doc/images/cardoon_qrd.png
 
 # -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The final netlist against the RTL, with the tiles as black boxes on both
+# sides and the scan outputs left out, as in the tile's proof. The crossings
+# between clk and hclk are left to the sign-off command's own check.
+TOP_EQUIV := $(TOP_BUILD)/equiv
+
+$(TOP_EQUIV)/result.txt: $(TOP_BUILD)/final.odb flow/common/drop_ports.py tools/tools.mk
+	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
+	$(call write_reference,cardoon_qrd,$(TOP_RTL),$(TOP_EQUIV)/in/reference.v,scan_out,$(SS_LIBS) $(SRAM_LIB),qrd_tile)
+	python3 flow/common/drop_ports.py $(TOP_BUILD)/final.v $(TOP_EQUIV)/in/netlist.v --top cardoon_qrd --port scan_out
+	cp -r $(TOP_BUILD)/stages $(TOP_EQUIV)/in/stages
+	$(call write_equiv_job,$(TOP_EQUIV)/job.yaml,cardoon_qrd,in/reference.v,in/netlist.v,in/stages,clk$(comma) hclk,rst_n: 0$(comma) hresetn: 0,scan_en: 0$(comma) test_mode: 0,$(SS_LIBS) $(SRAM_LIB),several)
+	@$(call timed,$(TOP_BUILD),equiv,$(call run_equiv,$(TOP_EQUIV),job.yaml,equiv.log)) \
+	    || { tail -5 $(TOP_EQUIV)/equiv.log; exit 1; }
+	tail -1 $(TOP_EQUIV)/equiv.log > $@
+
+# -----------------------------------------------------------------------------
 # Pin order
 # -----------------------------------------------------------------------------
 # The chains are traced through the routed tile's netlist in each tile place.
@@ -199,8 +217,9 @@ top-gds:       $(TOP_BUILD)/final.gds
 top-views:     $(TOP_VIEWS)
 top-pin-order: $(TOP_BUILD)/pin_order.txt
 top-final-image: $(TOP_REPORTS)/final.png
+top-equiv:     $(TOP_EQUIV)/result.txt
 .PHONY: readme-image
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
         top-cts top-route top-eco top-route-check top-final top-gds top-final-image \
-        top-views top-pin-order
+        top-views top-pin-order top-equiv
