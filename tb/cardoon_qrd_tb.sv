@@ -1294,7 +1294,20 @@ module cardoon_qrd_tb;
         hresetn = 1'b0;
         model_ahb_reset();
         wait_hclk(15);
-        ahb_reset_release();
+
+        // Counts read back to back from the first cycle after the release. The copy holds its reset
+        // value until one taken after both resets, and never shows the counts from before them.
+        for (int n = 0; n < 4; n++) begin
+          ahb_push(1'b1, 2'b10, 1'b0, MERGE_COUNT_ADDR);
+          ahb_push(1'b1, 2'b10, 1'b0, LAST_MERGE_ADDR);
+        end
+        @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_execute();
+        foreach (ahb_read_data[n])
+          if (ahb_error[n] || ahb_read_data[n] !== 32'h0)
+            fail($sformatf("stale copy: read %0d after both resets, %s, gave %h", n,
+                           register_name(n % 2 == 0 ? MERGE_COUNT_ADDR : LAST_MERGE_ADDR), ahb_read_data[n]));
       end
     join
     wait_hclk(2);
@@ -1575,6 +1588,45 @@ module cardoon_qrd_tb;
     check_state("registers");
   endtask
 
+  // Both halves of FRAME_COUNT stop at 0xFFFF, and CLEAR starts them again
+  task automatic test_frame_limit();
+    enable_node();
+
+    // a header with last high is one framing error, so each child makes one a cycle; child 1 makes
+    // one fewer, so that each half reaches the limit while the other is below it
+    for (int n = 0; n < 65534; n++) begin
+      queue_problem(0, 16'(n), FRAME_EARLY, -1);
+      if (n < 65533) queue_problem(1, 16'(n), FRAME_EARLY, -1);
+    end
+    wait_drain(70000, "frame limit, first errors");
+    check_state("FRAME_COUNT one and two short of its limit");
+
+    for (int n = 0; n < 6; n++) begin
+      queue_problem(0, 16'(n), FRAME_EARLY, -1);
+      queue_problem(1, 16'(n), FRAME_EARLY, -1);
+    end
+    wait_drain(1000, "frame limit");
+    if (model_frames[0] != 32'hFFFF || model_frames[1] != 32'hFFFF)
+      fail($sformatf("bench fault: framing counts %0d/%0d at the limit", model_frames[0], model_frames[1]));
+    check_state("FRAME_COUNT at its limit");
+    check_events("frame limit");
+
+    // a merge after the errors, then CLEAR
+    queue_pairs(16'd9000, 1);
+    wait_drain(4000, "frame limit, merge");
+    clear_counters();
+    check_state("frame limit, after CLEAR");
+
+    // counting again from 0
+    queue_problem(0, 16'd9001, FRAME_EARLY, -1);
+    queue_problem(1, 16'd9001, FRAME_EARLY, -1);
+    queue_problem(1, 16'd9002, FRAME_EARLY, -1);
+    wait_drain(1000, "frame limit, after CLEAR");
+    if (model_frames[0] != 1 || model_frames[1] != 2)
+      fail($sformatf("bench fault: framing counts %0d/%0d after CLEAR", model_frames[0], model_frames[1]));
+    check_state("FRAME_COUNT after CLEAR");
+  endtask
+
   // Every model case, with LAST_MERGE and the flags per case (DR-01, DR-11)
   task automatic test_cases();
     logic [7:0]  flags;
@@ -1731,7 +1783,7 @@ module cardoon_qrd_tb;
     load_cases();
     if (case_count == 0) finish_run();
 
-    watchdog_us = 60;
+    watchdog_us = test_name == "frame_limit" ? 100 : 60;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
@@ -1755,6 +1807,7 @@ module cardoon_qrd_tb;
       "both_resets":   test_both_resets();
       "reset_sweep":   test_reset_sweep();
       "registers":     test_registers();
+      "frame_limit":   test_frame_limit();
       "cases":         test_cases();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
