@@ -13,7 +13,7 @@ BENCH_PERIOD  := +period_ns=0.709
 BENCH_THREADS ?= 2
 
 BENCH_RUNS := workload backpressure framing pairing compute_reset ahb_reset \
-              both_resets reset_sweep registers cases
+              both_resets reset_sweep registers frame_limit cases
 
 bench_args_workload      := +test=workload
 bench_args_backpressure  := +test=backpressure +seed=1
@@ -24,6 +24,7 @@ bench_args_ahb_reset     := +test=ahb_reset
 bench_args_both_resets   := +test=both_resets +verilator+rand+reset+2
 bench_args_reset_sweep   := +test=reset_sweep
 bench_args_registers     := +test=registers
+bench_args_frame_limit   := +test=frame_limit
 bench_args_cases         := +test=cases
 
 # Poppy takes its random start from an option, not from the plusarg
