@@ -6,8 +6,9 @@ include = "signoff/qrd_tile.limits.toml"
 design  = "designs/qrd_tile.json"
 
 # The timing audit of the 100,000-cell tile ran past its default time-out
-# in sign-off run S1, so every tool gets twice its time.
-patience = 2
+# in sign-off run S1 and had not ended after 1 hour 46 minutes in S3, so
+# every tool gets four times its time.
+patience = 4
 
 [files]
 synth = "build/qrd_tile/synth.v"
