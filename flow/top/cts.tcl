@@ -254,11 +254,13 @@ foreach iterm $ram_pins {
 # tile branch.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tile_root {}
+# The tile branch has no buffer of its own above its two halves where the
+# trunk runs close to the tiles, so both halves then stand on the trunk.
+set tile_roots {}
 set register_roots {}
 foreach pin [pin_names [[$block findNet $trunk_net] getITerms]] {
     if {[string match clk_tile* $pin]} {
-        set tile_root $pin
+        lappend tile_roots $pin
     } elseif {[regexp {^clk_(left|strip|right)} $pin]} {
         lappend register_roots $pin
     }
@@ -301,15 +303,27 @@ for {set step 0} {$step < 12} {incr step} {
     estimate_parasitics -placement
 }
 
+# A delay that overshoots by more than the gap it was put in for is taken
+# out again, and the gap stays as it was.
+set last_gap {}
 for {set step 0} {$step < 24} {incr step} {
     set figures [top_clock_figures slow $tile_insertion]
     set gap [expr {[dict get $figures tile_mean] - [dict get $figures register_mean]}]
     puts [format "clock: tile registers %+.1f ps from the top's" $gap]
+    if {$last_gap ne "" && abs($gap) >= abs($last_gap)} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+        lassign $last_roots tile_roots register_roots
+        estimate_parasitics -placement
+        puts [format "clock: last delay taken out, tile registers %+.1f ps from the top's" $last_gap]
+        break
+    }
     if {abs($gap) < 12.0} break
+    set last_gap   $gap
+    set last_roots [list $tile_roots $register_roots]
     if {$gap < 0} {
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $tile_root] \
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $tile_roots] \
             -buffer_name clk_tile_delay -net_name clk_tile_delay]
-        set tile_root [get_full_name $buffer]/A
+        set tile_roots [list [get_full_name $buffer]/A]
     } else {
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $register_roots] \
             -buffer_name clk_register_delay -net_name clk_register_delay]
