@@ -85,7 +85,7 @@ reflector generator   energies, reciprocal square roots, head fields and the
                       new diagonal entry
 lane scheduler        orders inner products and updates by column, factor
                       columns ahead of the vector column
-return buffer         six returned reflectors for the vector column
+return buffer         seven returned reflectors for the vector column
 links                 one register per hop on the load, reflector, return and
                       unload links, and the turnaround in tile 7
 ====================  ========================================================
@@ -223,12 +223,15 @@ product with reflector 0 from the held body in the meantime, so that only the
 arrival of the head is left in its turnaround.
 
 The vector column goes ahead of a factor column only when the return buffer
-is down to its last free slot, and never ahead of a factor column working on
-one of the two reflectors before its own. Tile 7 carries the most work. If
-the vector column never goes first, the return buffer of tile 7 overflows at
-L = 2, and if it goes first over every factor column, column 15 waits up to
-40 cycles. With the rule, column 15 still waits for the vector column and
-misses its turnaround by six cycles.
+is down to its last free slot, and never ahead of a critical factor column.
+Both factor columns of tile t are critical from reflector 2t-2 on. Column
+2t+1 is held to the same point as column 2t, because column 2t takes the
+lanes for reflectors 2t-2 and 2t-1 and column 2t+1 must still finish both
+before the head of reflector 2t arrives. Tile 7 carries the most work. With
+column 15 critical from reflector 12, the vector column of tile 7 falls one
+reflector further behind, and the return buffer holds seven reflectors to
+cover it. If the vector column goes ahead of column 15 on reflector 12,
+column 15 misses its turnaround by six cycles.
 
 The turnarounds measured in the tile-chain harness at L = 2 are listed below,
 from the head registered in the consuming tile to the next head registered
@@ -242,10 +245,10 @@ k even, 2 to 12
 head across a hop,             P + n + 19  P + n + 20
 k odd, 1 to 13
 k = 0, tile 0                  25          25
-k = 14, tile 7                 32          38
+k = 14, tile 7                 32          31
 reflector 15 to reflector 0    20          10
 of the next merge
-merge period                   448         445
+merge period                   448         438
 =============================  ==========  ==========
 
 Here n is ceil((k+2)/L). The merge period is the mean interval of eight
@@ -279,15 +282,16 @@ they would otherwise add 45 cycles to the lanes.
 5.4 Return, unload and banks
 ----------------------------
 
-The vector column takes its reflectors from the return buffer, which holds six
-reflectors, the one whose body is still arriving included. A reflector needs a
-128-bit head and at most 16 body entries, so the buffer holds 3,840 bits. Tile
-7's lanes serve factor columns 14 and 15 first, and its vector column falls
-furthest behind. Six reflectors cover that lag at L = 2 and 3. At L = 1 tile 7
-falls further behind, so that design point needs its buffer depth and its
-period confirmed by the schedule model before it is chosen. An RTL assertion
-holds that the buffer does not overflow, because the return link cannot be
-stalled.
+The vector column takes its reflectors from the return buffer, which holds
+seven reflectors, the one whose body is still arriving included. A reflector
+needs a 128-bit head and at most 16 body entries, so the buffer holds 4,480
+bits. Tile 7's lanes serve factor columns 14 and 15 first, and its vector
+column falls furthest behind. At L = 2 the buffer of tile 7 fills all seven
+slots after reflector 14 arrives and frees one 10 cycles before reflector 15
+arrives. At L = 1 tile 7 falls further behind, so that design point needs its
+buffer depth and its period confirmed by the schedule model before it is
+chosen. An RTL assertion holds that the buffer does not overflow, because the
+return link cannot be stalled.
 
 Loading the next problem takes 132 cycles and unloading the last result takes
 136, both on the shadow bank while the active bank computes. Each bank, and

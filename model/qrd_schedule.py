@@ -18,7 +18,7 @@ G_HOP = 20
 MAC_LATENCY = 2
 S_LATENCY = 2
 RETURN_TURN = 1
-BUFFER_DEPTH = 6
+BUFFER_DEPTH = 7
 REQUIRED_PERIOD = {1: 832, 2: 448, 3: 430}
 
 # The budget counts nine generations at 20 cycles, two more than the tile map.

@@ -61,7 +61,9 @@ module qrd_tile
 );
 
   localparam int F_DEPTH = 4;
-  localparam int R_DEPTH = 6;
+  // The seventh return slot lets the vector column of tile 7 yield to
+  // column 15 while that column works on reflectors 12 to 14.
+  localparam int R_DEPTH = 7;
 
   // ===========================================================================
   // Tile reset register

@@ -126,8 +126,9 @@ module qrd_tile_scheduler
   output logic [2:0]                      final_bank
 );
 
-  // A factor column is critical while it works on one of the two
-  // reflectors before its own
+  // A factor column is critical from two reflectors before the first one
+  // its tile generates. Column 2t+1 must clear reflector 2t-2 early as well,
+  // because column 2t takes the lanes for reflectors 2t-2 and 2t-1.
   localparam int CRITICAL_SPAN = 2;
 
   localparam int COLUMN_A = 0;
@@ -338,7 +339,7 @@ module qrd_tile_scheduler
       scale_request[c] = ((state[c] == S_SCALE) | ((state[c] == S_WAIT_P) & ~inner_open[c]))
                        & ((front_valid[c] & front_head_valid[c]) | head_arrival[c]);
       critical[c]      = (c != COLUMN_V)
-                       & (own_column_index[c] <= 5'(reflector[c]) + 5'(CRITICAL_SPAN));
+                       & (own_column_index[COLUMN_A] <= 5'(reflector[c]) + 5'(CRITICAL_SPAN));
     end
     // Factor columns go ahead of the vector column. When the return buffer
     // is down to its last free slot, the vector column goes first, but never
