@@ -256,6 +256,9 @@ def check_utilization(design, args, result):
                  "%.2f against %.1f" % (ratio, args.aspect))
 
 
+BUFFER_DEPTH = 32
+
+
 def check_chains(design, args, result):
     nets = design["nets"]
     components = design["components"]
@@ -265,13 +268,15 @@ def check_chains(design, args, result):
         for inst, pin in connections:
             pins_of.setdefault(inst, {})[pin] = name
 
-    # Buffers and inverters that repair put into a chain are passed through
+    # Buffers and inverters that repair put into a chain are passed through.
+    # A scan input can sit ten levels deep in the buffer tree of a register
+    # output with a high fanout.
     def next_flops(net, depth=0):
         found = []
         for inst, pin in nets.get(net, []):
             if pin == "SI" and inst in scan_flops:
                 found.append(inst)
-            elif depth < 8 and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
+            elif depth < BUFFER_DEPTH and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
                 found.extend(next_flops(pins_of[inst].get("Y"), depth + 1))
         return found
 
@@ -279,7 +284,7 @@ def check_chains(design, args, result):
         for inst, pin in nets.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if depth < 8 and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
+            if depth < BUFFER_DEPTH and re.match(r"^(BUF|INV|CKINVDC|HB)", components.get(inst, "")) and pin == "A":
                 if reaches(pins_of[inst].get("Y"), port, depth + 1):
                     return True
         return False
