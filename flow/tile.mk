@@ -24,13 +24,13 @@ $(TILE_BUILD)/pdn.sum: $(TILE_BUILD)/floorplan.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/pdn.tcl $(TILE_SETUP))
 
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/pdn.sum FORCE
-	@$(call content_stamp,$@,$< flow/tile/place.tcl $(TILE_SETUP))
+	@$(call content_stamp,$@,$< flow/tile/place.tcl tools/pnr_hooks.tcl $(TILE_SETUP))
 
 $(TILE_BUILD)/cts.sum: $(TILE_BUILD)/place.sum FORCE
-	@$(call content_stamp,$@,$< flow/tile/cts.tcl $(TILE_TIMING))
+	@$(call content_stamp,$@,$< flow/tile/cts.tcl tools/pnr_hooks.tcl $(TILE_TIMING))
 
 $(TILE_BUILD)/route.sum: $(TILE_BUILD)/cts.sum FORCE
-	@$(call content_stamp,$@,$< flow/tile/route.tcl $(TILE_TIMING))
+	@$(call content_stamp,$@,$< flow/tile/route.tcl tools/pnr_hooks.tcl $(TILE_TIMING))
 
 $(TILE_BUILD)/eco.sum: $(TILE_BUILD)/route.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/eco.tcl tools/pnr_hooks.tcl $(TILE_TIMING))

@@ -5,6 +5,7 @@
 source flow/tile/setup.tcl
 source $flow_dir/tile/corners.tcl
 source $flow_dir/common/vt_share.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 set corners {slow fast}
 read_corner_libs $corners
@@ -13,6 +14,7 @@ read_sdc $sdc_file
 set_platform_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_prices $repair_area_per_period
 
 # -----------------------------------------------------------------------------
 # Tree
@@ -32,7 +34,7 @@ report_clock_tree $report_dir/cts_clock.rpt $corners
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 hold_slvt_share $slvt_cap

@@ -6,6 +6,7 @@ source flow/tile/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/edge_registers.tcl
 source $flow_dir/common/vt_share.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 read_platform_libs
 read_db $build_dir/pdn.odb
@@ -13,10 +14,16 @@ read_sdc $sdc_file
 set_platform_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
+set_repair_prices $repair_area_per_period
 
 # -----------------------------------------------------------------------------
 # Port buffers and hop registers
 # -----------------------------------------------------------------------------
+# scan_en is held by case analysis in both modes, which keeps the port
+# buffer and repair off it: its 18,000 scan enables then hung on the pin and
+# broke the slew limit by 130 ps in sign-off runs S3 and S6. It is released
+# until repair has built its tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 place_edge_registers {load_* refl_* unload_* ret_*}
 
@@ -31,11 +38,12 @@ scan_stitch_chains $scan_chains
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 hold_slvt_share $slvt_cap
 check_placement

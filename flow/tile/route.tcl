@@ -4,6 +4,7 @@
 
 source flow/tile/setup.tcl
 source $flow_dir/tile/corners.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 set corners {slow fast}
 read_corner_libs $corners
@@ -14,6 +15,7 @@ set_propagated_clock [all_clocks]
 set_platform_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_prices $repair_area_per_period
 set_thread_count $route_threads
 
 # -----------------------------------------------------------------------------
@@ -40,7 +42,7 @@ stop_on_overflow $congestion_file
 # Repair on global routes
 # -----------------------------------------------------------------------------
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

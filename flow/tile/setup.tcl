@@ -58,6 +58,10 @@ set scan_chains  4
 set place_density 0.45
 set place_seed    1
 
+# Setup repair may rebuild logic and swap pins, and the tile has room, so one
+# percent of the period is priced at 20% of cell area.
+set repair_area_per_period 20
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

@@ -66,9 +66,9 @@ set scan_chains {clk {32 3} hclk {35 1}}
 # Clock tree
 # -----------------------------------------------------------------------------
 # The tile's own insertion by corner, measured on its clock tree (means of
-# 274.0 ps at SS and 185.2 ps at FF). The tree reaches the tile clock pins
+# 287.5 ps at SS and 199.7 ps at FF). The tree reaches the tile clock pins
 # this much earlier than the top's registers.
-set tile_insertion    {slow 274 fast 185}
+set tile_insertion    {slow 288 fast 200}
 set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
