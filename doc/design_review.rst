@@ -116,7 +116,7 @@ The findings of the first review are listed below.
        and the merge took at least 458 cycles.
      - Lanes take work in column order, factor columns ahead of the vector
        column, and the vector column works from a buffer of returned
-       reflectors (made six deep by DR-17).
+       reflectors (made seven deep by DR-17).
      - model/qrd_schedule.py for tile 7. test=workload.
      - test in place
    * - DR-08
@@ -235,9 +235,11 @@ The findings of the review of later architecture changes are listed below.
      - A buffer of three returned reflectors is too small for tile 7 at
        L = 2, and the return link cannot be stalled, so a reflector would be
        lost.
-     - The buffer holds six reflectors, the one whose body is still arriving
-       included, which covers L = 2 and 3. An RTL assertion holds that it
-       does not overflow.
+     - The buffer holds seven reflectors, the one whose body is still
+       arriving included, which covers L = 2 and 3. The seventh slot came
+       with the rule that holds column 15 critical from reflector 12, under
+       which tile 7's vector column falls one reflector further behind. An
+       RTL assertion holds that it does not overflow.
      - The RTL assertion. model/qrd_schedule.py (peak occupancy at each L).
        test=workload.
      - test in place
