@@ -177,8 +177,8 @@ The block is not signed off. The views above are built by make from the
 routed levels, and the README lists each open item with its figure. The
 outline is fixed at RTL freeze (specification, section 10.2), at 815.400 um by
 284.580 um with tiles of 88.938 um by 264.600 um, but the layouts of this pass
-are larger, because the tile routes without a violation only at about 41%
-utilization. LANES is 2, with a merge every 446 cycles. The scan chains hold
-4,568 flops in each tile chain and 1,704, 1,705, 1,705 and 246 flops
+are larger, because the tile routes without a violation only at about 43%
+utilization. LANES is 2, with a merge every 439 cycles. The scan chains hold
+4,727 or 4,728 flops in each tile chain and 1,704, 1,705, 1,705 and 246 flops
 in the top's chains 32 to 35 (tests/scan/README.rst). No power figure exists
 yet.

@@ -576,10 +576,16 @@ upright SRAMs and their bands take the full height of the row. The aspect is
 2.50:1 and 13% utilization.
 
 The layouts of this pass are larger than the outline. The tile routes
-without a violation only at about 41% utilization (112.428 x 335.340 um in
-run R20), because the column store's and the reflector buffers' selects crowd
-their bands, and the top follows it (1002.888 x 355.320 um in run R25). A
-tile at 44% already left 17,165 router violations (run R15).
+without a violation only at about 43% utilization (113.400 x 338.040 um in
+run R33, 112.428 x 335.340 um in R20), because the column store's and the
+reflector buffers' selects crowd their bands, and the top follows it
+(1012.932 x 358.020 um in run R34). A tile at 44% already left 17,165 router
+violations (run R15).
+
+The return buffer's seventh slot came after the freeze (7fc0d96, for the
+turnaround of tile 7) and adds 638 flops and about 1.6% of synthesized cell
+area to each tile. The outline above is kept, so the tile of the outline
+would hold its cells at about 69% rather than 68%.
 
 11. Power, layers and Vt
 ========================

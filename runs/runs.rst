@@ -51,6 +51,16 @@ R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0     
 R27   dfbcc5d      tile    route (CI)      -152.0    --         -8.2      0         10,689 15,580       this table
 S3    4fcbdbf      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_second.rst
 S4    b6e6ab6      block   sign-off        -26.9     -1.54      -437.5    --        --     --           signoff_second.rst
+S5    cb667a6      block   sign-off, part  -26.9     --         --        --        --     --           signoff_third.rst
+R28   72c35fc      tile    placement       -110.4    --         --        --        --     --           this table
+R29   78bc0ec      tile    ECO, GDS        -142.5    -87.0      4.4       0         0      16,748       this table
+R30   e5ff540      top     ECO, GDS, flat  -3.0      -0.006     2.2       0         0      4,627        this table
+S6    78bc0ec      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_third.rst
+R31   7fc0d96      tile    ECO, GDS        -197.0    --         5.1       0         0      --           this table
+R32   7fc0d96      tile    ECO, GDS        -196.3    -556.2     5.0       0         0      15,930       this table
+R33   62afecf      tile    ECO, GDS        -144.1    -68.5      -5.3      0         0      16,889       this table
+R34   62afecf      top     ECO, GDS, flat  -14.2     -0.016     9.1       0         0      4,616        this table
+R35   62afecf      tile    placement       -63.7     --         --        --        --     --           this table
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
@@ -86,6 +96,49 @@ crowded for the router. The tile's RTL, its placement script, its SDC and
 its ECO aim were therefore put back to those of 435f402, which repeats R20
 figure for figure; the restructured RTL stays in the history at 72c35fc. S3 and S4 give sign-off's own slack: setup at SS in func, and
 the worst hold (FF in func for S3, SS in shift for S4).
+
+R28 to R35 and S5 to S8 ran on a new machine, on which the tile flow takes
+about 8 minutes with the setup repair of 4fcbdbf and about 25 minutes with
+the repair of 62afecf, and the top about 4 minutes. The tile flow of 78bc0ec
+repeated R20 figure for figure there. R28 placed the RTL of 72c35fc at 0.35
+utilization with the scan enable released: -110.4 ps, worse than R27's
+-33.8 ps at 0.41, and its floorplan check reported a scan chain forked after
+390 flops; the same report on R33 turned out to be the check's own depth
+limit of eight buffers (fe2d956), so R28's chains were probably whole.
+
+R29 is the RTL of R20 with setup repair allowed to swap pins and rebuild
+logic at a price of 20% of area per percent of period, in placement, clock
+tree and global route (the tile half of 62afecf without the scan-enable
+release): -58.0 ps placed, -75.2 ps after the clock tree, -142.5 ps at SS and
++34.5 ps at FF after the ECO stage against R20's -153.1 and +4.0, with 7%
+more cells and 34.5% SLVT. The top on R29's views stopped twice on one or two
+congested gcell edges at tile 0's lower-left corner (GRT-9011 put the
+corner at 106% of what detailed routing can fill), with 15% and with 10% of
+each layer held back; capacity adjustments in a region only cut capacity
+further (ten edges over). R29 was not taken further.
+
+R30 is the top of 78bc0ec on the R20 tile. The first build put tiles 0 to 3
+and 4 to 7 105 ps apart at their clock pins, because the balancing loop
+delayed only one half of the tile branch, and the flat clock report failed
+(insertion 712.9 ps, skew 144.1 ps, neighbours 103.8 ps) as did flat hold on
+the reflector hop into tile 4 in shift (-29.8 ps). e5ff540 delays both
+halves and takes back a delay that overshoots; the figures in the table are
+after it: insertion 633.5 ps, skew 91.7 ps, neighbours 12.8 ps, every hop
+met at both corners.
+
+R31 and R32 ran the RTL of 7fc0d96 (the turnaround fix) with the tile flow
+of 78bc0ec, R32 also with the scan enable released. Both placed about 40 ps
+worse than R20 (-137.7 and -146.4 ps), in a core 1% larger each way, and
+missed FF setup after the ECO stage (-14.0 and -15.3 ps, on the reflector
+hop into the turnaround register behind hold buffers). R33 is the same RTL
+with the tile flow of 62afecf: -79.6 ps placed, -144.1 ps at SS and +25.2 ps
+at FF after the ECO stage, hold -3.4 ps at SS and -5.3 ps at FF on scan
+inputs, which the ECO stage's rounds did not mend without losing 14 ps of
+setup. R34 is the top on R33's views: -14.2 ps at SS on the collector's part
+shifter, every hop met at both corners, insertion 638.1 ps, skew 95.2 ps,
+neighbours 3.1 ps, 34.4% SLVT over the block. R35 is R33 without the
+scan-enable release, stopped after placement (-63.7 ps) to free the machine
+for the sign-off runs.
 
 2. Notes on runs without a record of their own
 ==============================================
