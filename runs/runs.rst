@@ -61,6 +61,8 @@ R32   7fc0d96      tile    ECO, GDS        -196.3    -556.2     5.0       0     
 R33   62afecf      tile    ECO, GDS        -144.1    -68.5      -5.3      0         0      16,889       this table
 R34   62afecf      top     ECO, GDS, flat  -14.2     -0.016     9.1       0         0      4,616        this table
 R35   62afecf      tile    placement       -63.7     --         --        --        --     --           this table
+S7    62afecf      tile    sign-off, part  --        --         --        --        --     --           signoff_third.rst
+S8    62afecf      block   sign-off        -19.0     -0.64      +8.9      --        212    --           signoff_third.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
