@@ -79,6 +79,22 @@ block-geometry:
 .PHONY: block-geometry
 
 # -----------------------------------------------------------------------------
+# Kit deck around the SRAMs
+# -----------------------------------------------------------------------------
+# The kit's SRAM abstract breaks M4 spacing and width between its own pins and
+# supply stripes. This runs the kit's deck around each SRAM with and without
+# its pins drawn as metal, and fails on any marker that the pins bring other
+# than those of the abstract alone.
+sram-drc:
+	@$(call checks_require,$(TOP_BUILD)/final.gds)
+	@mkdir -p $(BLOCK_CHECKS)/sram_drc
+	@$(PYTHON_EXE) flow/top/check_sram_drc.py --gds $(TOP_BUILD)/final.gds --top cardoon_qrd \
+	  --macro fakeram_256x64 --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(BLOCK_CHECKS)/sram_drc \
+	  > $(BLOCK_CHECKS)/sram_drc/summary.txt; status=$$?; cat $(BLOCK_CHECKS)/sram_drc/summary.txt; exit $$status
+
+.PHONY: sram-drc
+
+# -----------------------------------------------------------------------------
 # Flat hop timing
 # -----------------------------------------------------------------------------
 # One session a corner. Both corners run before the verdict, and each prints
