@@ -169,6 +169,37 @@ faster in steady state, so children that send at the merge rate are never held
 for longer than the merge in progress. ``parent_ready`` may be held low for any
 time. The result buffers then fill and the node stops taking new merges.
 
+3.6 Parent timing
+-----------------
+
+The cycles in which results leave the parent port follow from the cycles in
+which the child problems arrive. They depend neither on the data nor on
+``hclk``. The figures below hold while ``parent_ready`` is high, from the last
+child beat of a merge until the last beat of its result. A merge is timed from
+the rising ``clk`` edge that transfers the last data beat of the later of its
+two child problems, and each figure counts ``clk`` cycles between two
+transferring edges.
+
+===========================================================  ======
+Interval                                                     Cycles
+===========================================================  ======
+last beat of a parent problem after its header               142
+header of a lone merge after its child problems              721
+first header of a back-to-back run after its child problems  733
+second header of a back-to-back run after the first          468
+third header after the second                                441
+each later header after the one before, while the next pair  440
+of problems waits
+===========================================================  ======
+
+A parent problem holds its 133 beats and ten idle cycles, seven of them after
+the header. A lone merge starts on an idle node, with no result due on the
+parent port and no drop in the 20 cycles before, and its header leaves before
+another pair of problems is complete. In a back-to-back run both children
+start on an idle node in the same cycle and send every problem without a gap.
+The next problem is then loaded into the tiles while a merge computes, and
+the merge takes 12 cycles longer than a lone one.
+
 4. Registers
 ============
 
@@ -217,18 +248,18 @@ Bits that the table does not name read as 0 and ignore writes.
 
 STATUS and LAST_MERGE have the fields below.
 
-=========  =====  ================  ===============================================
-Register   Bits   Name              Meaning
-=========  =====  ================  ===============================================
-STATUS     0      COMPUTE_RESET     the compute domain is in reset (rst_n)
-STATUS     1      ENABLED           the compute side has taken CTRL.ENABLE = 1
-STATUS     2      BUSY              a problem is buffered, merging or being sent
-STATUS     3      SATURATED         an entry has saturated since the last CLEAR
-STATUS     4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR (either way)
-LAST_MERGE 15:0   INDEX             index of the last problem sent to the parent
-LAST_MERGE 21:16  EXPONENT          its exponent
-LAST_MERGE 25:24  HEADROOM          its headroom g
-=========  =====  ================  ===============================================
+==========  =====  ================  ===============================================
+Register    Bits   Name              Meaning
+==========  =====  ================  ===============================================
+STATUS      0      COMPUTE_RESET     the compute domain is in reset (rst_n)
+STATUS      1      ENABLED           the compute side has taken CTRL.ENABLE = 1
+STATUS      2      BUSY              a problem is buffered, merging or being sent
+STATUS      3      SATURATED         an entry has saturated since the last CLEAR
+STATUS      4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR (either way)
+LAST_MERGE  15:0   INDEX             index of the last problem sent to the parent
+LAST_MERGE  21:16  EXPONENT          its exponent
+LAST_MERGE  25:24  HEADROOM          its headroom g
+==========  =====  ================  ===============================================
 
 STATUS reads 0x0000_0001 while the compute domain is in reset and 0 after it,
 until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change in

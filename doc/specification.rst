@@ -647,7 +647,8 @@ below.
 ==================================  ==============================================
 Run                                 Checks
 ==================================  ==============================================
-test=workload                       sustained merges, ``FIGURE merge_cycles N``
+test=workload                       sustained merges and parent timing,
+                                    ``FIGURE merge_cycles N``
 test=backpressure,seed=1            random gaps on the children, parent held off
 test=framing                        early and late ``last``, recovery
 test=pairing                        index mismatch, wrap, distance 32768

@@ -16,6 +16,15 @@ module cardoon_qrd_tb;
   localparam real SAMPLE_NS   = 0.010;
   localparam int  ERROR_LIMIT = 40;
 
+  // Parent timing in clk cycles, with parent_ready high
+  localparam int LONE_MERGE_CYCLES  = 721;
+  localparam int FIRST_MERGE_CYCLES = 733;
+  localparam int SECOND_HEADER_GAP  = 468;
+  localparam int THIRD_HEADER_GAP   = 441;
+  localparam int HEADER_PERIOD      = 440;
+  localparam int PARENT_SPAN_CYCLES = 142;
+  localparam int DROP_SETTLE_CYCLES = 20;
+
   localparam logic [11:0] ID_ADDR          = 12'h000;
   localparam logic [11:0] CTRL_ADDR        = 12'h004;
   localparam logic [11:0] STATUS_ADDR      = 12'h008;
@@ -210,7 +219,15 @@ module cardoon_qrd_tb;
   typedef struct {
     int          number;
     logic [15:0] index;
+    int unsigned arrival_cycle;
+    bit          idle_start;
   } problem_t;
+
+  typedef struct {
+    int unsigned arrival_cycle;
+    int unsigned header_cycle;
+    int unsigned last_cycle;
+  } merge_timing_t;
 
   problem_t    pair_queue [2][$];
   problem_t    parent_expected [$];
@@ -225,19 +242,31 @@ module cardoon_qrd_tb;
   logic [31:0] model_ctrl       = 32'h0;
   logic [3:0]  model_irq_enable = 4'h0;
 
-  int unsigned parent_done_cycle [$];
-  int unsigned parent_done_total = 0;
+  int unsigned   parent_done_cycle [$];
+  int unsigned   parent_done_total = 0;
+  merge_timing_t parent_timing [$];
+  int unsigned   parent_header_cycle = 0;
+  bit            parent_lone         = 1'b0;
+  int unsigned   parent_ready_low_cycle = 0;
+  int unsigned   last_drop_cycle        = 0;
 
   // Pairing by index
   function automatic void pair_model();
     logic [15:0] difference;
+    problem_t    merged;
     while (pair_queue[0].size() > 0 && pair_queue[1].size() > 0) begin
       difference = pair_queue[0][0].index - pair_queue[1][0].index;
       if (difference == 16'h0) begin
         if (pair_queue[0][0].number != pair_queue[1][0].number)
           fail($sformatf("bench fault: index %0d carries cases %0d and %0d", pair_queue[0][0].index,
                          pair_queue[0][0].number, pair_queue[1][0].number));
-        parent_expected.push_back(pair_queue[0][0]);
+        merged = pair_queue[0][0];
+        if (pair_queue[1][0].arrival_cycle > merged.arrival_cycle)
+          merged.arrival_cycle = pair_queue[1][0].arrival_cycle;
+
+        // A drop just before holds the sequencer for a few cycles, so such a merge is not timed
+        merged.idle_start = parent_expected.size() == 0 && clk_cycle - last_drop_cycle > DROP_SETTLE_CYCLES;
+        parent_expected.push_back(merged);
         void'(pair_queue[0].pop_front());
         void'(pair_queue[1].pop_front());
       end else begin
@@ -246,6 +275,7 @@ module cardoon_qrd_tb;
         else
           void'(pair_queue[1].pop_front());
         if (model_drops != 32'hFFFF_FFFF) model_drops++;
+        last_drop_cycle = clk_cycle;
         if (hresetn) model_events |= EVENT_DROP;
       end
     end
@@ -502,6 +532,7 @@ module cardoon_qrd_tb;
         end else if (last) begin
           done.number = frame_number[ch];
           done.index  = frame_header[ch][31:16];
+          done.arrival_cycle = clk_cycle;
           frame_state[ch] = 0;
           pair_queue[ch].push_back(done);
           pair_model();
@@ -527,8 +558,27 @@ module cardoon_qrd_tb;
     model_last_merge  = {6'h0, flags[1:0], 2'b00, parent_header(parent_current.number, 16'h0)[5:0],
                          parent_current.index};
     parent_done_cycle.push_back(clk_cycle);
+    parent_timing.push_back('{parent_current.arrival_cycle, parent_header_cycle, clk_cycle});
+    check_parent_timing();
     parent_done_total++;
     if (parent_hold_mode) parent_hold = 1'b1;
+  endfunction
+
+  // Span of every parent problem and latency of a lone merge, where parent_ready stayed high
+  function automatic void check_parent_timing();
+    merge_timing_t timing;
+    timing = parent_timing[$];
+    if (parent_ready_low_cycle >= timing.arrival_cycle) return;
+
+    if (timing.last_cycle - timing.header_cycle != PARENT_SPAN_CYCLES)
+      fail($sformatf("merge %0d (index %0d): last parent beat %0d cycles after the header, expected %0d",
+                     parent_done_total, parent_current.index, timing.last_cycle - timing.header_cycle,
+                     PARENT_SPAN_CYCLES));
+    if (parent_current.idle_start && parent_lone &&
+        timing.header_cycle - timing.arrival_cycle != LONE_MERGE_CYCLES)
+      fail($sformatf("lone merge %0d (index %0d): parent header %0d cycles after its child problems, expected %0d",
+                     parent_done_total, parent_current.index, timing.header_cycle - timing.arrival_cycle,
+                     LONE_MERGE_CYCLES));
   endfunction
 
   function automatic void parent_beat_in(logic [63:0] data, logic last);
@@ -540,6 +590,8 @@ module cardoon_qrd_tb;
         fail($sformatf("parent problem with header %h where no merge is due", data));
       else
         parent_current = parent_expected[0];
+      parent_header_cycle = clk_cycle;
+      parent_lone         = parent_expected.size() == 1;
     end
     if (!parent_unexpected) begin
       if (parent_beat == 0)
@@ -579,6 +631,8 @@ module cardoon_qrd_tb;
       model_reset_done = 1'b1;
       model_compute_reset();
     end
+
+    if (parent_ready !== 1'b1) parent_ready_low_cycle = clk_cycle;
 
     if (checks_on) begin
       // ready and valid in compute reset
@@ -1015,7 +1069,7 @@ module cardoon_qrd_tb;
   // Runs
   // ===========================================================================
 
-  // Sustained merges at full rate, mean interval in steady state (DR-02, DR-07, DR-08)
+  // Sustained merges at full rate, parent timing and mean interval in steady state (DR-02, DR-07, DR-08)
   task automatic test_workload();
     int    merges;
     int    skip;
@@ -1036,8 +1090,29 @@ module cardoon_qrd_tb;
     end else begin
       fail("too few merges to measure the interval");
     end
+    check_workload_timing(merges);
     check_state("workload");
     check_events("workload");
+  endtask
+
+  // First header and header intervals of back-to-back merges. The last interval is left out, because
+  // no load runs behind the last merge.
+  task automatic check_workload_timing(int merges);
+    int unsigned gap;
+    int unsigned expected;
+    if (parent_timing.size() < merges) return;
+
+    if (parent_timing[0].header_cycle - parent_timing[0].arrival_cycle != FIRST_MERGE_CYCLES)
+      fail($sformatf("workload: first parent header %0d cycles after its child problems, expected %0d",
+                     parent_timing[0].header_cycle - parent_timing[0].arrival_cycle, FIRST_MERGE_CYCLES));
+
+    for (int n = 1; n < merges - 1; n++) begin
+      gap      = parent_timing[n].header_cycle - parent_timing[n - 1].header_cycle;
+      expected = n == 1 ? SECOND_HEADER_GAP : n == 2 ? THIRD_HEADER_GAP : HEADER_PERIOD;
+      if (gap != expected)
+        fail($sformatf("workload: parent header %0d %0d cycles after the one before, expected %0d",
+                       n, gap, expected));
+    end
   endtask
 
   // Random gaps on the children and back-pressure on the parent
@@ -1765,6 +1840,8 @@ module cardoon_qrd_tb;
     prev_parent_last = 1'b0;
     parent_current.number = 0;
     parent_current.index  = 16'h0;
+    parent_current.arrival_cycle = 0;
+    parent_current.idle_start    = 1'b0;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
