@@ -15,55 +15,55 @@ parasitics unless the stage says otherwise. Hold is the worst hold slack where
 it was measured. Area is the placed standard-cell area of the level. A dash
 means that the figure does not exist at that stage.
 
-====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
-Run   Commit       Level   Stage reached   WNS ps    TNS ns     Hold ps   Overflow  DRC    Area um2     Record
-====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
-R1    before       tile    synthesis       --        --         --        --        --     11,672       tile_lanes_choice.rst
-      c497d21
-R2    ad78a85      tile    placement       -127.2    -91.7      --        --        --     13,878       this table
-R3    ad78a85      top     global route    --        --         --        0         --     3,353        doc/floorplan.rst
-R4    ad78a85      top     global route    -207.3    -32.6      --        2         --     3,353        top_groute_real_tile.rst
-R5    ec8c57e      top     global route    -120.4    -7.0       --        0         --     3,353        top_groute_real_tile.rst
-R6    0d08ec4      tile    placement       -106.2    -214.1     --        --        --     14,762       this table
-R7    5fe487e      tile    placement       -108.0    -208.0     --        --        --     14,750       this table
-R8    0d08ec4      block   RTL bench       --        --         --        --        --     --           this table
-R9    fa97506      tile    global route    -323      --         -14.5     23,869    --     --           tile_first_route.rst
-R10   5fe487e      top     global route    -287.0    -22.7      --        0         --     3,441        doc/floorplan.rst
-R11   ea16e72      tile    detailed route  --        --         --        0         21,259 --           tile_route_utilization.rst
-R12   ea16e72      tile    detailed route  --        --         --        0         6,493  --           tile_route_utilization.rst
-R13   ea16e72      tile    detailed route  -249.2    -653.7     -25.7     0         0      15,886       tile_route_utilization.rst
-R14   6c4e591      tile    ECO, GDS        -249.2    -665.7     1.0       0         0      15,886       this table
-R15   943030c      tile    detailed route  -221.0    --         -2.9      0         17,165 --           tile_route_utilization.rst
-R16   943030c      tile    ECO             -217.9    -534.2     1.7       0         0      16,145       tile_route_utilization.rst
-R17   a367409      top     detailed route  -12.5     -0.27      7.2       0         0      4,442        top_route.rst
-R18   9865fb5      block   RTL bench       --        --         --        --        --     --           this table
-R19   4fbba49      top     GDS, flat       -293.7    -9.2       0.7       0         0      4,285        block_first_route.rst
-S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --     --           tile_signoff_first.rst
-C1    ea16e72      block   coverage        --        --         --        --        --     --           coverage_mutants.rst
-R20   4fcbdbf      tile    ECO, GDS        -153.1    -509.8     4.7       0         0      15,734       tile_reset_register.rst
-R21   c4a4ebb      top     global route    --        --         --        1         --     --           top_clock_branches.rst
-R22   674dbc3      top     global route    --        --         --        1 to 39   --     --           top_clock_branches.rst
-R23   7a9cded      top     global route    --        --         --        1         --     --           top_clock_branches.rst
-R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0         0      4,676        top_clock_branches.rst
-R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0      4,682        top_clock_branches.rst
-C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0      --           this table
-R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0         0      --           tile_reset_register.rst
-R27   dfbcc5d      tile    route (CI)      -152.0    --         -8.2      0         10,689 15,580       this table
-S3    4fcbdbf      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_second.rst
-S4    b6e6ab6      block   sign-off        -26.9     -1.54      -437.5    --        --     --           signoff_second.rst
-S5    cb667a6      block   sign-off, part  -26.9     --         --        --        --     --           signoff_third.rst
-R28   72c35fc      tile    placement       -110.4    --         --        --        --     --           this table
-R29   78bc0ec      tile    ECO, GDS        -142.5    -87.0      4.4       0         0      16,748       this table
-R30   e5ff540      top     ECO, GDS, flat  -3.0      -0.006     2.2       0         0      4,627        this table
-S6    78bc0ec      tile    sign-off        -173.3    -452.9     +5.0      --        --     --           signoff_third.rst
-R31   7fc0d96      tile    ECO, GDS        -197.0    --         5.1       0         0      --           this table
-R32   7fc0d96      tile    ECO, GDS        -196.3    -556.2     5.0       0         0      15,930       this table
-R33   62afecf      tile    ECO, GDS        -144.1    -68.5      -5.3      0         0      16,889       this table
-R34   62afecf      top     ECO, GDS, flat  -14.2     -0.016     9.1       0         0      4,616        this table
-R35   62afecf      tile    placement       -63.7     --         --        --        --     --           this table
-S7    62afecf      tile    sign-off, part  --        --         --        --        --     --           signoff_third.rst
-S8    62afecf      block   sign-off        -19.0     -0.64      +8.9      --        212    --           signoff_third.rst
-====  ===========  ======  ==============  ========  =========  ========  ========  =====  ===========  ============================
+====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
+Run   Commit       Level   Stage reached   WNS ps    TNS ns     Hold ps   Overflow  DRC     Area um2     Record
+====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
+R1    before       tile    synthesis       --        --         --        --        --      11,672       tile_lanes_choice.rst
+      c497d21 
+R2    ad78a85      tile    placement       -127.2    -91.7      --        --        --      13,878       this table
+R3    ad78a85      top     global route    --        --         --        0         --      3,353        doc/floorplan.rst
+R4    ad78a85      top     global route    -207.3    -32.6      --        2         --      3,353        top_groute_real_tile.rst
+R5    ec8c57e      top     global route    -120.4    -7.0       --        0         --      3,353        top_groute_real_tile.rst
+R6    0d08ec4      tile    placement       -106.2    -214.1     --        --        --      14,762       this table
+R7    5fe487e      tile    placement       -108.0    -208.0     --        --        --      14,750       this table
+R8    0d08ec4      block   RTL bench       --        --         --        --        --      --           this table
+R9    fa97506      tile    global route    -323      --         -14.5     23,869    --      --           tile_first_route.rst
+R10   5fe487e      top     global route    -287.0    -22.7      --        0         --      3,441        doc/floorplan.rst
+R11   ea16e72      tile    detailed route  --        --         --        0         21,259  --           tile_route_utilization.rst
+R12   ea16e72      tile    detailed route  --        --         --        0         6,493   --           tile_route_utilization.rst
+R13   ea16e72      tile    detailed route  -249.2    -653.7     -25.7     0         0       15,886       tile_route_utilization.rst
+R14   6c4e591      tile    ECO, GDS        -249.2    -665.7     1.0       0         0       15,886       this table
+R15   943030c      tile    detailed route  -221.0    --         -2.9      0         17,165  --           tile_route_utilization.rst
+R16   943030c      tile    ECO             -217.9    -534.2     1.7       0         0       16,145       tile_route_utilization.rst
+R17   a367409      top     detailed route  -12.5     -0.27      7.2       0         0       4,442        top_route.rst
+R18   9865fb5      block   RTL bench       --        --         --        --        --      --           this table
+R19   4fbba49      top     GDS, flat       -293.7    -9.2       0.7       0         0       4,285        block_first_route.rst
+S1    ea16e72      tile    sign-off        -244.4    --         -27.6     --        --      --           tile_signoff_first.rst
+C1    ea16e72      block   coverage        --        --         --        --        --      --           coverage_mutants.rst
+R20   4fcbdbf      tile    ECO, GDS        -153.1    -509.8     4.7       0         0       15,734       tile_reset_register.rst
+R21   c4a4ebb      top     global route    --        --         --        1         --      --           top_clock_branches.rst
+R22   674dbc3      top     global route    --        --         --        1 to 39   --      --           top_clock_branches.rst
+R23   7a9cded      top     global route    --        --         --        1         --      --           top_clock_branches.rst
+R24   d23bcf5      top     ECO, GDS, flat  -30.7     -2.40      8.1       0         0       4,676        top_clock_branches.rst
+R25   b6e6ab6      top     ECO, GDS, flat  -28.7     -0.69      4.7       0         0       4,682        top_clock_branches.rst
+C2    cd4eb54      top     route (CI)      +18.5     0          8.1       0         0       --           this table
+R26   318de5e      tile    ECO (CI)        -233.9    -448.7     -4.3      0         0       --           tile_reset_register.rst
+R27   dfbcc5d      tile    route (CI)      -152.0    --         -8.2      0         10,689  15,580       this table
+S3    4fcbdbf      tile    sign-off        -173.3    -452.9     +5.0      --        --      --           signoff_second.rst
+S4    b6e6ab6      block   sign-off        -26.9     -1.54      -437.5    --        --      --           signoff_second.rst
+S5    cb667a6      block   sign-off, part  -26.9     --         --        --        --      --           signoff_third.rst
+R28   72c35fc      tile    placement       -110.4    --         --        --        --      --           this table
+R29   78bc0ec      tile    ECO, GDS        -142.5    -87.0      4.4       0         0       16,748       this table
+R30   e5ff540      top     ECO, GDS, flat  -3.0      -0.006     2.2       0         0       4,627        this table
+S6    78bc0ec      tile    sign-off        -173.3    -452.9     +5.0      --        --      --           signoff_third.rst
+R31   7fc0d96      tile    ECO, GDS        -197.0    --         5.1       0         0       --           this table
+R32   7fc0d96      tile    ECO, GDS        -196.3    -556.2     5.0       0         0       15,930       this table
+R33   62afecf      tile    ECO, GDS        -144.1    -68.5      -5.3      0         0       16,889       this table
+R34   62afecf      top     ECO, GDS, flat  -14.2     -0.016     9.1       0         0       4,616        this table
+R35   62afecf      tile    placement       -63.7     --         --        --        --      --           this table
+S7    62afecf      tile    sign-off, part  --        --         --        --        --      --           signoff_third.rst
+S8    62afecf      block   sign-off        -19.0     -0.64      +8.9      --        212     --           signoff_third.rst
+====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
 R17 ran the top scripts and top RTL of a367409 on the tile's placed

@@ -2,9 +2,9 @@
 .. signoff_second.rst : sign-off runs S3 (tile) and S4 (block)
 .. ===========================================================================
 
-==================================================
+====================================================
 Run record: sign-off of the tile (S3) and block (S4)
-==================================================
+====================================================
 
 1. Runs
 =======

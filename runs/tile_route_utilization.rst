@@ -2,9 +2,9 @@
 .. tile_route_utilization.rst : tile utilization against detailed routing
 .. ===========================================================================
 
-=============================================
+==================================================
 qrd_tile: utilization that detailed routing closes
-=============================================
+==================================================
 
 1. Runs
 =======
@@ -15,14 +15,14 @@ routing at four core sizes. Only the core's utilization and the placement
 density changed between the runs. Each run used the flow's stage scripts with
 the detailed router pinned at six threads.
 
-=====  ===========  ========  ==========  ==========  ===============  ===================  ==============
-Run    Utilization  Density   Placed      After tree  Global overflow  Router violations    Result
-=====  ===========  ========  ==========  ==========  ===============  ===================  ==============
-R9     0.68         0.72      0.729       0.753       23,869           not started          no route
+=====  ===========  ========  ==========  ==========  ===============  ====================  ==============
+Run    Utilization  Density   Placed      After tree  Global overflow  Router violations     Result
+=====  ===========  ========  ==========  ==========  ===============  ====================  ==============
+R9     0.68         0.72      0.729       0.753       23,869           not started           no route
 R11    0.56         0.60      0.564       0.588       0                21,259 (iteration 5)  stopped by hand
 R12    0.50         0.55      0.507       0.525       0                6,493 (end)           router gave up
 R13    0.44         0.49      0.448       0.463       0                0                     routed, 780 s
-=====  ===========  ========  ==========  ==========  ===============  ===================  ==============
+=====  ===========  ========  ==========  ==========  ===============  ====================  ==============
 
 The router's violation counts after each iteration are listed below.
 

@@ -2,9 +2,9 @@
 .. top_clock_branches.rst : top runs R21 to R25, clock tree and corner
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run record: R21 to R25, the top's clock and its corner
-=====================================================
+======================================================
 
 1. Starting point
 =================
