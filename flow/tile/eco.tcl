@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : tile hold repair on the routed database
+# eco.tcl : tile hold and scan repairs on the routed database
 # =============================================================================
 
 source flow/tile/setup.tcl
@@ -26,8 +26,130 @@ set_thread_count $route_threads
 # between the router's extraction and sign-off's. Hold buffers may take setup
 # slack from the hop inputs that miss setup already, since a hold miss cannot
 # be cured by a slower clock and a setup miss can.
+set routed_hold_margin 5
 remove_fillers
-repair_routed_hold 5 $platform_dir/rcx_patterns.rules
+repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# Scan patches
+# -----------------------------------------------------------------------------
+# Scan inputs short of the hold margin and scan nets near the slew limit get
+# buffers of their own, so that no functional path is slowed.
+set hold_buffer BUFx2_ASAP7_75t_R
+set slew_buffer BUFx4_ASAP7_75t_R
+set block       [ord::get_db_block]
+set microns     [$block getDbUnitsPerMicron]
+
+# Nets within 2% of the 320 ps limit are patched as well, so that the
+# reroute cannot tip them over.
+set slew_aim [expr {0.98 * 320}]
+
+proc pin_location {pin} {
+    global microns
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list [expr {double($x) / $microns}] [expr {double($y) / $microns}]
+}
+
+# Halfway from the driver to the loads, so that each side gets half the wire
+proc midway {net pins} {
+    global microns
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers]} {
+        lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+    } else {
+        set box [[lindex [[sta::sta_to_db_net $net] getBTerms] 0] getBBox]
+        set driver_x [expr {double([$box xCenter]) / $microns}]
+        set driver_y [expr {double([$box yCenter]) / $microns}]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    list [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
+}
+
+proc over_limit {pins} {
+    global slew_aim
+    lmap pin $pins { if {[get_property $pin slew_max] < $slew_aim} continue; set pin }
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# Scan inputs short of hold at either corner
+set hold_pins {}
+foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $routed_hold_margin] {
+        set pin [$path_end pin]
+        if {[get_property $pin name] eq "SI" && $pin ni $hold_pins} { lappend hold_pins $pin }
+    }
+}
+
+# The timer checks no limit on a constant net, so scan_en is freed while the
+# scan nets are measured.
+unset_case_analysis [get_ports scan_en]
+
+# Scan enable tree
+set slew_patches {}
+set nets [get_nets -of_objects [get_ports scan_en]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set late [over_limit $loads]
+    if {[llength $late]} { lappend slew_patches $net $late }
+    foreach pin $loads {
+        set inst [get_property $pin instance]
+        if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+            lappend nets {*}[get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+    }
+}
+
+# Scan input nets, whose SI wires load the driver and its other pins
+set scan_nets {}
+foreach pin [get_pins -hierarchical */SI] {
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $scan_nets $net]} continue
+    dict set scan_nets $net 1
+    if {![llength [over_limit [get_pins -of_objects $net]]]} continue
+    set inputs [get_pins -of_objects $net -filter "direction == input"]
+    lappend slew_patches $net [lmap load $inputs { if {[get_property $load name] ne "SI"} continue; set load }]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: [llength $hold_pins] scan inputs short of hold, [expr {[llength $slew_patches] / 2}] scan nets near the slew limit"
+
+# Buffers
+global_route -start_incremental
+set held [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+set touched {}
+foreach {net pins} $slew_patches {
+    lappend touched [sta::sta_to_db_net $net]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [midway $net $pins] \
+        -buffer_name scan_slew -net_name scan_slew
+}
+foreach pin $hold_pins {
+    lappend touched [[sta::sta_to_db_pin $pin] getNet]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [pin_location $pin] \
+        -buffer_name scan_hold -net_name scan_hold
+}
+
+# Legalize the new cells alone
+foreach inst $held { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Reroute
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -verbose 1
+
 filler_placement $fill_cells
 global_connect
 check_placement
