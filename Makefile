@@ -75,6 +75,10 @@ include $(wildcard flow/*.mk)
 ci-flow:
 	$(MAKE) -j 2 ci-flow-tile ci-flow-top
 
+# Function checks and both flows side by side
+ci-parallel:
+	$(MAKE) -j 4 ci-function-tile ci-function-top ci-flow-tile ci-flow-top
+
 ci-flow-tile: tile-flow tile-equiv tile-route-check
 
 ci-flow-top: top-groute top-route-check top-equiv
@@ -83,21 +87,28 @@ ci-flow-top: top-groute top-route-check top-equiv
 ci-model:
 	python3 -m pytest -q model/test_model.py tests/flow
 
-# Lock, design and testbench at both levels; each run has its own folder
-ci-function:
-	signoff run signoff/qrd_tile.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_qrd_tile_function
-	signoff run signoff/cardoon_qrd.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_cardoon_qrd_function
+# Lock, design, testbench, coverage and mutants at both levels; each run has
+# its own folder
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
+	signoff run signoff/qrd_tile.toml --only $(CI_FUNCTION) -j 3 --out $(BUILD)/signoff/ci_qrd_tile_function
+
+ci-function-top:
+	signoff run signoff/cardoon_qrd.toml --only $(CI_FUNCTION) -j 3 --out $(BUILD)/signoff/ci_cardoon_qrd_function
 
 # Constraints and taps of each level on its placed database
-ci-early: ci-flow
+ci-early: ci-parallel
 	signoff run signoff/qrd_tile.toml --early $(BUILD)/qrd_tile/place.def --out $(BUILD)/signoff/ci_qrd_tile_early
 	signoff run signoff/cardoon_qrd.toml --early $(BUILD)/cardoon_qrd/place.def --out $(BUILD)/signoff/ci_cardoon_qrd_early
 
 # The project's own simulations
-ci-checks: ci-flow
+ci-checks: ci-parallel
 	$(MAKE) reset-x scan-shift checks-cases
 
-ci: ci-model ci-function ci-flow ci-early ci-checks
+ci: ci-model ci-parallel ci-early ci-checks
 
 # Both levels from synthesis to GDS, the top on the routed tile's views, the
 # sign-off command at each level (the tile first, since the top's levels
@@ -109,7 +120,7 @@ signoff:
 	status=0; \
 	signoff run signoff/qrd_tile.toml -j 4 || status=1; \
 	signoff run signoff/cardoon_qrd.toml -j 4 || status=1; \
-	for check in flat-timing clock-report block-geometry scan-shift-routed scan-shift-block reset-x; do \
+	for check in flat-timing clock-report block-geometry sram-drc scan-shift-routed scan-shift-block reset-x; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -137,4 +148,5 @@ handoff:
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-flow-tile ci-flow-top ci-early ci-checks signoff handoff clean
+.PHONY: ci ci-model ci-function ci-function-tile ci-function-top ci-parallel ci-flow ci-flow-tile ci-flow-top \
+        ci-early ci-checks signoff handoff clean

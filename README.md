@@ -76,22 +76,23 @@ estimates.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's test and the flow scripts' own tests, the
-sign-off command's lock, design and bench checks at both levels, the flow at
-full size through detailed routing at both levels side by side (the tile from
+needs. It runs the reference model's test and the flow scripts' own tests,
+then, side by side, the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels and the flow at full size through detailed
+routing at both levels (the tile from
 synthesis through the ECO stage, its route check against the pending list and
 the equivalence proof of its final netlist; the top on the planned tile
 abstract through its own ECO stage, route check and the equivalence proof of
 its final netlist with the tiles as black boxes), the early constraint
 check on each placed database, and the project's own reset, scan and
 check-case runs. It takes about 30 minutes, most of it in the tile's
-detailed routing.
+detailed routing and the block's mutant check.
 
 Stages are make targets per level (`tile-synth`, `tile-place`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-views`, `tile-gds`,
 `top-groute`, `top-cts`, `top-route`, `top-eco`, `top-final`, `top-equiv`,
-`top-gds` and so on), and the block checks are `flat-timing`, `clock-report`, `block-geometry`
-and `scan-shift-block`. Each saves its database under `build/` and reruns
+`top-gds` and so on), and the block checks are `flat-timing`, `clock-report`, `block-geometry`,
+`sram-drc` and `scan-shift-block`. Each saves its database under `build/` and reruns
 only when the content of its inputs changes. `build/` may be a link to a
 folder elsewhere.
 
