@@ -63,6 +63,8 @@ R34   62afecf      top     ECO, GDS, flat  -14.2     -0.016     9.1       0     
 R35   62afecf      tile    placement       -63.7     --         --        --        --      --           this table
 S7    62afecf      tile    sign-off, part  --        --         --        --        --      --           signoff_third.rst
 S8    62afecf      block   sign-off        -19.0     -0.64      +8.9      --        212     --           signoff_third.rst
+C3    f1dd5df      block   mutants         --        --         --        --        --      --           mutants_parent_timing.rst
+C4    eebaf10      block   mutants         --        --         --        --        --      --           mutants_parent_timing.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
