@@ -188,6 +188,19 @@ across the block and 6.7 ps between neighbouring tiles at SS.
    CLOCK TREE PASS: 0 misses at slow
    check_top: PASS
 
+``make sram-drc`` on R37 finds two markers beyond the abstract's own, both
+of M4.S.4 (M4 tip to tip on adjacent tracks) at x = 17.752 um beside the
+lowest pins of ``u_c1_ram0``. There the SRAM is mirrored, its supply stripe
+ends 24 nm from a signal pin, and a top wire that lands on that pin forms
+the notch. R34 routed the same pin without it.
+
+.. code-block:: text
+
+   fakeram_256x64 at (1.080, 272.256): 193 markers within 1.0 um come with its pins, 191 of them the abstract's own, 2 others
+     M4.S.4 (17.752,272.328;17.752,272.352)
+     M4.S.4 (17.752,272.256;17.752,272.304)
+   SRAM DRC FAIL: markers beyond the abstract's own around 1 of 6 SRAMs
+
 6. Not checked
 ==============
 
