@@ -36,8 +36,14 @@ $(TOP_BUILD)/synth.sum: FORCE
 $(TOP_BUILD)/tile_lef.sum: FORCE
 	@$(call content_stamp,$@,$(if $(wildcard $(TILE_ABSTRACT)),$(TILE_ABSTRACT),flow/top/planned_tile_lef.py))
 
-$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.sum $(TOP_BUILD)/tile_lef.sum FORCE
-	@$(call content_stamp,$@,$(TOP_BUILD)/synth.sum $(TOP_BUILD)/tile_lef.sum flow/top/floorplan.tcl $(TOP_SETUP))
+# Every stage reads the tile's slow view once it exists, and placement and
+# repair time the paths through it, so a new view redoes the top from here.
+$(TOP_BUILD)/tile_libs.sum: FORCE
+	@$(call content_stamp,$@,$(wildcard $(TILE_VIEW_DIR)/qrd_tile_*.lib) flow/top/setup.tcl)
+
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.sum $(TOP_BUILD)/tile_lef.sum $(TOP_BUILD)/tile_libs.sum FORCE
+	@$(call content_stamp,$@,$(TOP_BUILD)/synth.sum $(TOP_BUILD)/tile_lef.sum $(TOP_BUILD)/tile_libs.sum \
+	    flow/top/floorplan.tcl $(TOP_SETUP))
 
 $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/pdn.tcl $(TOP_SETUP))
