@@ -69,6 +69,7 @@ S9    f1dd5df      tile    sign-off        -136.3    -56.0      -0.5      --    
 S10   5c4ea69      block   sign-off        -19.0     -0.64      +8.9      --        212     --           signoff_fourth.rst
 R36   c78010a      tile    ECO, GDS        -144.1    -68.6      -5.3      0         0       16,891       signoff_fourth.rst
 R37   c78010a      top     ECO, GDS, flat  -31.8     -0.099     6.2       0         0       4,647        signoff_fourth.rst
+S11   fdce36b      tile    sign-off        -137.4    -56.8      +0.3      --        0       --           signoff_fourth.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -1,26 +1,28 @@
 .. ===========================================================================
-.. signoff_fourth.rst : sign-off runs S9 and S10
+.. signoff_fourth.rst : sign-off runs S9 to S11
 .. ===========================================================================
 
-=================================
-Cardoon-QRD: sign-off S9 and S10
-=================================
+=========================================
+Cardoon-QRD: sign-off S9 to S11
+=========================================
 
 1. Runs
 =======
 
-The two runs are listed below. S9 is the first run of
+The three runs are listed below. S9 is the first run of
 ``signoff/qrd_tile.toml`` that ended on the tile of the turnaround fix, and
 S10 the second run of ``signoff/cardoon_qrd.toml`` on the same block layout
 as S8. Both layouts were rebuilt from clean checkouts of f1dd5df on a new
-machine and came out equal to R33 and R34, figure for figure. No other
-sign-off run shared the machine with either.
+machine and came out equal to R33 and R34, figure for figure. S11 judged
+R36, the tile that the current flow builds. No other sign-off run shared
+the machine with any of them.
 
 ====  ===========  ======  ===============================  ====  =========  ==========
 Run   Commit       Level   Layout                           Jobs  Patience   Wall time
 ====  ===========  ======  ===============================  ====  =========  ==========
 S9    f1dd5df      tile    R33                              10    4          69 min
 S10   5c4ea69      block   R34 (tile R33)                   10    2          90 min
+S11   fdce36b      tile    R36                              10    4          72 min
 ====  ===========  ======  ===============================  ====  =========  ==========
 
 2. S9
@@ -188,6 +190,12 @@ across the block and 6.7 ps between neighbouring tiles at SS.
    CLOCK TREE PASS: 0 misses at slow
    check_top: PASS
 
+A first rebuild of the top in the build folder of R34 reran only from the
+clock tree, since only that stage's stamp held the tile's views, and kept
+R34's placement: it came out at -16.8 ps at SS. The floorplan stamp now
+holds the views too (fdce36b), and the rebuilt top equals the
+clean build of R37, DEF for DEF.
+
 ``make sram-drc`` on R37 finds two markers beyond the abstract's own, both
 of M4.S.4 (M4 tip to tip on adjacent tracks) at x = 17.752 um beside the
 lowest pins of ``u_c1_ram0``. There the SRAM is mirrored, its supply stripe
@@ -201,9 +209,41 @@ the notch. R34 routed the same pin without it.
      M4.S.4 (17.752,272.256;17.752,272.304)
    SRAM DRC FAIL: markers beyond the abstract's own around 1 of 6 SRAMs
 
-6. Not checked
+6. S11
+======
+
+S11 judged every check of the tile on R36. Twenty-five passed, electrical
+among them (no pin over a limit), and hold met at every corner (+0.3 ps at
+FF). Only the listed setup rows stay open, so the tile's verdict is open
+rather than failed.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1061 s
+   OPEN  slack        27 of 30 items passed, 1070 s
+           fail setup/func/SS: -0.13744 ns, unload_in_valid to unload_out_data[20]$_DFF_P_/D; 1405 of 37905 endpoints miss [open]
+           fail output_setup/func/SS: -0.019549 ns, load_out_data[113]$_DFF_P_/QN to load_out_data[113]; 4 of 480 endpoints [open]
+           fail setup/func/TT: -0.029946 ns, unload_in_valid to unload_out_data[20]$_DFF_P_/D; 89 of 37905 endpoints [open]
+   SIGNOFF OPEN qrd_tile (not signed off): 25 passed; open: slack
+
+==========================  ===========  ===========
+Figure                      S9 (R33)     S11 (R36)
+==========================  ===========  ===========
+checks passed               24           25
+setup at SS                 -136.3 ps    -137.4 ps
+setup at TT                 -29.8 ps     -29.9 ps
+hold, worst corner          -0.5 ps      +0.3 ps
+output setup at SS          -20.7 ps     -19.5 ps
+slew pins over, SS          24           0
+mutants, all and control    27, 16       27, 18
+power at TT                 38.2 mW      38.2 mW
+IR drop                     0.50%        0.50%
+==========================  ===========  ===========
+
+7. Not checked
 ==============
 
-R36 and R37 have no whole sign-off run. The tile's DRC in S9 and the block's
-in S10 ran on a fifth of their windows, as the deck chooses, and sram-drc
+R37 has no whole sign-off run, so the block's levels check has not judged
+the tile of S11. The tiles' DRC in S9 and S11 and the block's in S10 ran on
+a fifth of their windows, as the deck chooses, and sram-drc
 covers only the windows around the SRAMs.

@@ -24,14 +24,14 @@ meets its budget, and the parent port's timing is checked to the cycle. Both
 levels route without a violation and have GDS, and the block's clock tree
 and every tile-to-tile hop meet their limits in flat extracted timing at
 both corners. Both levels have a complete sign-off run on the same layouts
-(S9 on the tile R33, S10 on the block R34). The tile passes 24 checks and
-misses setup by 136 ps at SS, output setup by 21 ps, and hold and slew on
-scan nets, which the ECO stage of the current flow mends (R36). The block
+(S9 on the tile R33, S10 on the block R34), and the tile that the current
+flow builds (R36) has its own (S11). The tile passes 25 checks and misses
+only setup, by 137 ps at SS, and output setup by 20 ps. The block
 passes 26 checks, mutants among them; it misses setup by 19 ps at SS and
 fails with the tile, and its DRC markers are the SRAM abstract's own (a
 fault of the sign-off command, with `make sram-drc` standing in). The tile
 routes only at 45% utilization against 68%. The runs of this pass are
-recorded in `runs/signoff_fourth.rst`, the earlier ones in
+recorded in `runs/signoff_fourth.rst` (S9 to S11), the earlier ones in
 `runs/signoff_third.rst` and `runs/signoff_second.rst`. Every miss stands
 in `signoff/pending` with its figure. LANES is 2
 (`runs/tile_lanes_choice.rst`).
@@ -40,8 +40,8 @@ in `signoff/pending` with its figure. LANES is 2
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
 on. Flow figures come from the layouts that the current flow builds (R36,
-R37); sign-off figures from S9 and S10, which judged R33 and R34, the same
-layouts before the tile's scan patches. Timing is at SS (0.63 V, 100 C) or
+R37); sign-off figures from S11 on R36, and from S9 and S10, which judged
+R33 and R34, the same layouts before the tile's scan patches. Timing is at SS (0.63 V, 100 C) or
 FF with 5% derates and the clock's uncertainty. Figures that rest on the
 SRAM's typical-only view are estimates.
 
@@ -52,9 +52,9 @@ SRAM's typical-only view are estimates.
 | Bit-exact against the reference model | every case | every bench run of the sign-off check passes (14 of 14 items at the block, 13 of 13 at the tile) | S10, S9 | met |
 | Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S10, eebaf10 | met |
 | Tile setup WNS after placement | no worse than -35 ps | -79.6 ps at 0.43 utilization | R33, 62afecf | missed |
-| Tile setup after routing and ECO, SS / FF | 0 | -144.1 / +25.2 ps; sign-off -136.3 ps at SS, -29.8 ps at TT | R36, c78010a; S9 | SS missed |
-| Tile hold after the ECO stage, SS / FF | 0 | +19.4 / -5.3 ps in the flow; sign-off +0.3 ps at FF on R36 (slack run), -0.5 ps on R33 (S9) | R36, c78010a; S9 | met in sign-off on R36 |
-| Tile slew and capacitance | within limits | no pin over on R36 (slack and electrical run); 24 SE pins over on R33 (S9) | R36, c78010a; S9 | met on R36 |
+| Tile setup after routing and ECO, SS / FF | 0 | -144.1 / +25.2 ps; sign-off -137.4 ps at SS, -29.9 ps at TT, output setup -19.5 ps | R36, c78010a; S11 | SS missed |
+| Tile hold after the ECO stage, SS / FF | 0 | +19.4 / -5.3 ps in the flow; sign-off +0.3 ps at FF (-0.5 ps on R33 in S9) | R36, c78010a; S11 | met in sign-off |
+| Tile slew and capacitance | within limits | no pin over (24 SE pins over on R33 in S9) | S11 | met |
 | Tile router violations | 0 | 0 | R36, c78010a | met |
 | Tile utilization | 68% | 43.4% placed, 45.0% after ECO | R36, c78010a | missed |
 | Tile aspect | about 1:3 | 1:2.98 (113.400 x 338.040 um) | R36, c78010a | met |
@@ -77,11 +77,11 @@ SRAM's typical-only view are estimates.
 | Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | reset-x check on R37, c78010a | met |
 | Scan chains | 36, flushed | 36 flushed in the routed block, each bit both ways (SCAN SHIFT PASS); 4 in the routed tile | scan-shift-block on R37, scan-shift-routed on R36 | met |
 | Coverage, lines and branches | 90% | block 99.70% / 99.06%; tile 99.50% / 98.53% | S10, S9 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | block 26 of 30 and 14 of 20, with frame_limit as an extra bench (25 of 30 at a release, where it does not count); tile 27 of 30 and 16 of 20 | S10, S9 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | block 26 of 30 and 14 of 20, with frame_limit as an extra bench (25 of 30 at a release, where it does not count); tile 27 of 30 and 18 of 20 | S10, S11 | met |
 | Gate-level bench with eight tile netlists | fits the machine | 20 of 20 gate-level runs pass in the block's sign-off run | S10 | met |
-| Static IR drop | 1% tile, 3% block | tile 0.50% (3.5 mV); block 1.22% (8.5 mV) at 363.2 mW with each tile at 38.2 mW, with ideal supplies at the M9 pins | S9, S10 | met |
+| Static IR drop | 1% tile, 3% block | tile 0.50% (3.5 mV); block 1.22% (8.5 mV) at 363.2 mW with each tile at 38.2 mW, with ideal supplies at the M9 pins | S11, S10 | met |
 | DRC | no marker | tile none (S9, 82 of 408 windows); block 212 M4.S.2 markers, all between the SRAM abstract's own pins (S10); `make sram-drc` finds no other marker around the six SRAMs on R34, and 2 of M4.S.4 beside u_c1_ram0's lowest pins on R37 | S9, S10, sram-drc on R34 and R37 | tile met; block open (tool on R34, 2 markers on R37) |
-| Sign-off of the tile | SIGNOFF PASS | S9 on R33: 24 checks pass; setup and output setup (listed), hold at FF and slew on scan nets (mended on R36) and a stale record row fail | S9, f1dd5df | open |
+| Sign-off of the tile | SIGNOFF PASS | S11 on R36: SIGNOFF OPEN, 25 checks pass, only the listed setup and output setup open (S9 on R33 had failed hold and slew on scan nets) | S11, fdce36b | open |
 | Sign-off of the block | SIGNOFF PASS | S10 on R34: 26 checks pass; slack and DRC open (listed, DRC as a tool row), levels fails with the tile | S10, 5c4ea69 | open |
 
 ## Using the repository
