@@ -125,28 +125,17 @@ signoff:
 	done; \
 	exit $$status
 
-# Every hand-off view of both levels, then a list of them with their sizes in
-# bytes. The tile runs in a make of its own first, because the top picks its
-# tile abstract and views when make reads the files. Outside CI.
-HANDOFF_VIEWS = $(foreach level,qrd_tile cardoon_qrd, \
-    $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef \
-    $(foreach corner,slow fast typical,$(BUILD)/$(level)/$(level)_$(corner).lib) \
-    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef \
-    constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(BUILD)/$(level)/pin_order.txt) \
-    model/qrd_model.py model/qrd_arith.py
-
+# Every hand-off view of both levels, each Liberty view checked against its
+# routed level, then the manifest (flow/handoff.mk). The tile runs in a make
+# of its own first, because the top picks its tile abstract and views when
+# make reads the files. Outside CI.
 handoff:
-	$(MAKE) tile-views tile-gds tile-pin-order
-	$(MAKE) top-views top-gds top-pin-order
-	@status=0; \
-	for view in $(HANDOFF_VIEWS); do \
-	  if [ -s $$view ]; then printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
-	  else echo "missing       $$view"; status=1; fi; \
-	done; \
-	exit $$status
+	$(MAKE) tile-handoff
+	$(MAKE) top-handoff
+	$(MAKE) handoff-manifest
 
 clean:
-	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff
+	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff $(BUILD)/handoff
 
 .PHONY: ci ci-model ci-function ci-function-tile ci-function-top ci-parallel ci-flow ci-flow-tile ci-flow-top \
         ci-early ci-checks signoff handoff clean

@@ -8,6 +8,7 @@ TILE_SDC   := constraints/qrd_tile_func.sdc constraints/qrd_tile_shift.sdc
 TILE_SETUP := flow/tile/setup.tcl $(sort $(wildcard flow/common/*.tcl))
 TILE_TIMING := flow/tile/corners.tcl $(TILE_SETUP)
 TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_BUILD)/$(TILE)_$(corner).lib)
+TILE_VIEW_CHECKS := $(foreach corner,slow fast typical,$(TILE_BUILD)/reports/views_check_$(corner).txt)
 PYTHON_EXE ?= python3
 export TILE_BUILD
 
@@ -40,6 +41,15 @@ $(TILE_BUILD)/final.sum: $(TILE_BUILD)/eco.sum FORCE
 
 $(TILE_BUILD)/views.sum: $(TILE_BUILD)/final.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/views.tcl $(TILE_TIMING))
+
+# A stamp made by a pattern rule alone would be removed as intermediate
+.PRECIOUS: $(TILE_BUILD)/views_check_%.sum
+
+$(TILE_BUILD)/views_check_%.sum: $(TILE_BUILD)/$(TILE)_%.lib FORCE
+	@$(call content_stamp,$@,$< $(TILE_BUILD)/final.sum flow/handoff/check_views.tcl $(TILE_TIMING))
+
+$(TILE_BUILD)/supply_netlist.sum: $(TILE_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/handoff/supply_netlist.tcl $(TILE_SETUP))
 
 $(TILE_BUILD)/gds.sum: $(TILE_BUILD)/final.sum FORCE
 	@$(call content_stamp,$@,$< flow/tile/gds.py)
@@ -86,6 +96,16 @@ $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sum | $(TILE_BUILD)/eco.odb
 # One session a corner
 $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/views.sum | $(TILE_BUILD)/final.odb
 	@$(call timed,$(TILE_BUILD),views_$*,VIEW_CORNER=$* $(call run_pnr,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log))
+
+# Each view against the routed tile's own timing at its ports
+$(TILE_BUILD)/reports/views_check_%.txt: $(TILE_BUILD)/views_check_%.sum | $(TILE_BUILD)/final.odb
+	@$(call timed,$(TILE_BUILD),views_check_$*,VIEW_LEVEL=$(TILE) VIEW_CORNER=$* VIEW_REPORT=$@.new \
+	    $(call run_pnr,flow/handoff/check_views.tcl,$(TILE_BUILD)/logs/views_check_$*.log))
+	@mv $@.new $@
+
+$(TILE_BUILD)/final_pg.v: $(TILE_BUILD)/supply_netlist.sum | $(TILE_BUILD)/final.odb
+	@$(call timed,$(TILE_BUILD),supply_netlist,NETLIST_LEVEL=$(TILE) \
+	    $(call run_pnr,flow/handoff/supply_netlist.tcl,$(TILE_BUILD)/logs/supply_netlist.log))
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sum | $(TILE_BUILD)/final.odb
 	@$(call timed,$(TILE_BUILD),gds,$(PYTHON_EXE) flow/tile/gds.py \
@@ -161,6 +181,8 @@ tile-route:     $(TILE_BUILD)/route.odb
 tile-eco:       $(TILE_BUILD)/eco.odb
 tile-final:     $(TILE_BUILD)/final.odb
 tile-views:     $(TILE_VIEWS)
+tile-views-check: $(TILE_VIEW_CHECKS)
+tile-supply-netlist: $(TILE_BUILD)/final_pg.v
 tile-gds:       $(TILE_BUILD)/final.gds
 tile-pin-order: $(TILE_BUILD)/pin_order.txt
 tile-image:     $(TILE_BUILD)/reports/final.png
@@ -171,5 +193,5 @@ tile-flow:      tile-place tile-check
 tile-backend:   tile-views tile-gds tile-image
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final \
-        tile-views tile-gds tile-pin-order tile-image tile-check tile-route-check tile-equiv tile-flow \
+        tile-views tile-views-check tile-supply-netlist tile-gds tile-pin-order tile-image tile-check tile-route-check tile-equiv tile-flow \
         tile-backend readme-tile-image

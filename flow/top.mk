@@ -10,6 +10,7 @@ TOP_TIMING  := $(TOP_SETUP) flow/tile/corners.tcl flow/top/clock_figures.tcl flo
                constraints/cardoon_qrd_shift.sdc
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_VIEWS   := $(foreach corner,slow fast typical,$(TOP_BUILD)/cardoon_qrd_$(corner).lib)
+TOP_VIEW_CHECKS := $(foreach corner,slow fast typical,$(TOP_REPORTS)/views_check_$(corner).txt)
 PYTHON_EXE  ?= python3
 
 # The tile's own abstract replaces the planned one as soon as the tile flow
@@ -75,6 +76,16 @@ $(TOP_BUILD)/gds.sum: $(TOP_BUILD)/final.sum FORCE
 $(TOP_BUILD)/views.sum: $(TOP_BUILD)/final.sum $(TILE_VIEWS) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SRAM_LIB) flow/top/views.tcl $(TOP_SETUP) flow/tile/corners.tcl)
 
+# A stamp made by a pattern rule alone would be removed as intermediate
+.PRECIOUS: $(TOP_BUILD)/views_check_%.sum
+
+$(TOP_BUILD)/views_check_%.sum: $(TOP_BUILD)/cardoon_qrd_%.lib FORCE
+	@$(call content_stamp,$@,$< $(TOP_BUILD)/final.sum $(TILE_VIEW_DIR)/qrd_tile_$*.lib flow/handoff/check_views.tcl \
+	    $(TOP_SETUP) flow/tile/corners.tcl)
+
+$(TOP_BUILD)/supply_netlist.sum: $(TOP_BUILD)/final.sum FORCE
+	@$(call content_stamp,$@,$< flow/handoff/supply_netlist.tcl $(TOP_SETUP))
+
 $(TOP_BUILD)/pin_order.sum: $(TOP_BUILD)/final.sum $(TILE_BUILD)/final.sum FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/pin_order.py tests/scan/scan_shift.py tests/scan/fakeram_256x64.sv)
 
@@ -121,6 +132,16 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum | $(TOP_BUILD)/eco.odb
 # One session a corner, each reading the tile's view of its own corner
 $(TOP_BUILD)/cardoon_qrd_%.lib: $(TOP_BUILD)/views.sum | $(TOP_BUILD)/final.odb
 	@$(call timed,$(TOP_BUILD),views_$*,VIEW_CORNER=$* $(call run_pnr,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log))
+
+# Each view against the routed block's own timing at its ports
+$(TOP_REPORTS)/views_check_%.txt: $(TOP_BUILD)/views_check_%.sum | $(TOP_BUILD)/final.odb
+	@$(call timed,$(TOP_BUILD),views_check_$*,VIEW_LEVEL=cardoon_qrd VIEW_CORNER=$* VIEW_REPORT=$@.new \
+	    $(call run_pnr,flow/handoff/check_views.tcl,$(TOP_BUILD)/logs/views_check_$*.log))
+	@mv $@.new $@
+
+$(TOP_BUILD)/final_pg.v: $(TOP_BUILD)/supply_netlist.sum | $(TOP_BUILD)/final.odb
+	@$(call timed,$(TOP_BUILD),supply_netlist,NETLIST_LEVEL=cardoon_qrd \
+	    $(call run_pnr,flow/handoff/supply_netlist.tcl,$(TOP_BUILD)/logs/supply_netlist.log))
 
 # The tile's own GDS goes in with the cells. The kit ships the SRAM as a
 # black box with no layout, so it keeps its LEF view. Until the routed tile
@@ -221,6 +242,8 @@ top-route-check: $(TOP_REPORTS)/route_check.txt
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-views:     $(TOP_VIEWS)
+top-views-check: $(TOP_VIEW_CHECKS)
+top-supply-netlist: $(TOP_BUILD)/final_pg.v
 top-pin-order: $(TOP_BUILD)/pin_order.txt
 top-final-image: $(TOP_REPORTS)/final.png
 top-equiv:     $(TOP_EQUIV)/result.txt
@@ -228,4 +251,4 @@ top-equiv:     $(TOP_EQUIV)/result.txt
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-groute top-image \
         top-cts top-route top-eco top-route-check top-final top-gds top-final-image \
-        top-views top-pin-order top-equiv
+        top-views top-views-check top-supply-netlist top-pin-order top-equiv
