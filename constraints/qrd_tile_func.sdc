@@ -40,18 +40,20 @@ set outside [at_mean_arrival clk]
 set hop_inputs  [get_ports {load_in_* refl_in_* unload_in_* ret_in_*}]
 set hop_outputs [get_ports {load_out_* refl_out_* unload_out_* ret_out_*}]
 
-# Half the cycle belongs to the neighbour and the channel. The negative
-# minimum makes hold on every hop close inside the capturing tile.
-set_input_delay  {*}$outside -max 450 $hop_inputs
+# Each side of a hop keeps 319 ps inside its tile, and the neighbour's 319 ps
+# with the channel and the neighbour skew make up the rest (specification,
+# section 9). The negative minimum makes hold on every hop close inside the
+# capturing tile.
+set_input_delay  {*}$outside -max 365 $hop_inputs
 set_input_delay  {*}$outside -min -40 $hop_inputs
-set_output_delay {*}$outside -max 450 $hop_outputs
+set_output_delay {*}$outside -max 365 $hop_outputs
 set_output_delay {*}$outside -min 0   $hop_outputs
 
 # -----------------------------------------------------------------------------
 # Reset, strap and scan
 # -----------------------------------------------------------------------------
 # The reset comes from a register of the top beside the tile, as a hop does.
-set_input_delay  {*}$outside -max 450 [get_ports rst_n]
+set_input_delay  {*}$outside -max 365 [get_ports rst_n]
 set_input_delay  {*}$outside -min -40 [get_ports rst_n]
 
 # tile_id is tied to constants at the top, so it settles long before any edge.
@@ -59,7 +61,7 @@ set_input_delay  {*}$outside -min -40 [get_ports rst_n]
 set_input_delay  {*}$outside -max 1 [get_ports {tile_id[*]}]
 set_input_delay  {*}$outside -min 0 [get_ports {tile_id[*]}]
 
-set_input_delay  {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max 365 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min -40 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 365 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

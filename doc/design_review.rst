@@ -14,7 +14,7 @@ work began, by reviewers who had no part in writing it and who had only the
 requirements and the plan. They worked concrete cases through the plan and
 recomputed its budgets, and each finding below comes with the case that fails.
 The plan was then corrected, and the specification states the result. Later
-changes to the architecture have rows of their own (DR-14 to DR-20), each
+changes to the architecture have rows of their own (DR-14 to DR-23), each
 with the case that called for it.
 
 Each row names the test or run that covers the finding, as it is named in the
@@ -278,3 +278,64 @@ The findings of the review of later architecture changes are listed below.
        shift every scan port keeps the 3 ns of the requirements.
      - Runs R24 and R25. The sign-off timing checks in both modes.
      - test in place
+
+3. Review of the revised outline and hop budget
+===============================================
+
+The outline was revised after RTL freeze, because the upright SRAMs at the
+ends of the tile row gave 2.87:1 against about 2.5:1. The revised floorplan
+and the two outline goals of the specification's limits were checked by one
+reader who had no part in them, with the requirements, the plan and the
+measured runs (DR-21, DR-22). DR-23 came from reading the first full
+sign-off pass against the hop budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - DR-21
+     - high
+     - A die-area bound of 250,000 um² built on the tile's cell area at RTL
+       freeze (run R20, 15,734 um²) would hold the tiles near 71.5%. The tile
+       of run R36 has 16,891 um², which at 68% is about 92.1 x 274.3 um, and
+       the block then about 806.9 x 323.4 um (261,000 um²).
+     - The bound is derived from R36's cells at 68%, at most 266,000 um², and
+       the tile's size in the specification, section 12, is corrected to the
+       design's (about 108,000 placed instances).
+     - Block sign-off goal die_area_um2. The utilization figure of the tile's
+       floorplan check (make tile-check).
+     - run in place, fails
+   * - DR-22
+     - medium
+     - The child SRAMs stand at tile 0's lower-left corner in the revised
+       floorplan, where the earlier strip was set (15.0 um overflowed on M4,
+       18.72 um was needed after the clock tree). Over a 42.0 um SRAM only M6
+       runs horizontally, with the SRAM's straps every 5.4 um, and a 48 um
+       strip leaves 4.9 um of clear rows above it.
+     - The strip is set from a global route of the new outline with the
+       clock tree and hold buffers on the current tile views; the area bound
+       leaves about 6 um for it to grow.
+     - Top global route with no overflow on the new outline (make
+       top-groute). The clock report (make clock-report).
+     - open
+   * - DR-23
+     - high
+     - A hop budget of 450 ps on both tile inputs and outputs leaves each side
+       709 - 25 - 450 = 234 ps inside its tile, because each tile's port check
+       subtracts the uncertainty again. The planned split (260 + 10 + 30 +
+       260 + 25 = 585 ps) left 124 ps of every hop to no one. In S11 the hop
+       inputs (``unload_in_valid`` into the unload word, ``ret_in_data[88]``
+       into ``ret_out_data[88]``) missed setup by 80 to 137 ps, while every
+       flat hop met setup with at least 114.7 ps (R37).
+     - Hop inputs and outputs at -max 365 ps, so that each side keeps 319 ps
+       inside its tile (319 + 10 + 30 + 319 + 25 = 703 ps of 709); -min -40
+       ps on inputs and 0 ps on outputs are kept (specification, section 9).
+     - Tile sign-off with the new budgets (port budgets and setup). Flat
+       extracted hop timing at both corners and modes (make flat-timing).
+     - run in place

@@ -56,7 +56,7 @@ merge period at LANES = 2               444 cycles planned, 448 required
 complex multiply lanes per tile         LANES = 2 (range 1 to 3)
 tiles                                   8, one hardened partition in a row
 SRAMs                                   6 of 256 x 64 bits
-estimated instances                     38,000 per tile, 20,000 in the top
+placed instances                        about 108,000 per tile (section 12)
 scan chains                             36, mux-D
 ======================================  ==========================================
 
@@ -468,29 +468,37 @@ skew over all registers of the block                      120 ps
 skew between the clock pins of neighbouring tiles         30 ps
 ========================================================  ==========
 
-Each tile-to-tile hop is a one-cycle path between two tiles. The hop budget
-is given below.
+Each tile-to-tile hop is a one-cycle path between two tiles. Each tile's
+port constraints count from its mean clock arrival and subtract the clock
+uncertainty once more, so each side's share is the period less the
+uncertainty less its port delay. The hop budget is given below.
 
 ==========================================  =========  ==========
 Part                                        Setup      Hold
 ==========================================  =========  ==========
-launch tile, clock to edge                  260 ps     at least 0
+launch tile, clock to edge                  319 ps     at least 0
 channel, at most 10 um                      10 ps
 neighbour skew                              30 ps      40 ps
-capture tile, edge to register with setup   260 ps     repaired inside
+capture tile, edge to register with setup   319 ps     repaired inside
 uncertainty                                 25 ps      8 ps
-total                                       585 ps     48 ps
+total                                       703 ps     48 ps
 ==========================================  =========  ==========
 
-Setup keeps 709 - 585 = 124 ps of margin. The tile's constraints set the hop
-inputs to a maximum of 450 ps and a minimum of -40 ps, and the hop outputs to
-a maximum of 450 ps and a minimum of 0 ps. With the 25 ps uncertainty of the
-tile's constraints, each side of a hop is held to 709 - 450 - 25 = 234 ps
-inside its tile, within its 260 ps share, and a flat hop then keeps 709 -
-(234 + 10 + 30 + 234 + 25) = 176 ps. The input minimum of -40 ps and the 8 ps
-hold uncertainty make each capture tile add 48 ps of delay to its hop inputs,
-which covers the 48 ps of the budget. Hold on the hops is therefore repaired
-inside the tiles, and no cell is needed in a channel.
+The tile's constraints set the hop inputs to a maximum of 365 ps and a
+minimum of -40 ps, and the hop outputs to a maximum of 365 ps and a minimum
+of 0 ps, so each side keeps 709 - 25 - 365 = 319 ps inside its tile. The two
+budgets of a hop sum to 730 ps, at least the 709 - 25 + 30 + 10 = 724 ps that
+makes them cover the hop with the channel and the neighbour skew. The input
+minimum of -40 ps and the 8 ps hold uncertainty make each capture tile add
+48 ps of delay to its hop inputs, which covers the 48 ps of the budget. Hold
+on the hops is therefore repaired inside the tiles, and no cell is needed in
+a channel. The tile's reset and scan ports take the same budgets in func. The
+flat extracted timing of every hop at both corners and in both modes stays
+the check.
+
+The first budget set 450 ps on both sides, which counted the uncertainty
+twice: each side kept only 234 ps, and 124 ps of every hop belonged to no
+one (design review, DR-23).
 
 The port budgets of the interface specification, section 2.2, count from the
 mean clock arrival at the block's port registers and not from the ``clk`` pin,
@@ -617,10 +625,50 @@ tile 7 as the instance whose activity gives the tile's power.
 12. Size and design points
 ==========================
 
-The first synthesis counts cells at LANES = 2, and LANES is then set within 1
-to 3 to come nearest 38,000 instances per tile. Each value is a design point
-that the requirements accept with the merge rate listed below. A lane added
-or removed changes the rate, so it is not padding.
+12.1 Size
+---------
+
+The requirements estimate about 38,000 instances per tile and 20,000 in the
+top, about 325,000 in all. The design is larger, because its storage alone
+exceeds the tile estimate. The flop counts below are those of the tile's
+synthesized netlist (commit 12fdc74, LANES = 2).
+
+==========================  ==========  ===========================================
+Storage                     Flops       Derivation
+==========================  ==========  ===========================================
+column store                6,144       2 banks x 3 columns x 32 rows x 32 bits
+return reflector buffer     4,473       7 slots x (16 x 32 body + 128 head) bits,
+                                        less 7 flops that synthesis removes
+forward reflector buffer    2,563       4 slots x (16 x 32 + 128) bits, and state
+pipeline and link           5,730       lanes, scaler, generator, hop registers
+                                        and the rest
+total                       18,910
+==========================  ==========  ===========================================
+
+Each stored bit also needs its write select and a share of a read select,
+at least two cells more per bit, so the 13,180 storage flops come to about
+40,000 cells before any arithmetic. The measured sizes are listed below
+beside the estimate.
+
+==========================  ===========  ==========  ==========================================
+Figure                      Estimate     Design      Source
+==========================  ===========  ==========  ==========================================
+tile, synthesized cells     --           80,927      synthesis, commit 12fdc74
+tile, placed instances      38,000       108,348     run R36, after routing and the ECO stage
+block, placed instances     325,000      896,862     run R37, eight tiles and the top
+==========================  ===========  ==========  ==========================================
+
+Placement adds the taps, the clock tree and the timing and hold repair to the
+synthesized cells, about 34% in the tile. One lane is about 4,600 cells
+(runs/tile_lanes_choice.rst), so the lane count cannot bring the tile near
+the estimate, and no function is cut or added to approach it.
+
+12.2 Design points
+------------------
+
+LANES is 2. Each value from 1 to 3 is a design point that the requirements
+accept with the merge rate listed below. A lane added or removed changes the
+rate, so it is not padding.
 
 ======  ==================  ==========  ====================
 LANES   required period     budget      tile 7 lane work

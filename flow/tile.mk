@@ -90,6 +90,10 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.sum | $(TILE_BUILD)/cts.odb
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.sum | $(TILE_BUILD)/route.odb
 	@$(call timed,$(TILE_BUILD),eco,$(call run_pnr,flow/tile/eco.tcl,$(TILE_BUILD)/logs/eco.log))
 
+# Slack of each corner in a session of its own, as sign-off reads it
+$(TILE_BUILD)/reports/eco_timing_%.txt: $(TILE_BUILD)/eco.odb flow/tile/corner_timing.tcl $(TILE_TIMING)
+	@$(call timed,$(TILE_BUILD),timing_$*,TIMING_CORNER=$* $(call run_pnr,flow/tile/corner_timing.tcl,$(TILE_BUILD)/logs/timing_$*.log))
+
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sum | $(TILE_BUILD)/eco.odb
 	@$(call timed,$(TILE_BUILD),final,$(call run_pnr,flow/tile/final.tcl,$(TILE_BUILD)/logs/final.log))
 
@@ -135,9 +139,12 @@ $(TILE_BUILD)/reports/check_floorplan.txt: $(TILE_BUILD)/place.odb flow/common/c
 	mv $@.new $@
 
 # A router violation, an unrouted net or negative routed slack fails unless
-# signoff/pending lists it.
-$(TILE_BUILD)/reports/route_check.txt: $(TILE_BUILD)/eco.odb flow/common/check_route.py signoff/pending
-	python3 flow/common/check_route.py $(TILE_BUILD)/reports/eco_summary.txt --level tile | tee $@.new
+# signoff/pending lists it. The slack is that of the one-corner sessions.
+TILE_CORNER_TIMING := $(foreach corner,slow fast,$(TILE_BUILD)/reports/eco_timing_$(corner).txt)
+
+$(TILE_BUILD)/reports/route_check.txt: $(TILE_BUILD)/eco.odb $(TILE_CORNER_TIMING) flow/common/check_route.py signoff/pending
+	python3 flow/common/check_route.py $(TILE_BUILD)/reports/eco_summary.txt $(TILE_CORNER_TIMING) \
+	    --level tile | tee $@.new
 	mv $@.new $@
 
 # -----------------------------------------------------------------------------

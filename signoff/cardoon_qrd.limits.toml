@@ -90,3 +90,19 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_merge_cycles"
 max    = 448
+
+# Outline at RTL freeze: the routed tile's cells (run R36, 16,891 um2) at
+# 68% make a tile of about 92.1 x 274.3 um; eight in one row with 5.1 um
+# channels and 17.3 um ends, over a 48 um strip holding the upright SRAMs,
+# give about 806.9 x 323.4 um (261,000 um2). The bound leaves about 6 um
+# of strip for the routing at tile 0's lower-left corner.
+[[goal]]
+figure = "die_area_um2"
+max    = 266000
+
+# A rectangle about two and a half times as wide as it is tall
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 2.35
+max    = 2.65

@@ -45,13 +45,14 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # -----------------------------------------------------------------------------
 # Port budgets of the hops
 # -----------------------------------------------------------------------------
-# Hop inputs arrive 450 ps after the launching tile's clock and hold is
-# repaired inside the capturing tile, so inputs carry -40 ps at least.
+# Hop inputs arrive 365 ps after the launching tile's clock and outputs must
+# leave 365 ps to the neighbour; hold is repaired inside the capturing tile,
+# so inputs carry -40 ps at least.
 [[timing.port]]
 name     = ["load_*", "refl_*", "unload_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
 modes    = ["func"]
-input_ns = [-0.04, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [-0.04, 0.365]
+output_ns = [0.0, 0.365]
 driver   = "BUFx4_ASAP7_75t_L"
 load_ff  = 10
 

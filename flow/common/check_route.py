@@ -3,7 +3,8 @@
 # check_route.py : routed figures against the pending list
 # =============================================================================
 """Fail on a router violation, an unrouted net or negative slack of a routed
-level unless signoff/pending lists it under the level's own key."""
+level unless signoff/pending lists it under the level's own key. A figure
+in a later summary replaces the same figure in an earlier one."""
 import argparse
 import sys
 
@@ -30,24 +31,25 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("summary")
+    parser.add_argument("summaries", nargs="+")
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     figures = {}
-    with open(args.summary) as summary:
-        for number, line in enumerate(summary, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2:
-                sys.exit(f"route check: {args.summary}:{number}: cannot read '{line.strip()}'")
-            figures[words[0]] = float(words[1])
+    for path in args.summaries:
+        with open(path) as summary:
+            for number, line in enumerate(summary, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    sys.exit(f"route check: {path}:{number}: cannot read '{line.strip()}'")
+                figures[words[0]] = float(words[1])
 
     missing = sorted(set(RULES) - set(figures))
     if missing:
-        sys.exit(f"route check: {args.summary} lacks {', '.join(missing)}")
+        sys.exit(f"route check: {' '.join(args.summaries)} lacks {', '.join(missing)}")
 
     listed = pending_keys(args.pending)
     failed = False

@@ -132,13 +132,26 @@ proc write_route_summary {file violations corners} {
     set summary [open $file w]
     puts $summary "drc_violations $violations"
     puts $summary "unrouted_nets $unrouted"
+    puts -nonewline $summary [corner_summary_lines $corners]
+    close $summary
+}
+
+# Worst slack of each corner alone, read after the route summary
+proc write_corner_summary {file corners} {
+    set summary [open $file w]
+    puts -nonewline $summary [corner_summary_lines $corners]
+    close $summary
+}
+
+proc corner_summary_lines {corners} {
+    set lines ""
     foreach corner $corners {
         foreach {delay name} {max setup min hold} {
             set slacks [lmap path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
                 sta::time_sta_ui [$path_end slack]
             }]
-            puts $summary "${name}_wns_ps_$corner [format %.1f [tcl::mathfunc::min {*}$slacks]]"
+            append lines "${name}_wns_ps_$corner [format %.1f [tcl::mathfunc::min {*}$slacks]]\n"
         }
     }
-    close $summary
+    return $lines
 }

@@ -170,6 +170,7 @@ write_def $build_dir/eco.def
 # Reports
 # -----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_spef $build_dir/eco.spef
 report_corner_slack $report_dir/eco_slack.rpt $corners
 report_clock_tree $report_dir/eco_clock.rpt $corners
 report_stage eco

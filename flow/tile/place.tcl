@@ -23,13 +23,19 @@ set_repair_prices $repair_area_per_period
 # buffer and repair off it: its 18,000 scan enables then hung on the pin and
 # broke the slew limit by 130 ps in sign-off runs S3 and S6. It is released
 # until repair has built its tree.
+# Outputs get no port buffer. Each hop output is driven by its register at
+# the edge, and a buffer there cost up to 20 ps of the output budget (run S11).
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
+buffer_ports -inputs
 place_edge_registers {load_* refl_* unload_* ret_*}
 
 # -----------------------------------------------------------------------------
 # Global placement and scan chains
 # -----------------------------------------------------------------------------
+set storage_flops [get_cells -filter "is_sequential" {u_store.* u_return_buffer.* u_forward_buffer.*}]
+set_placement_padding -instances $storage_flops -left $storage_padding -right $storage_padding
+puts "place: [llength $storage_flops] storage flops padded by $storage_padding sites"
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 scan_stitch_chains $scan_chains
 

@@ -4,6 +4,7 @@
 
 source flow/tile/setup.tcl
 source $flow_dir/tile/corners.tcl
+source $flow_dir/common/vt_share.tcl
 source $flow_dir/../tools/pnr_hooks.tcl
 
 set corners {slow fast}
@@ -41,8 +42,11 @@ stop_on_overflow $congestion_file
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
+# Setup repair swaps freely to SLVT: with the 365 ps hop budgets it took
+# the share from 35% to 45%, so the share is brought back before hold repair.
 global_route -start_incremental
 repair_timing -setup
+hold_slvt_share $slvt_cap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

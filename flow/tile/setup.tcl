@@ -58,6 +58,12 @@ set scan_chains  4
 set place_density 0.45
 set place_seed    1
 
+# Sites kept free beside each flop of the column store and the reflector
+# buffers. Each of them carries its write data, a read select and a gated
+# clock, which is more wire than its own width holds: with 365 ps hop budgets
+# and no padding, 13,800 router violations were left in those two bands.
+set storage_padding 1
+
 # Setup repair may rebuild logic and swap pins, and the tile has room, so one
 # percent of the period is priced at 20% of cell area.
 set repair_area_per_period 20

@@ -67,3 +67,17 @@ def test_unreadable_line_fails(tmp_path):
         [sys.executable, str(SCRIPT), str(summary), "--level", "tile", "--pending", str(pending)],
         capture_output=True, text=True)
     assert result.returncode != 0
+
+
+def test_later_summary_replaces_figure(tmp_path):
+    corner = tmp_path / "corner_fast.txt"
+    corner.write_text("hold_wns_ps_fast -3.0\n")
+    pending = tmp_path / "pending"
+    pending.write_text("")
+    summary = tmp_path / "route_summary.txt"
+    summary.write_text("".join(f"{name} {value}\n" for name, value in CLEAN.items()))
+    result = subprocess.run(
+        [sys.executable, str(SCRIPT), str(summary), str(corner), "--level", "tile", "--pending", str(pending)],
+        capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL    hold_wns_ps_fast     -3" in result.stdout
