@@ -10,132 +10,117 @@ Cardoon-QRD merge node: floorplan
 ==============
 
 The top ``cardoon_qrd`` places its eight ``qrd_tile`` instances in one row,
-ordered by ``tile_id`` from left to right, with the strip of top logic along
-the bottom edge. The six ``fakeram_256x64`` SRAMs stand upright in two
-columns, one at each end of the row, with their M4 signal pins turned towards
-the row. The left column holds the child SRAMs and the right column the result
-SRAMs, as listed below from the bottom.
+ordered by ``tile_id`` from left to right, over a strip of top logic along
+the bottom edge. The six ``fakeram_256x64`` SRAMs stand upright in the strip
+below the row, in the order of the data flow. Each SRAM's M4 signal pins lie
+along one long edge, which faces the logic that uses them. The SRAMs are
+listed below from left to right, with the x of each lower-left corner. All
+stand on the strip's lowest rows, at y = 1.104 um.
 
-==============  ========  ===========  =========  ==========
-Instance        Column    Orientation  Pins face  Lower edge
-==============  ========  ===========  =========  ==========
-u_c0_ram0       left      MY           tile 0     87.504 um
-u_c0_ram1       left      MY           tile 0     129.984 um
-u_c1_ram0       left      MY           tile 0     172.464 um
-u_c1_ram1       left      MY           tile 0     214.944 um
-u_res_ram0      right     R0           tile 7     14.064 um
-u_res_ram1      right     R0           tile 7     56.544 um
-==============  ========  ===========  =========  ==========
+==============  ========  ===========  ==========  ==================================
+Instance        Under     Orientation  At x (um)   Pins face
+==============  ========  ===========  ==========  ==================================
+u_c0_ram0       tile 0    MY           57.024      right, into the pocket of child 0
+u_c0_ram1       tile 1    R0           133.488     left, into the pocket of child 0
+u_c1_ram0       tile 1    MY           155.952     right, into the pocket of child 1
+u_c1_ram1       tile 1    R0           232.416     left, into the pocket of child 1
+u_res_ram0      tile 7    R0           888.624     left, towards the collector
+u_res_ram1      tile 7    R0           945.216     left, into its own pocket
+==============  ========  ===========  ==========  ==================================
 
-The child column stands flush with the top of the tile row. Below it, a
-pocket of 16.72 um by 73 um between the port band and the column lies beside
-the child ports and tile 0's load pins, and holds intake and loader logic.
-The result column stands on the parent port band at the bottom of the right
-end, with the collector beside and above it.
+Free rows between SRAMs are called pockets. The child ports enter on the
+left edge beside the port pocket, which lies between the left end band and
+``u_c0_ram0`` and holds the intakes' port registers and the loader's output
+registers below tile 0's load pins. Each pair of child SRAMs faces a pocket
+between its two SRAMs, where its intake writes and the loader reads, and
+the two pairs stand back to back. The result SRAMs stand at the right end
+under tile 7, beside the parent port. Placement gathers the collector on
+the strip side of them, so both face left, each with a pocket in front.
 
-A band of 16 um between each SRAM column and its end tile holds the SRAM
-interface registers, the hold buffers at the SRAM inputs, and the loader or
-the collector. The load wires reach tile 0's lowest left pins (2.98 um to
-65.86 um above the tile's lower edge) from the pocket and this band, and the
-unload wires leave tile 7's lowest right pins into the right band. Synthesis
-leaves one tie-low and one tie-high cell for the whole top, so the end tiles'
-unused link inputs and the ``tile_id`` pins share two long tie nets.
+An end band of 16 um at each end carries the load wires from the port
+pocket up to tile 0's lowest left pins (2.99 um to 91.02 um above the tile's
+lower edge) and the unload wires from tile 7's lowest right pins down into
+the strip. It also holds the tie cells of tile 0's left inputs and of tile
+7's right inputs. Synthesis leaves one tie-low and one tie-high cell for the
+whole top, so these inputs and the ``tile_id`` pins share two long tie nets.
+The band of 4.9 um between the SRAMs and the tile row carries the clock,
+reset and test wires to the tiles' bottom pins.
 
 The tile abstract obstructs M1 to M6 over the whole tile, and M7 runs
-vertically. Every horizontal top wire between an end region and the strip
-therefore passes under the tiles, within the strip's height.
+vertically, so every horizontal top wire runs in the strip. The SRAM
+obstructs M1 to M4, and wires that cross an SRAM do so on M6.
 
 The channels between tiles are covered by hard placement blockages and have
 no rows, so they hold neither logic nor tap cells. Rows are cut 2.7 um to the
 left and right of every macro and 1.08 um above and below it, which keeps a
-halo round each SRAM and clears the pins on the tiles' outer edges.
+halo round each SRAM and clears the pins on the tiles' outer edges. The two
+M4 tracks below each SRAM are blocked for routing (section 6).
 
 The floorplan script finds the tiles and SRAMs by their masters, reads the
-tile size from the tile's LEF, and places every macro on the grids of section
-2. A planned abstract of 56 um by 168 um stands in for the tile only while the
-tile flow has not written its own.
+tile size from the tile's LEF and places every macro on the grids of
+section 2. It stops on an SRAM in any orientation other than R0, R180, MX
+or MY, and on SRAMs that reach beyond tiles 0 and 1 or tile 7. A planned
+abstract of the tile at 68% (92.1 um by 274.3 um) stands in for the tile
+while the tile flow has not written its own, as in the continuous
+integration run.
 
 2. Sizes
 ========
 
-The width is set by the tile row and the two end regions. The height is set
-by the tile row over the least strip, because the tile (241.92 um) stands
-taller than the child column over its port band (183.50 um). The terms are
-listed below in um.
+The outline follows from the tile's size as derived in the specification,
+section 10.2. For the tile of run R36 (113.400 by 338.040 um) it is
+979.398 by 387.180 um with a strip of 48.0 um. The positions in the strip
+are derived below in um. The SRAMs take 4 x 16.72 um of the width under
+tiles 0 and 1, the back-to-back gap takes 5.616 um, and the rest is shared
+by the three pockets in the ratio 2:3:3.
 
-===============================  ==========================================  ==========
-Item                             Derivation                                  Value
-===============================  ==========================================  ==========
-grid for tiles and end regions   site 0.054, M3 0.036 and M5 0.048 pitches   0.432
-grid for SRAM and tile heights   M4 pitch                                    0.048
-core margin                      keeps the straps clear of the ports         1.08
-tile                             tile abstract                               81.216 x 241.920
-tile pitch                       81.216 + 5, rounded up to the grid          86.400
-channel                          86.400 - 81.216                             5.184
-tile 0 at                        1.08 + 16.72 + 16, rounded up               34.128
-tile row                         7 x 86.400 + 81.216                         686.016
-block width                      34.128 + 686.016 + 16 + 16.72 + 1.08        753.948
-port band                        child and parent ports                      12.96
-SRAM pitch                       42.0 + 0.48                                 42.48
-SRAM column                      3 x 42.48 + 42.0                            169.44
-lowest result SRAM               1.08 + 12.96, rounded up                    14.064
-strip                            at least 15.0, rounded up                   15.024
-tile row top                     15.024 + 241.920                            256.944
-lowest child SRAM                256.944 - 169.44                            87.504
-block height                     256.944 + 1.08, rounded up to a row         258.120
-===============================  ==========================================  ==========
+================================  ============================================  ==========
+Item                              Derivation                                    Value
+================================  ============================================  ==========
+grid for tiles, SRAMs, pockets    site 0.054, M3 0.036 and M5 0.048 pitches     0.432
+grid for SRAM and tile heights    M4 pitch                                      0.048
+grid for the strip                M4 and M6 pitches together                    0.192
+width under tiles 0 and 1         118.800 + 113.400                             232.200
+back-to-back gap                  5.4, rounded up, no rows                      5.616
+free width                        232.200 - 4 x 16.720 - 5.616                  159.704
+port pocket                       2/8 of the free width, rounded down           39.744
+pocket of each child pair         3/8 of the free width, rounded down           59.616
+result pocket                     (113.400 - 2 x 16.720) / 2, rounded down      39.744
+SRAM upper edge                   1.104 + 42.000                                43.104
+band above the SRAMs              48.000 - 43.104, rows from 44.184             4.896
+M4 blocked below each SRAM        two tracks, y from 1.008 to 1.080             0.072
+================================  ============================================  ==========
 
-The 134 child port pins need about 7.5 um of the left edge and the 67 parent
-port pins about 4 um of the right edge. The port band is 12.96 um rather than
-the 10.8 um that the pins alone need, and the end band is 16 um rather than
-the 10 um that the load and unload wires need. Both were widened after the
-global routes of section 6. Each SRAM input also needs room for about five
-hold buffers near its pin, which the wider band provides.
+The 134 child port pins take the left edge from 0.5 um to 42.6 um, below
+the tile row, and the 67 parent port pins the same span of the right edge.
+A smaller tile leaves smaller pockets (28.944 um and 43.632 um for the tile
+at 68%), because the SRAMs stay under tiles 0 and 1 and tile 7.
 
 3. Outline and utilization
 ==========================
 
 Utilization of the top counts the standard cells (taps included) and the
-SRAMs over the block's area less the tiles and channels. The figures below
-are from the placed run on the tile abstract with the child column at the top
-(run 2 of section 6), on 22,850 cells from synthesis. The same netlist with
-the child column at the bottom (run 1) gave 26.7%.
+SRAMs over the block's area less the tiles and channels. The figures of
+the routed top on the tile of R36 (run R42) are listed below, from the block geometry
+check of its final DEF.
 
-=====================  ====================
+=====================  ================================
 Figure                 Value
-=====================  ====================
-outline                753.948 x 258.120 um
-aspect (width:height)  2.92
-top area               28,648 um²
-cells, taps included   29,735 (3,421 um²)
+=====================  ================================
+outline                979.398 x 387.180 um
+aspect (width:height)  2.53
+block area             379,203 um²
+top area               59,756 um²
+cells, taps included   38,774 (4,581 um²)
 SRAMs                  6 (4,213 um²)
-utilization            26.6%
-=====================  ====================
+utilization            14.7%
+=====================  ================================
 
-The requirements ask for about 2.5:1 and 62%, and with upright SRAMs beside a
-row of these tiles neither can be met. The row is 686 um long and 242 um tall,
-so the outline's proportions are nearly fixed by it. A taller strip moves the
-aspect towards 2.5 and the utilization away from 62%, as the trade below shows
-for the cells and SRAMs of run 2.
-
-==========================================  =========  ======  ===========
-Outline                                     Strip      Aspect  Utilization
-==========================================  =========  ======  ===========
-chosen, least strip                         15.0 um    2.92    26.6%
-strip of the architecture plan              28.0 um    2.78    19.9%
-aspect of 2.5                               58.6 um    2.50    12.4%
-no strip                                    0          3.10    44.3%
-end bands of 12 um                          15.0 um    2.89    28.8%
-no strip and end bands of 12 um             0          3.07    50.1%
-==========================================  =========  ======  ===========
-
-At 62% the top would occupy 12,313 um², which is less than the two end
-regions alone (67.932 um by 258.120 um, or 17,535 um²). No strip height
-reaches it. The nearest figures come from outlines with no strip, which leave
-no room for the strip logic or the child ports. End bands of 12 um
-would give up the routing margin of section 6 for 2 points of utilization.
-The chosen outline is therefore the nearest that can be built. It is fixed
-with the rest of the outline at RTL freeze.
+The aspect meets the requirement of 2.35 to 2.65. The area exceeds the
+266,000 um² of the requirements because the tile routes only at about 43%,
+and the tile at 68% would bring the block to about 261,000 um². The 62%
+utilization of the top cannot be reached with upright SRAMs under or beside
+a row of these tiles, as the specification, section 10.2, derives.
 
 4. Ports
 ========
@@ -146,9 +131,9 @@ and on M5 and M7 on the bottom edge, as listed below.
 ===========================================  ============================================
 Ports                                        Place
 ===========================================  ============================================
-clk, rst_n                                   bottom edge at x = 1.16 and 1.64 um
-child0_*, child1_*                           left edge, 0.5 um up to 13.56 um
-parent_*                                     right edge, 0.5 um up to 13.56 um
+clk, rst_n                                   bottom edge at x = 1.164 and 1.644 um
+child0_*, child1_*                           left edge, 0.5 um up to 42.6 um
+parent_*                                     right edge, 0.5 um up to 42.6 um
 ahb_*, irq, hclk, hresetn                    bottom edge, within 50 um of the middle
 scan_en, test_mode, scan_in, scan_out        bottom edge, within 50 um of the middle
 VDD, VSS                                     M9 straps
@@ -168,153 +153,134 @@ Layer  Direction    Width   Pitch    Extent
 =====  ===========  ======  =======  =====================================
 M1     horizontal   0.018   0.54     rows
 M2     horizontal   0.018   0.54     rows
-M5     vertical     0.12    5.4      strip and end regions
-M6     horizontal   0.288   5.4      strip and end regions
+M5     vertical     0.12    5.4      strip and end bands
+M6     horizontal   0.288   5.4      strip and end bands
 M7     vertical     0.544   10.8     whole block
 M8     horizontal   1.6     21.6     whole block
 M9     vertical     1.6     43.2     whole block, supply pins
 M5     vertical     0.12    2.16     over each SRAM
-M6     horizontal   0.288   5.4      over each SRAM
+M6     horizontal   0.288   5.4      over each SRAM, in VDD and VSS pairs
 =====  ===========  ======  =======  =====================================
 
 The block's M5 and M6 straps stop 0.5 um short of every tile, because a
 strap that ended nearer broke the M6 spacing to the tile's obstruction. The
 vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default arrays break the ASAP7 via spacing rules above
-M6. Every strap of VDD and VSS is connected. Static IR drop has not been
-analysed yet (the tile has no power figure).
+M6. Every strap of VDD and VSS is connected.
 
 6. Global route
 ===============
 
-The top routes signals on M2 to M7 with the platform's capacity adjustment of
-0.25 on each layer. The tiles are routed as macros. The result of run 2 is
+The top routes signals on M2 to M7 and holds back 15% of each layer. The
+strip was set from the global route of the route stage, which runs after
+the clock tree and the hold buffers, on the tile of R36 (run R42). With a strip of
+48.0 um it ends without overflow, so the strip was not grown. The result is
 listed below per layer.
 
-=====  =========  =======  =====  ========
-Layer  Resource   Demand   Usage  Overflow
-=====  =========  =======  =====  ========
-M2     949,833    50,996   5.4%   0
-M3     1,121,511  90,090   8.0%   0
-M4     869,859    118,092  13.6%  0
-M5     881,952    51,665   5.9%   0
-M6     603,357    57,984   9.6%   0
-M7     3,097,186  42,826   1.4%   0
-=====  =========  =======  =====  ========
+=====  ==========  =======  =====  ========
+Layer  Resource    Demand   Usage  Overflow
+=====  ==========  =======  =====  ========
+M2     2,214,110   61,083   2.8%   0
+M3     2,576,741   89,651   3.5%   0
+M4     1,998,494   196,187  9.8%   0
+M5     1,985,790   40,436   2.0%   0
+M6     1,343,858   138,946  10.3%  0
+M7     6,963,847   22,959   0.3%   0
+=====  ==========  =======  =====  ========
 
-The strip and both end regions route without overflow. The tightest area
-lies in the strip under tile 0, 11 um right of its lower-left corner, at 89%
-of what the detailed router can fill. Every wire between the left end and the
-rest of the top crosses under tile 0, and the child intakes are the densest
-logic of the top.
+Tile 0's lower-left corner no longer carries the top's traffic. The child
+ports and the load wires meet in the port pocket and the left end band, the
+clock trunk leaves the corner over the child SRAMs on M6 and M7, and the
+wires to the tiles' bottom pins use the band above the SRAMs. The tightest
+gcells lie over the SRAMs, where their M6 straps leave one to four of the
+eight M6 tracks of a gcell.
 
-The sizes were set from the runs below. The first five ran on the planned
-tile abstract, all on the same netlist except the first. Runs 1 and 2 ran on
-the tile abstract with the netlist of section 3.
+The arrangement of the child SRAMs was chosen from the runs below, all on
+the tile of R36 with a strip of 48.0 um.
 
-============================================  ==============  ============
-Floorplan                                     Overflow cells  Tightest area
-============================================  ==============  ============
-port band 10.8, end band 12, M2 at 0.5        8               93%
-port band 12.96, end band 12                  0 to 2          90 to 94%
-port band 12.96, end band 14                  2               93%
-port band 10.8, end band 16                   2               93%
-port band 12.96, end band 16                  0               83%
-run 1, child column at the bottom             2               94%
-run 2, child column at the top                0               89%
-============================================  ==============  ============
+===============================================  ============================================
+Child SRAMs                                      Global route
+===============================================  ============================================
+four facing left, 20.3 um in front of each       1 M6 edge over after placement, over
+                                                 ``u_c1_ram0``
+four facing left, 36.3 um in front of each       0 after the tree; 2 M6 edges over at SRAM
+                                                 edges once setup repair was priced as in
+                                                 the tile
+two pairs, pockets of 36.3 and 54.4 um           0 after the tree, with that pricing
+two pairs, pockets of 39.7 and 59.6 um (kept)    0 after the tree, with that pricing
+===============================================  ============================================
 
-In run 1 the child column stood on the port band, as it had on the planned
-tile, with its free area above it. Much of the intake and loader logic was
-then placed in the strip under tiles 0 and 1, and 325 nets crossed under
-tile 0 just right of its left edge, 28 of them load wires that turned back
-round the corner. Two gcell edges at that corner were one track over, on M4
-and M6. With the free area at the bottom (run 2), the crossing nets fell to
-282 and the load wires among them to 3.
+With four SRAMs facing one way, an intake's logic spread over two pockets
+and its wires crossed an SRAM on M6 at strap height. The pairs keep each
+intake's write and the loader's read of one child in one pocket.
 
-On the planned tile, overflow of one track in a few cells came and went with
-small changes of the netlist and the placement until both bands were widened.
-Cells are placed with one site of padding on either side for the same reason.
-On the tile abstract the margin at tile 0's lower-left corner is about one or
-two tracks. Tie cells per load, a cell-free gap at the corner, a strip of
-17 um or 20 um, and placement targets of 0.5 and 0.7 each gave between 0 and
-7 tracks of overflow, mostly at that corner and depending on the placement,
-so none of them was kept.
-
-6.1 Outline on the regrown tile
--------------------------------
-
-From run R7 the tile's core is sized for the 7% growth that repair brings,
-so the placed tile lands at 68% and its abstract grows to 86.13 um by
-256.5 um. On that abstract a 15.0 um strip overflowed by one track on M4 at
-tile 0's lower-left corner (27 wires for 26 tracks), in the same gcell as
-run R4. The least strip was raised to 17.28 um, which adds horizontal tracks
-under tile 0 for the nets that cross from the left end to the strip, and the
-global route of the placed top then ends with no overflow.
-
-The clock tree, the hold buffers at the SRAM inputs and the scan chains add
-wires across the same corner. After the tree, a global route with a quarter
-of every layer held back overflowed by one track in two or three gcells just
-left of tile 0 (x = 33.6 um, y = 13 to 18 um), with a strip of 17.28 um and
-again with 18.72 um. The strip is kept at 18.72 um, and both global routes
-now hold back a fifth of each layer and 15% of M2, with which they end
-without overflow.
-The outline that follows is listed below, from the top's check of the placed
-run. The tables of sections 2 and 3 show the derivation at the earlier tile
-size.
-
-=======================  ============================  ==========
-Item                     Value                         Target
-=======================  ============================  ==========
-outline                  792.126 x 276.480 um          --
-aspect (width:height)    2.87                          about 2.5
-strip                    18.72 um                      --
-top utilization          25.3% (4,197 + 4,213 um2      62%
-                         over 33,251 um2)
-global route overflow    0 on every layer              0
-=======================  ============================  ==========
+The kit's SRAM has no layout, so the checks draw its LEF pins as metal. Its
+lowest signal pin (``rd_out[0]``) stands on the track of the lowest supply
+stripe, 24 nm from the stripe's end. A top wire on either of the two M4
+tracks just below the SRAM merges, in the M4.S.4 rule, with both the stripe
+and the wire on that pin, and leaves the 24 nm gap as a notch. Those two
+tracks are blocked under every SRAM. The blockage counts as wide metal,
+so it ends 72 nm below the lowest pin. Without it the kit's deck found six
+M4.S.4 markers beside the lowest pins of three SRAMs, and with it none
+beyond the abstract's own around any of the six.
 
 7. Clock tree
 =============
 
 The ``clk`` pin is at the lower-left corner. A trunk of buffers runs from it
-along the middle of the strip to the middle of the tile row, with a repeater
-every 90 um. There the tree splits into the tile branch and three register
-branches. The tile branch is symmetric: one buffer at the middle of the row
-drives two, four and then eight buffers, each above the middle of its group
-of tiles, the last beside each tile's clock pin, with repeaters on the
-longer runs. The register branches run along the trunk's line to the middle
-of the left end, the strip and the right end, where the tree builder grows a
-local tree for each, and one for each clock gate. The trunk and all branch
-wires are routed on M6 and M7.
+over the child SRAMs and along the middle of the strip to the middle of the
+row, with a repeater about every 125 um. There the tree splits into the
+tile branch and one register branch for each group of units. The tile
+branch is symmetric. It rises to the band above the SRAMs and drives two,
+four and then eight groups along it, with a buffer for every 125 um of each
+split and none for a split shorter than half of that. The trunk and all
+branch wires are routed on M6 and M7.
 
-The SRAM clock pins are kept off the tree builder, which would otherwise put
-them on a macro tree of their own. Each SRAM is joined to the leaf net of
-the register nearest its clock pin. Each clock gate is moved up its local
-tree by the latency of its own tree, so that the registers behind it arrive
-with the others.
+Each register branch runs along the trunk's line to the middle of its sinks,
+where the tree builder grows a local tree. Each clock gate gets a local tree
+of its own. The groups are listed below.
+
+===========  ======================================  =====
+Branch       Units                                   Sinks
+===========  ======================================  =====
+child        intakes, loader, child SRAMs            2,765
+strip        sequencer, counters, crossing,          241
+             register file, reset
+collector    collector, result SRAMs                 1,175
+===========  ======================================  =====
+
+A unit therefore never has its registers on two trees that agree only in
+their mean arrivals, and the intakes' and the collector's port registers
+sit on the tree of their unit. Each SRAM is joined to the leaf net of the
+nearest register of its own group, and one more than 20 um away gets a
+buffer beside its pin. Each clock gate is moved up its local tree by the
+latency of its own tree.
 
 The tile's registers lie the tile's own insertion behind its clock pin
-(249.8 ps at SS and 172.4 ps at FF, from the tile's clock tree). Delay
-buffers are put in front of the earlier of the register branches and the
-tile branch until the two means lie within 12 ps, after the three register
-branches have been brought within 15 ps of each other. The figures are
-listed below for the routed run, from extraction.
+(288 ps at SS and 200 ps at FF). Delay buffers are put in front of the
+earlier of the register branches and the tile branch until the two means
+lie within 12 ps, after the three register branches have been brought
+within 15 ps of each other. The flow's own figures at the routed stage
+include the 297 port registers, the registers that take a child or parent
+port through logic alone, which the port budgets of the interface
+specification count from the mean arrival. The flat figures of both routed
+levels, from extraction, are listed below.
 
 ============================================  ===========  ===========  ==========
 Figure                                        SS           FF           Target
 ============================================  ===========  ===========  ==========
-top registers, mean                           523.2 ps     354.1 ps     --
-tile clock pins                               313 to 315   216 to 218   --
-tile registers, mean                          562.9 ps     388.5 ps     --
-insertion, pin to any register                595.7 ps     397.1 ps     650 ps
-skew over all registers                       106.6 ps     66.9 ps      120 ps
-neighbouring tile clock pins                  4.7 ps       4.4 ps       30 ps
+top registers, mean (flow)                    566.6 ps     385.9 ps     --
+port registers, mean (flow)                   552.4 ps     379.1 ps     --
+tile clock pins (flow)                        295 to 309   219 to 231   --
+insertion, pin to any register (flat)         630.4 ps     447.9 ps     650 ps
+skew over all registers (flat)                104.7 ps     81.5 ps      120 ps
+neighbouring tile clock pins (flat)           6.8 ps       5.7 ps       30 ps
 ============================================  ===========  ===========  ==========
 
-Until the tile's timing views exist the tile's insertion is the figure
-above, and neither the hops nor the top's paths into and out of the tiles
-are timed.
+The port budgets count from the register nearest the mean arrival, which
+the constraints pick as they are read. The route and ECO stages read them
+again once they have parasitics, since without wires that register is
+another one.
 
 8. Scan chains
 ==============
@@ -343,19 +309,21 @@ Chain  Clock  Flops                             Length
 A placed DEF of the top is checked against the rules below. The check fails
 on any breach.
 
-==============================================  ==========================
+==============================================  =================================
 Rule                                            Limit
-==============================================  ==========================
+==============================================  =================================
 tiles                                           8, in one row
 channel between neighbouring tiles              above 0 and at most 10 um
 top standard cells overlapping a channel        0
 SRAM orientation                                R0, R180, MX or MY
-child SRAMs                                     left of tile 0, pins right
-result SRAMs                                    right of tile 7, pins left
+SRAMs                                           in the strip, below the tile row
+child SRAMs                                     under tiles 0 and 1
+result SRAMs                                    under tile 7
+free width in front of each SRAM's pins         10 um, no macro in it
+cells on each SRAM's signal nets                median not behind the SRAM
 child ports                                     left edge, below the row
-parent ports                                    right edge, beside the
-                                                result column
+parent ports                                    right edge, below the row
 control, interrupt and test ports               bottom edge, middle third
 clk and rst_n                                   within 5 um of the corner
 signal ports and wires                          M7 and below
-==============================================  ==========================
+==============================================  =================================

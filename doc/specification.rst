@@ -511,22 +511,38 @@ so the insertion delay of up to 650 ps is not charged to them.
 ----------------
 
 The eight tiles stand in one row, and the strip along the bottom edge holds
-the top's logic. The SRAMs stand upright in the end regions beside the tile
-row, the four child SRAMs in one column at the left edge and the two result
-SRAMs in one column at the right edge. An SRAM is placed in orientation R0,
-R180, MX or MY only, and is not turned by 90 degrees. Its signal pins lie
-along one long edge on M4 and face the tile row (MY on the left, R0 on the
-right). From the bottom, the left column holds ``u_c0_ram0``, ``u_c0_ram1``,
-``u_c1_ram0`` and ``u_c1_ram1``, and the right column ``u_res_ram0`` and
-``u_res_ram1``.
+the top's logic and the six SRAMs. An SRAM stands upright in the strip,
+below the tile row, in orientation R0, R180, MX or MY only, and is never
+turned by 90 degrees. Its signal pins lie along one long edge on M4 and face
+the logic that uses them. The SRAMs are placed as listed below, from left
+to right.
 
-A 12 um band between each SRAM column and its end tile holds the SRAMs'
-interface registers and one write bus and one read bus for each pair. The left
-band also carries the load wires up to tile 0's lowest pins and the tie cells
-of tile 0's left inputs, and the right band the unload wires down from tile 7
-and the tie cells of its right inputs. No tie cell or buffer stands in a
-channel between tiles. The child ports enter on the left edge and the parent
-port leaves on the right edge, both in a port band below the SRAM columns.
+=============  ===========  ===========  ==========================================
+Instance       Under        Orientation  Pins face
+=============  ===========  ===========  ==========================================
+u_c0_ram0      tile 0       MY           right, into the pocket of child 0
+u_c0_ram1      tile 1       R0           left, into the pocket of child 0
+u_c1_ram0      tile 1       MY           right, into the pocket of child 1
+u_c1_ram1      tile 1       R0           left, into the pocket of child 1
+u_res_ram0     tile 7       R0           left, towards the collector
+u_res_ram1     tile 7       R0           left, into its own pocket
+=============  ===========  ===========  ==========================================
+
+The child SRAMs follow the data flow from the left edge. A pocket of free
+rows between the left end band and the first SRAM holds the child port
+registers and the loader's output registers, below tile 0's load pins. Each
+pair of child SRAMs faces a pocket between its two SRAMs, where its intake
+writes and the loader reads, and the two pairs stand back to back. The
+result SRAMs stand under tile 7 beside the parent port, with a pocket in
+front of each. The child ports enter on the left edge and the parent port
+leaves on the right edge, both below the tile row.
+
+An end band of 16 um on each side carries the load wires up to tile 0's
+lowest left pins and the unload wires down from tile 7's lowest right pins,
+and holds the tie cells of tile 0's left inputs and of tile 7's right
+inputs. The band between the SRAMs and the tile row carries the clock,
+reset and test wires to the tiles' bottom pins. No tie cell or buffer
+stands in a channel between tiles.
 
 On each tile edge the load and unload pins sit lowest, nearest the strip,
 because tile 0 and tile 7 connect them to the strip. The reflector and return
@@ -540,60 +556,75 @@ generator lie between them in the order of the data flow.
 
 RTL freeze is declared with the revision that adds this section. A later
 RTL change needs a reason from a report, a review or a failing test, which
-its commit gives. The outline below follows from the cell areas of the
-routed levels at the utilizations of the requirements, 68% in the tiles and
-62% in the top, and it is fixed with the freeze. The tile figure is the cell
-area of run R20 after routing and the ECO stage, taps included and fill left
-out. The top figure is the cell area of run R25 on the same terms, and the
-SRAMs count in the top's utilization. The floorplan scripts round each
-figure up to the placement grid, as the table does.
+its commit gives.
 
-==============================  ============================================  ==============
-Item                            Derivation                                    Result
-==============================  ============================================  ==============
-tile cell area                  run R20, after routing and ECO                15,734 um²
-tile core at 68%                15,734 / 0.68                                 23,138 um²
-tile core at 1:3                1,627 sites by 976 rows                       87.858 x 263.520 um
-tile outline                    core and a 0.54 um margin each side           88.938 x 264.600 um
-channels                        7 of 5.184 um, each under a hard blockage     36.288 um
-tile row                        8 x 88.938 + 36.288                           747.792 um
-end margin, each side           1.08 edge + 16.72 SRAM + 16.0 band            33.800 um
-block width                     33.800 + 747.792 + 33.800                     815.400 um
-strip                           least strip that routes under tile 0          18.720 um
-block height                    18.720 + 264.600 + 1.08 edge, on rows         284.580 um
-block                           815.400 x 284.580 um                          2.87 : 1
-top area                        block less tiles and channels                 34,181 um²
-top utilization                 (4,682 cells + 4,213 SRAMs) / 34,181          26.0%
-==============================  ============================================  ==============
+The outline fixed at the freeze stood the upright SRAMs in two columns at the
+ends of the tile row, where they took the row's full height, so the block
+came to 2.87:1 against about 2.5:1. The SRAMs were therefore moved into the
+strip under the row, and the outline was derived again (design review, DR-21
+and DR-22).
 
-The tile's 476 link pins on each edge take 26 um of its 265 um height. The
-band of 16.0 um between each SRAM column and its end tile holds the SRAMs'
-interface registers, their hold buffers and one write bus and one read bus
-for each pair. The child column (four SRAMs of 42.0 um over a port band of
-12.96 um) stands 182.4 um tall, inside the tile row's height, so the strip is
-set by routing alone. Every wire between the left end and the rest of the
-top crosses under tile 0's lower-left corner, which sets the least strip.
-A strip taller by a whole number of M4 tracks but not of M6 tracks puts the
-tile pins off the M6 grid, so the strip moves in steps of 0.192 um.
+The block must be 2.35 to 2.65 times as wide as it is tall, and its area
+must not exceed 266,000 um². The outline follows from the tile's size, which
+the floorplan script reads from the tile's abstract. The derivation is given
+below for the routed tile of run R36 and for a tile that holds R36's cells
+at 68% (16,891 / 0.68 = 24,840 um² of core at about 1:3, with a 0.54 um
+margin on each side). Lengths are in um, and each figure is rounded up to
+the grid that the table names.
 
-Two targets of the requirements are not met by this outline, and both stand
-in the pending list. The top's 62% would need a top area of 14,347 um², less
-than the two end regions alone (17,887 um² beside the tile row), because the
-upright SRAMs and their bands take the full height of the row. The aspect is
-2.87:1 against about 2.5:1 for the same reason: a strip of 60.5 um would give
-2.50:1 and 13% utilization.
+==================  ==============================================  =================  =================
+Item                Derivation                                      Tile of R36        Tile at 68%
+==================  ==============================================  =================  =================
+tile                tile abstract                                   113.400 x 338.040  92.100 x 274.300
+tile pitch          tile width + 5.0, on 0.432                      118.800            97.200
+channel             tile pitch - tile width                         5.400              5.100
+tile 0 at           1.08 margin + 16.0 end band, on 0.432           17.280             17.280
+tile row            7 x tile pitch + tile width                     945.000            772.500
+block width         tile 0 at + tile row + 16.0 + 1.08, on 0.054    979.398            806.868
+SRAMs from          1.08 margin, on 0.048                           1.104              1.104
+strip               1.104 + 42.0 + 1.08, at least 48.0, on 0.192    48.000             48.000
+block height        strip + tile height + 1.08, on 0.27             387.180            323.460
+aspect                                                              2.53               2.49
+block area                                                          379,203 um²        260,990 um²
+top area            block less tiles and channels                   59,756 um²         49,093 um²
+==================  ==============================================  =================  =================
 
-The layouts of this pass are larger than the outline. The tile routes
+The strip takes its height from the SRAMs and a band above them for the
+wires to the tiles' bottom pins. A strip of 48.0 um routes the top on the
+tile of R36 with its clock tree and hold buffers without overflow, so it is
+not grown (floorplan document, section 6). It moves in steps of 0.192 um,
+which keeps the tile's pins on both the M4 and the M6 tracks. Both outlines
+meet the aspect. Only the tile at 68% meets the area, and the block of R36's
+tile exceeds it by 43%.
+
+The top's utilization cannot reach the 62% of the requirements with upright
+SRAMs. The routed top holds 4,581 um² of standard cells, taps included,
+and 4,213 um² of SRAMs, so 62% would need a top area of at most about
+14,200 um². The least top areas that a tile row of 772.5 um allows are
+listed below.
+
+=========================  ===================================================  =============  ===========
+SRAMs                      Derivation                                           Least area     Utilization
+=========================  ===================================================  =============  ===========
+under the row, upright     strip of 1.08 + 42.0 + 1.08 under 772.5 + 2 x 1.08   34,209 um²     at most 26%
+beside the row, upright    two end regions of 1.08 + 16.72 + 16.0 over          18,689 um²     at most 47%
+                           274.3 + 2 x 1.08, with no strip
+=========================  ===================================================  =============  ===========
+
+The strip under the row alone covers over 30,000 um², more than three times
+the top's cells and SRAMs. Two end regions beside the row exceed the area
+that 62% allows before any strip is added. The outline therefore meets the
+aspect and leaves the top's utilization open.
+
+The layouts of this pass are larger than the outline at 68%. The tile routes
 without a violation only at about 43% utilization (113.400 x 338.040 um in
-run R33, 112.428 x 335.340 um in R20), because the column store's and the
-reflector buffers' selects crowd their bands, and the top follows it
-(1012.932 x 358.020 um in run R34). A tile at 44% already left 17,165 router
-violations (run R15).
+run R33 and R36, 112.428 x 335.340 um in R20), because the column store's
+and the reflector buffers' selects crowd their bands, and the top follows
+it. A tile at 44% already left 17,165 router violations (run R15).
 
 The return buffer's seventh slot came after the freeze (7fc0d96, for the
 turnaround of tile 7) and adds 638 flops and about 1.6% of synthesized cell
-area to each tile. The outline above is kept, so the tile of the outline
-would hold its cells at about 69% rather than 68%.
+area to each tile. R36's cell area includes it.
 
 11. Power, layers and Vt
 ========================

@@ -50,7 +50,7 @@ $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/pdn.tcl $(TOP_SETUP))
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.sum FORCE
-	@$(call content_stamp,$@,$< flow/top/place.tcl $(TOP_SETUP))
+	@$(call content_stamp,$@,$< flow/top/place.tcl tools/pnr_hooks.tcl $(TOP_SETUP))
 
 $(TOP_BUILD)/groute.sum: $(TOP_BUILD)/place.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/groute.tcl $(TOP_SETUP))
@@ -62,7 +62,7 @@ $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum $(TOP_BUILD)/tile_views.sum FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/cts.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
-	@$(call content_stamp,$@,$< flow/top/route.tcl $(TOP_TIMING))
+	@$(call content_stamp,$@,$< flow/top/route.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/eco.tcl tools/pnr_hooks.tcl $(TOP_TIMING))

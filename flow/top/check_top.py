@@ -12,6 +12,8 @@ UPRIGHT = {"N", "S", "FN", "FS"}
 LEFT_EDGE_TO = {"N": "left", "FS": "left", "S": "right", "FN": "right"}
 MAX_CHANNEL = 10.0
 CORNER_REACH = 5.0
+# free width in front of an SRAM's pin edge
+MIN_FRONT = 10.0
 
 LEFT_PORTS = re.compile(r"^child[01]_")
 RIGHT_PORTS = re.compile(r"^parent_")
@@ -87,7 +89,7 @@ def def_statements(path):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "wires": [], "rows": [], "dbu": 1000.0}
+    design = {"components": [], "pins": [], "wires": [], "rows": [], "nets": {}, "dbu": 1000.0}
     section = None
     pin = None
     for statement in def_statements(path):
@@ -132,6 +134,9 @@ def read_def(path):
         elif section == "NETS" and words[0] == "-":
             for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", statement):
                 design["wires"].append((words[1], match.group(1)))
+            head = statement.split("+")[0]
+            design["nets"][words[1]] = [(name.replace("\\", ""), pin)
+                                        for name, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return design
 
 
@@ -211,6 +216,15 @@ def check_tile_pins(tiles, masters, failures):
         failures.append(f"{crooked} of {hops} hops between neighbouring tiles are not straight")
     print(f"tile pins    {bits} link bits on {len(tiles)} tiles, {off_height} off height, {off_edge} off their edge")
     print(f"hops         {hops} between neighbouring tiles, {crooked} not straight")
+
+
+def signal_partners(nets, instance):
+    """Other instances on the nets of an instance's pins, its clock left out."""
+    partners = set()
+    for terms in nets.values():
+        if any(name == instance and pin != "clk" for name, pin in terms):
+            partners.update(name for name, _ in terms if name != instance)
+    return partners
 
 
 def slvt_share(components):
@@ -307,35 +321,59 @@ def main():
     if in_channels:
         failures.append(f"{len(in_channels)} top cells in channels, first {in_channels[0]}")
 
-    # SRAMs: upright, at their end of the row, pins facing the tiles
+    # SRAMs: upright in the strip, under their tiles, pins facing their logic
     rams = [c for c in design["components"] if c["master"].startswith("fakeram")]
     if len(rams) != 6:
         failures.append(f"expected 6 SRAMs, found {len(rams)}")
-    row_left = min((box(t)[0] for t in tiles), default=0.0)
-    row_right = max((box(t)[2] for t in tiles), default=0.0)
+    tile_boxes = [box(t) for t in tiles]
+    row_bottom = min((b[1] for b in tile_boxes), default=design["die"][3])
+    macros = [box(c) for c in design["components"] if masters[c["master"]]["class"] == "BLOCK"]
+    centres = {c["name"]: (box(c)[0] + box(c)[2]) / 2 for c in design["components"]}
+    macro_names = {c["name"] for c in design["components"] if masters[c["master"]]["class"] == "BLOCK"}
     for ram in rams:
         x0, y0, x1, y1 = box(ram)
         if ram["orient"] not in UPRIGHT:
             failures.append(f"SRAM {ram['name']} is turned ({ram['orient']})")
             continue
+        if y1 > row_bottom or y0 < design["die"][1]:
+            failures.append(f"SRAM {ram['name']} not in the strip below the tile row")
+        if re.search(r"c[01]_ram", ram["name"]):
+            under = tile_boxes[:2]
+        elif re.search(r"res_ram", ram["name"]):
+            under = tile_boxes[-1:]
+        else:
+            failures.append(f"SRAM {ram['name']} has no known role")
+            continue
+        if len(tile_boxes) == 8 and not (under[0][0] - PIN_TOLERANCE <= x0 and x1 <= under[-1][2] + PIN_TOLERANCE):
+            failures.append(f"SRAM {ram['name']} not under tile{'s 0 and 1' if len(under) == 2 else ' 7'}")
+
         pin_x = masters[ram["master"]]["pin_x"]
         width = masters[ram["master"]]["size"][0]
         pins_left = bool(pin_x) and max(pin_x) < width / 2
         facing = LEFT_EDGE_TO[ram["orient"]] if pins_left else \
             {"left": "right", "right": "left"}[LEFT_EDGE_TO[ram["orient"]]]
-        if re.search(r"c[01]_ram", ram["name"]):
-            if x1 > row_left or facing != "right":
-                failures.append(f"child SRAM {ram['name']} not left of tile 0 facing it")
-        elif re.search(r"res_ram", ram["name"]):
-            if x0 < row_right or facing != "left":
-                failures.append(f"result SRAM {ram['name']} not right of tile 7 facing it")
-        else:
-            failures.append(f"SRAM {ram['name']} has no known role")
+        edge_x = x0 if facing == "left" else x1
+        front = (edge_x - MIN_FRONT, y0, edge_x, y1) if facing == "left" else (edge_x, y0, edge_x + MIN_FRONT, y1)
+        if any(mx0 < front[2] and mx1 > front[0] and my0 < front[3] and my1 > front[1]
+               for mx0, my0, mx1, my1 in macros if (mx0, my0, mx1, my1) != (x0, y0, x1, y1)):
+            failures.append(f"SRAM {ram['name']} has a macro within {MIN_FRONT:.0f} um of its pins")
+
+        # The cells on the SRAM's signal nets show where its logic lies. Their
+        # median may fall level with the SRAM, but never behind it.
+        partners = sorted(centres[name] for name in signal_partners(design["nets"], ram["name"])
+                          if name in centres and name not in macro_names)
+        if not partners:
+            failures.append(f"SRAM {ram['name']} has no cells on its pins")
+            continue
+        logic_x = partners[len(partners) // 2]
+        beside = logic_x < x1 if facing == "left" else logic_x > x0
+        print(f"SRAM         {ram['name']} {ram['orient']}, pins {facing} at x = {edge_x:.1f} um, "
+              f"its logic at x = {logic_x:.1f} um")
+        if not beside:
+            failures.append(f"SRAM {ram['name']} faces {facing}, away from its logic at x = {logic_x:.1f} um")
 
     # ports
     die_x0, die_y0, die_x1, die_y1 = design["die"]
-    row_bottom = min((box(t)[1] for t in tiles), default=die_y1)
-    result_top = max((box(r)[3] for r in rams if "res_ram" in r["name"]), default=die_y1)
     middle = (die_x0 + die_x1) / 2
     third = (die_x1 - die_x0) / 3
 
@@ -354,8 +392,8 @@ def main():
         side = edge(pin)
         if LEFT_PORTS.match(name) and (side != "left" or pin["y"] > row_bottom):
             failures.append(f"port {name} not on the left edge below the tile row")
-        elif RIGHT_PORTS.match(name) and (side != "right" or pin["y"] > result_top):
-            failures.append(f"port {name} not on the right edge beside the result SRAMs")
+        elif RIGHT_PORTS.match(name) and (side != "right" or pin["y"] > row_bottom):
+            failures.append(f"port {name} not on the right edge below the tile row")
         elif BOTTOM_PORTS.match(name) and (side != "bottom" or abs(pin["x"] - middle) > third / 2):
             failures.append(f"port {name} not in the middle of the bottom edge")
         elif CORNER_PORTS.match(name) and (pin["x"] - die_x0 > CORNER_REACH

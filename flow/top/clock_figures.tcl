@@ -21,6 +21,56 @@ proc spread {values} {
         mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+# Registers that take a clk port through logic alone, or drive one. The port
+# budgets count from the mean arrival, so these must sit near it.
+proc port_register_pins {} {
+    global port_register_pins
+    if {[info exists port_register_pins]} { return $port_register_pins }
+    set block [ord::get_db_block]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(child[01]|parent)_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend ports $bterm
+        }
+    }
+    set found [dict create]
+    foreach forward {1 0} {
+        set nets {}
+        foreach bterm $ports {
+            if {[$bterm getIoType] eq ($forward ? "INPUT" : "OUTPUT")} { lappend nets [$bterm getNet] }
+        }
+        set seen [dict create]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                if {[string match ICG* [$master getName]]} continue
+                foreach next [$inst getITerms] {
+                    if {[$next getNet] eq "NULL" || [[$next getMTerm] getName] eq "CLK"} continue
+                    if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} { lappend nets [$next getNet] }
+                }
+            }
+        }
+    }
+    set port_register_pins [get_pins [lmap name [dict keys $found] {
+        format %s/CLK [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+    }]]
+    return $port_register_pins
+}
+
 # The top's clk registers, and the tiles' registers taken as their clock pin
 # plus the tile's own insertion
 proc top_clock_figures {corner tile_insertion} {
@@ -41,6 +91,11 @@ proc top_clock_figures {corner tile_insertion} {
         set arrival [clock_arrival $pin $corner]
         if {$arrival ne ""} { lappend rams $arrival }
     }
+    set ports {}
+    foreach pin [port_register_pins] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} { lappend ports $arrival }
+    }
     if {![llength $registers] || [llength $tiles] != 8} { error "clock: arrivals missing at $corner" }
 
     set figures [dict create]
@@ -49,6 +104,9 @@ proc top_clock_figures {corner tile_insertion} {
     dict for {key value} [spread $tile_registers] { dict set figures tile_$key $value }
     if {[llength $rams]} {
         dict for {key value} [spread $rams] { dict set figures ram_$key $value }
+    }
+    if {[llength $ports]} {
+        dict for {key value} [spread $ports] { dict set figures port_$key $value }
     }
     set neighbour 0.0
     set tiles [lsort -index 0 $tiles]
@@ -72,7 +130,7 @@ proc report_top_clock {file corners tile_insertion} {
     puts $out [format "%-8s %-16s %7s %9s %9s %9s" corner sinks pins min_ps mean_ps max_ps]
     foreach corner $corners {
         set figures [top_clock_figures $corner $tile_insertion]
-        foreach kind {register tile ram} {
+        foreach kind {register tile ram port} {
             if {![dict exists $figures ${kind}_count]} continue
             puts $out [format "%-8s %-16s %7d %9.1f %9.1f %9.1f" $corner ${kind}s \
                 [dict get $figures ${kind}_count] [dict get $figures ${kind}_min] \

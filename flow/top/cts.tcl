@@ -12,6 +12,7 @@ source $flow_dir/../tools/pnr_hooks.tcl
 load_stage place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_prices $repair_area_per_period
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -68,11 +69,18 @@ proc clock_branch {iterms from_x from_y x y name {from_start 0}} {
 # -----------------------------------------------------------------------------
 # The SRAMs and tiles come off clk: the SRAMs join the register trees
 # afterwards, and the tiles get a symmetric branch of their own. The other
-# sinks fall into the left end, the strip and the right end.
+# sinks hang on one tree for each group of units below, so that no unit's
+# registers are split between two trees that agree only in their means.
+proc sink_region {name} {
+    if {[regexp {^u_(intake|loader|c[01]_ram)} $name]} { return child }
+    if {[regexp {^u_(collector|res_ram)} $name]} { return collector }
+    return strip
+}
+
 set clock_net [$block findNet clk]
 set tile_pins {}
 set ram_pins  {}
-set regions   [dict create left {} strip {} right {}]
+set regions   [dict create child {} strip {} collector {}]
 set tile_x    {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -90,17 +98,12 @@ if {[llength $tile_pins] != 8 || [llength $ram_pins] != 6} {
     error "clock: expected 8 tile and 6 SRAM clock pins, found [llength $tile_pins] and [llength $ram_pins]"
 }
 set tile_x   [lsort -real -index 0 $tile_x]
-set tile_w   [expr {[[[[lindex $tile_pins 0] getInst] getMaster] getWidth] / double($dbu)}]
-set row_left [expr {[lindex $tile_x 0 0] - $tile_w / 2}]
-set row_end  [expr {[lindex $tile_x end 0] + $tile_w / 2}]
 set middle_x [expr {([lindex $tile_x 0 0] + [lindex $tile_x end 0]) / 2.0}]
 set strip_y  [expr {[[[lindex $tile_pins 0] getBBox] yMin] / double($dbu)}]
 set trunk_y  [expr {$strip_y / 2.0}]
 
 foreach iterm [$clock_net getITerms] {
-    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
-    set region [expr {$x < $row_left ? "left" : $x > $row_end ? "right" : "strip"}]
-    dict lappend regions $region $iterm
+    dict lappend regions [sink_region [[$iterm getInst] getName]] $iterm
 }
 
 # -----------------------------------------------------------------------------
@@ -143,14 +146,16 @@ while {[llength $groups]} {
 # Register trees
 # -----------------------------------------------------------------------------
 # Each region's branch runs along the trunk's line to the middle of its
-# sinks, clear of the crossing under tile 0's corner, and the tree builder
-# grows a local tree from there.
+# sinks, and the tree builder grows a local tree from there.
 set region_nets {}
 dict for {region iterms} $regions {
     if {![llength $iterms]} continue
     set xs [lmap iterm $iterms {expr {[[$iterm getBBox] xCenter] / double($dbu)}}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    lappend region_nets [clock_branch $iterms $middle_x $trunk_y $x $trunk_y clk_$region]
+    # A branch of less than half a step would get no buffer and leave its
+    # sinks on the trunk's own net, so it starts with one.
+    set short [expr {abs($x - $middle_x) < $trunk_step / 2}]
+    lappend region_nets [clock_branch $iterms $middle_x $trunk_y $x $trunk_y clk_$region $short]
     puts [format "clock: %-5s %5d sinks from x = %.1f um" $region [llength $iterms] $x]
 }
 
@@ -213,20 +218,38 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM takes the leaf net of the register nearest its clock pin that
-# hangs on a clock buffer, never on a clock gate.
+# Each SRAM takes the leaf net of the register nearest its clock pin on its
+# own unit's tree that hangs on a clock buffer, never on a clock gate. A leaf
+# buffer can stand below a gate, so the whole chain up to the port is read:
+# in run R42 u_res_ram0 took a leaf of the collector's queue gate, and the
+# top's equivalence proof failed on its clock.
+proc ungated_net {net} {
+    for {set level 0} {$level < 64} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 1 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 foreach iterm $ram_pins {
     set box [$iterm getBBox]
+    set owner [sink_region [[$iterm getInst] getName]]
     set best ""
     set best_distance 1e30
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[sink_region [$inst getName]] ne $owner} continue
         set net [[$inst findITerm CLK] getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         lassign [$inst getLocation] fx fy
         set distance [expr {abs($fx - [$box xCenter]) + abs($fy - [$box yCenter])}]
-        if {$distance < $best_distance && [scan_clock_port $inst] eq "clk"} {
+        if {$distance < $best_distance && [scan_clock_port $inst] eq "clk" && [ungated_net $net]} {
             set best_distance $distance
             set best $net
         }
@@ -261,20 +284,18 @@ set register_roots {}
 foreach pin [pin_names [[$block findNet $trunk_net] getITerms]] {
     if {[string match clk_tile* $pin]} {
         lappend tile_roots $pin
-    } elseif {[regexp {^clk_(left|strip|right)} $pin]} {
+    } elseif {[regexp {^clk_(child|strip|collector)} $pin]} {
         lappend register_roots $pin
     }
 }
 
 # The three register branches first meet the latest of them, so that the
-# port registers at both ends sit near the mean arrival that the port
-# budgets count from.
+# port registers sit near the mean arrival that the port budgets count
+# from.
 set region_of [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [scan_clock_port $inst] ne "clk"} continue
-    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-    dict lappend region_of [expr {$x < $row_left ? "left" : $x > $row_end ? "right" : "strip"}] \
-        [lindex [pin_names [list [$inst findITerm CLK]]] 0]
+    dict lappend region_of [sink_region [$inst getName]] [lindex [pin_names [list [$inst findITerm CLK]]] 0]
 }
 proc region_means {region_of} {
     set means [dict create]
@@ -291,7 +312,7 @@ for {set step 0} {$step < 12} {incr step} {
     puts "clock: region means [dict map {region mean} $means {format %.1f $mean}]"
     set moved 0
     foreach pin $register_roots {
-        regexp {^clk_(left|strip|right)} $pin -> region
+        regexp {^clk_(child|strip|collector)} $pin -> region
         if {$latest - [dict get $means $region] < 15.0} continue
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] \
             -buffer_name clk_${region}_delay -net_name clk_${region}_delay]

@@ -32,6 +32,8 @@ set_dont_touch [get_nets $hop_nets]
 # The hold repair at global route leaves a few picoseconds at FF once the
 # wires are extracted (-5.6 ps from parent_ready into the collector in run
 # R24). They are mended here with routing patches, with the tile's aim.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_port_budgets
 remove_fillers
 repair_routed_hold 2 $platform/rcx_patterns.rules
 filler_placement $fill_cells

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : top outline, tile row, SRAM columns and ports
+# floorplan.tcl : top outline, tile row, SRAMs and ports
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,17 +13,23 @@ link_design cardoon_qrd
 # -----------------------------------------------------------------------------
 set grid_x      0.432   ;# site, M3 and M5 pitches
 set grid_y      0.048   ;# M4 pitch, so the SRAM and tile edge pins land on tracks
+set strip_grid  0.192   ;# whole M4 and M6 tracks
 set core_margin 1.08    ;# keeps the straps clear of the ports
 set channel     5.0     ;# least channel between tiles
-set end_gap     16.0    ;# SRAM column to the end tile, with room for hold buffers
-set port_band   12.96   ;# child and parent ports, below the result column
-set strip_min   18.72   ;# least strip, for the wires that cross under tile 0
-set sram_gap    0.48    ;# between stacked SRAMs
+set end_gap     16.0    ;# load and unload wires, tie cells of the end tiles
+set strip_min   48.0    ;# SRAMs and the band above them
+set pockets     {2 3 3} ;# shares of the free width under tiles 0 and 1
+set back_gap    5.4     ;# between two SRAMs back to back, no rows
+set edge_clear  0.096   ;# two M4 tracks free below each SRAM
 set row_halo_x  2.7     ;# over half a channel, so no row is left in one
 set row_halo_y  1.08
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
 set block [ord::get_db_block]
@@ -60,16 +66,14 @@ set ram_h [expr {[$ram_master getHeight] / double($dbu)}]
 # Outline
 # -----------------------------------------------------------------------------
 set tile_pitch [snap_up [expr {$tile_w + $channel}] $grid_x]
-set ram_pitch  [snap_up [expr {$ram_h + $sram_gap}] $grid_y]
-set row_x      [snap_up [expr {$core_margin + $ram_w + $end_gap}] $grid_x]
+set row_x      [snap_up [expr {$core_margin + $end_gap}] $grid_x]
 set row_right  [expr {$row_x + 7 * $tile_pitch + $tile_w}]
-set die_w      [snap_up [expr {$row_right + $end_gap + $ram_w + $core_margin}] 0.054]
+set die_w      [snap_up [expr {$row_right + $end_gap + $core_margin}] 0.054]
 
-set ram_y      [snap_up [expr {$core_margin + $port_band}] $grid_y]
-set column_h   [expr {3 * $ram_pitch + $ram_h}]
-set column_top [expr {$ram_y + $column_h}]
-set strip      [snap_up [expr {max($strip_min, $column_top - $tile_h)}] $grid_y]
-set die_h      [snap_up [expr {max($strip + $tile_h, $column_top) + $core_margin}] 0.27]
+set ram_y      [snap_up $core_margin $grid_y]
+set ram_top    [expr {$ram_y + $ram_h}]
+set strip      [snap_up [expr {max($strip_min, $ram_top + $row_halo_y)}] $strip_grid]
+set die_h      [snap_up [expr {$strip + $tile_h + $core_margin}] 0.27]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_w $die_h] \
@@ -94,25 +98,61 @@ for {set t 0} {$t < 7} {incr t} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM columns
+# SRAMs in the strip
 # -----------------------------------------------------------------------------
-# Child SRAMs stand at the left edge with their pins turned towards tile 0,
-# flush with the top of the tile row. Below them the intakes and the loader
-# then sit beside the child ports and tile 0's load pins, instead of spilling
-# into the strip and routing back round the corner under tile 0.
-set y [expr {max($ram_y, floor(($strip + $tile_h - $column_h) / $grid_y + 1e-6) * $grid_y)}]
-foreach name {c0_ram0 c0_ram1 c1_ram0 c1_ram1} {
-  place_macro -macro_name [[dict get $rams $name] getName] \
-    -location [list $core_margin $y] -orientation MY -exact
-  set y [expr {$y + $ram_pitch}]
+# The SRAM's pins lie along its left edge in R0 and its right edge in MY.
+# Each child pair faces a pocket of its own, where its intake writes and
+# the loader reads, and the pocket left of the first pair holds the port
+# registers and the loader's outputs below tile 0's load pins. The three
+# pockets share the width under tiles 0 and 1 that the SRAMs leave.
+set back [snap_up $back_gap $grid_x]
+set free [expr {$tile_pitch + $tile_w - 4 * $ram_w - $back}]
+lassign [lmap share $pockets {snap_down [expr {$free * $share / double([tcl::mathop::+ {*}$pockets])}] $grid_x}] \
+  front pocket(c0) pocket(c1)
+set x [expr {$row_x + $front}]
+foreach {owner left right} {c0 c0_ram0 c0_ram1 c1 c1_ram0 c1_ram1} {
+  place_macro -macro_name [[dict get $rams $left] getName] \
+    -location [list $x $ram_y] -orientation MY -exact
+  set x [snap_up [expr {$x + $ram_w + $pocket($owner)}] $grid_x]
+  place_macro -macro_name [[dict get $rams $right] getName] \
+    -location [list $x $ram_y] -orientation R0 -exact
+  set x [snap_up [expr {$x + $ram_w + $back}] $grid_x]
 }
 
-# Result SRAMs stand at the right edge with their pins facing tile 7.
-set y $ram_y
-foreach name {res_ram0 res_ram1} {
+# The result SRAMs face left, towards the collector, and share the width
+# under tile 7 as their pockets. The end band beside them stays free for the
+# unload wires and the parent port.
+set result_pocket [snap_down [expr {($tile_w - 2 * $ram_w) / 2}] $grid_x]
+set x [snap_down [expr {$row_right - $ram_w}] $grid_x]
+foreach name {res_ram1 res_ram0} {
   place_macro -macro_name [[dict get $rams $name] getName] \
-    -location [list [expr {$die_w - $core_margin - $ram_w}] $y] -orientation R0 -exact
-  set y [expr {$y + $ram_pitch}]
+    -location [list $x $ram_y] -orientation R0 -exact
+  set x [snap_down [expr {$x - $result_pocket - $ram_w}] $grid_x]
+}
+
+# A turned SRAM would put its pins on a short edge, across the strip.
+dict for {name inst} $rams {
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    error "floorplan: SRAM [$inst getName] placed [$inst getOrient], not upright"
+  }
+}
+set child_right [expr {[[[dict get $rams c1_ram1] getBBox] xMax] / double($dbu)}]
+set result_left [expr {[[[dict get $rams res_ram0] getBBox] xMin] / double($dbu)}]
+if {$child_right > $row_x + $tile_pitch + $tile_w + 1e-3 || $result_left < $row_x + 7 * $tile_pitch - 1e-3} {
+  error "floorplan: SRAMs reach beyond tiles 0 and 1 or tile 7"
+}
+
+# The kit's SRAM has no layout, so the checks draw its abstract pins as
+# metal. There an M4 wire along the SRAM's lower edge merges the lowest
+# supply stripe with the pin on that stripe's track and leaves a 24 nm notch
+# (M4.S.4). The two M4 tracks below each SRAM are therefore blocked. The
+# blockage, which the router takes for wide metal, ends 72 nm below the
+# lowest pin and leaves that pin's own wire its spacing.
+set m4 [[ord::get_db_tech] findLayer M4]
+dict for {name inst} $rams {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m4 [$box xMin] [expr {[$box yMin] - round($edge_clear * $dbu)}] \
+    [$box xMax] [expr {[$box yMin] - round(0.024 * $dbu)}]
 }
 
 # -----------------------------------------------------------------------------
@@ -127,7 +167,7 @@ tapcell -distance 25 \
 # -----------------------------------------------------------------------------
 # Ports
 # -----------------------------------------------------------------------------
-set port_top [expr {$ram_y - 0.5}]
+set port_top [expr {$ram_top - 0.5}]
 set middle   [expr {$die_w / 2}]
 
 place_pin -pin_name clk   -layer M5 -location {1.164 0} -force_to_die_boundary

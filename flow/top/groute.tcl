@@ -12,7 +12,7 @@ file delete -force $build/reports/groute_congestion.rpt
 # Layers
 # -----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# As in the route after the clock tree, for the crossing under tile 0.
+# As in the route after the clock tree
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # -----------------------------------------------------------------------------

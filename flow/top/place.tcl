@@ -5,10 +5,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/vt_share.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 load_stage pdn
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_prices $repair_area_per_period
 
 # -----------------------------------------------------------------------------
 # Port buffers

@@ -38,8 +38,8 @@ def pin(name, direction, layer, rect):
 def main():
     parser = argparse.ArgumentParser(description="Write the tile abstract at its planned size.")
     parser.add_argument("output")
-    parser.add_argument("--width", type=float, default=56.0)
-    parser.add_argument("--height", type=float, default=168.0)
+    parser.add_argument("--width", type=float, default=92.1)
+    parser.add_argument("--height", type=float, default=274.3)
     args = parser.parse_args()
     width, height = args.width, args.height
 

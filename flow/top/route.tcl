@@ -5,16 +5,17 @@
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/top/clock_figures.tcl
+source $flow_dir/../tools/pnr_hooks.tcl
 
 set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_prices $repair_area_per_period
 # 15% of each layer is held back. The top uses at most an eighth of any
-# layer, but every wire between the left end and the rest of the top crosses
-# under tile 0's lower-left corner, where a fifth held back left one M4 or M6
-# track too few after the clock tree (runs R21 to R23).
+# layer, but over the SRAMs their M6 straps leave a gcell one to four
+# tracks, and wires that cross an SRAM run there.
 set_global_routing_layer_adjustment M2-M7 0.15
 set_thread_count $route_threads
 
@@ -38,6 +39,7 @@ file delete $congestion_file
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage groute
 report_corner_slack $report_dir/groute_slack.rpt $top_corners
 
@@ -87,6 +89,7 @@ write_def $build/route.def
 # Reports
 # -----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_port_budgets
 report_corner_slack $report_dir/route_slack.rpt $top_corners
 report_top_clock $report_dir/route_clock.rpt $top_corners $tile_insertion
 report_wire_length -summary -detailed_route

@@ -55,6 +55,10 @@ set dont_use_cells {
 }
 set slvt_cap 0.35
 
+# The top is mostly free rows, so setup repair prices one percent of the
+# period at 20% of cell area, as in the tile.
+set repair_area_per_period 20
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -72,7 +76,9 @@ set tile_insertion    {slow 288 fast 200}
 set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
-set trunk_step        110.0
+# At 110 um the last split of the tile branch (60 um) took a buffer of its
+# own and put the deepest tile register at 656 ps. 125 um leaves it none.
+set trunk_step        125.0
 set clock_max_skew    40
 set hold_margin       10
 
@@ -87,6 +93,14 @@ set route_threads 3
 set fill_cells {}
 foreach flavour {L R SL} {
     lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Without wires that is another
+# register, so a stage reads them again once it has parasitics.
+proc read_port_budgets {} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc load_stage {stage} {

@@ -16,9 +16,9 @@ if {[tile_view $corner] eq ""} {
 
 set ::clock_tree_built 1
 read_db $build/final.odb
+read_spef $build/final.spef
 read_sdc $build/cardoon_qrd_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
 
 write_timing_model -library_name cardoon_qrd_$corner -cell_name cardoon_qrd \
     $build/cardoon_qrd_$corner.lib
