@@ -106,10 +106,24 @@ module qrd_intake
 
   assign select_next = write_select ^ complete_now;
 
-  // A header is taken only with a free buffer for its data, so data beats never stall
+  // A header is taken only with a free buffer for its data, so data beats never stall.
+  // The ready is worked out for each outcome of the port's valid and last,
+  // which arrive late in the cycle, and those two then pass one select only.
+  // Without a beat the mode stays; a beat without last never ends in
+  // EXPECT_HEADER; a beat with last always does, and completes a problem
+  // only on the last data word.
+  logic ready_idle;
+  logic ready_on_last;
+
+  assign ready_idle    = (mode != EXPECT_HEADER) | (enable & ~claimed[write_select]);
+  assign ready_on_last = enable
+                       & ~claimed[write_select ^ ((mode == EXPECT_DATA) & (word == 8'(LAST_WORD)))];
+
   always_comb begin
-    if (mode_next == EXPECT_HEADER) begin
-      ready_next = enable & ~claimed[select_next];
+    if (!transfer) begin
+      ready_next = ready_idle;
+    end else if (child_last) begin
+      ready_next = ready_on_last;
     end else begin
       ready_next = 1'b1;
     end
@@ -519,14 +533,25 @@ module qrd_intake
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // From a random start the synchronized reset reaches these registers only at
-  // the third edge. A two-state simulation reads the sampled history as 0
-  // before the second edge, so $past(1'b1, 2) holds each check off until then
-  // and changes nothing once the clock has run two edges.
+  // From a random start the reset synchronizer can give spurious reset cycles
+  // ahead of the real reset. The checks therefore wait for four reset cycles
+  // in a row, which every real reset gives, and hold from then on. Both flags
+  // start through their initializers, which both simulators keep in a random
+  // start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   no_beat_in_reset: assert property (@(posedge clk) !rst_n |=> !child_ready);
   no_read_write_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) |-> !(beat_write && read_enable && (beat_buffer == read_select)));
+    reset_seen |-> !(beat_write && read_enable && (beat_buffer == read_select)));
   release_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && head_release |-> head_valid);
+    reset_seen && head_release |-> head_valid);
 
 endmodule
