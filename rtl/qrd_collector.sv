@@ -654,23 +654,34 @@ module qrd_collector
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // From a random start the synchronized reset reaches these registers only at
-  // the third edge. A two-state simulation reads the sampled history as 0
-  // before the second edge, so $past(1'b1, 2) holds each check off until then
-  // and changes nothing once the clock has run two edges.
+  // From a random start the reset synchronizer can give spurious reset cycles
+  // ahead of the real reset. The checks therefore wait for four reset cycles
+  // in a row, which every real reset gives, and hold from then on. Both flags
+  // start through their initializers, which both simulators keep in a random
+  // start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   no_beat_in_reset: assert property (@(posedge clk) !rst_n |=> !parent_valid);
   unload_into_free_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && word_valid |-> !ready[word_buffer]);
+    reset_seen && word_valid |-> !ready[word_buffer]);
   merges_finish_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && last_word |-> (word_buffer == write_select));
+    reset_seen && last_word |-> (word_buffer == write_select));
   no_read_write_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) |-> !(word_valid && read_issue && (word_buffer == read_select)));
+    reset_seen |-> !(word_valid && read_issue && (word_buffer == read_select)));
   // The bound is checked as its reset value and its step, which together hold
   // it on every cycle after reset but say nothing about a start before it.
   entry_queue_empty_at_reset: assert property (@(posedge clk) rst_n === 1'b0 |=> entry_count == '0);
   entry_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && (entry_count <= 5'(ENTRY_SLOTS)) |=> entry_count <= 5'(ENTRY_SLOTS));
+    reset_seen && (entry_count <= 5'(ENTRY_SLOTS)) |=> entry_count <= 5'(ENTRY_SLOTS));
   parent_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && parent_valid && !parent_ready |=> parent_valid && $stable(parent_data) && $stable(parent_last));
+    reset_seen && parent_valid && !parent_ready |=> parent_valid && $stable(parent_data) && $stable(parent_last));
 
 endmodule

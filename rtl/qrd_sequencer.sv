@@ -167,13 +167,24 @@ module qrd_sequencer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // From a random start the synchronized reset reaches these registers only at
-  // the third edge. A two-state simulation reads the sampled history as 0
-  // before the second edge, so $past(1'b1, 2) holds each check off until then
-  // and changes nothing once the clock has run two edges.
+  // From a random start the reset synchronizer can give spurious reset cycles
+  // ahead of the real reset. The checks therefore wait for four reset cycles
+  // in a row, which every real reset gives, and hold from then on. Both flags
+  // start through their initializers, which both simulators keep in a random
+  // start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   unload_of_started_merge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && unload_done |-> bank_busy[unload_tag] && result_busy[unload_tag]);
+    reset_seen && unload_done |-> bank_busy[unload_tag] && result_busy[unload_tag]);
   send_of_started_merge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(1'b1, 2) && send_done |-> result_busy[send_tag]);
+    reset_seen && send_done |-> result_busy[send_tag]);
 
 endmodule

@@ -775,19 +775,29 @@ module qrd_tile
   // ===========================================================================
   // Checks
   // ===========================================================================
-  // From a random start the tile reset register of the top passes the
-  // synchronized reset on only at the fourth edge. $past(1'b1, 4) reads 0
-  // before the third edge in a two-state simulation, so it holds the checks
-  // off until the reset itself disables them, and changes nothing later.
-  //
+  // From a random start the four registers between the block's reset pin
+  // and this logic can give up to three spurious reset cycles ahead of the
+  // real reset. The checks therefore wait for four reset cycles in a row.
+  // Both flags start through their initializers, which both simulators keep
+  // in a random start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], local_rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every link is a single register, so a hop takes one cycle as long as
   // no own beat or word displaces traffic from the left.
   reflector_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (local_rst_n !== 1'b1) $past(1'b1, 4) |-> !(own_valid && refl_in_valid)
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) reset_seen |-> !(own_valid && refl_in_valid)
   ) else $error("own reflector %0d met traffic from the left", own_index);
 
   unload_hop_one_cycle : assert property (
-    @(posedge clk) disable iff (local_rst_n !== 1'b1) $past(1'b1, 4) |-> !(word_valid && unload_in_valid)
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) reset_seen |-> !(word_valid && unload_in_valid)
   ) else $error("own result word met traffic from the left");
 
 endmodule

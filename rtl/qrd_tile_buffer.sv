@@ -228,10 +228,23 @@ module qrd_tile_buffer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // Held off for four edges, until the tile's reset registers have passed
-  // the reset on from a random start
+  // From a random start the four registers between the block's reset pin
+  // and this logic can give up to three spurious reset cycles ahead of the
+  // real reset. The checks therefore wait for four reset cycles in a row.
+  // Both flags start through their initializers, which both simulators keep
+  // in a random start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 4) |-> !overflow
+    @(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !overflow
   ) else $error("reflector %0d arrived with every slot taken", beat_index);
 
 endmodule

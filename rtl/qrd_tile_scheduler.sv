@@ -857,9 +857,21 @@ module qrd_tile_scheduler
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // Each check waits for $past(1'b1, 4), which holds it off from a random
-  // start until the tile's reset has arrived (see qrd_tile).
-  //
+  // From a random start the four registers between the block's reset pin
+  // and this logic can give up to three spurious reset cycles ahead of the
+  // real reset. The checks therefore wait for four reset cycles in a row.
+  // Both flags start through their initializers, which both simulators keep
+  // in a random start.
+  logic [3:0] reset_history = '1;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Cycles from the last update of a column, and from the head of the
   // reflector before, to the register edge that takes the column's own head
   localparam int G_BUDGET = 19;
@@ -895,13 +907,13 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 2; c++) begin : g_check
     head_within_update_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 4) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      (reset_seen && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_update[c] <= 8'(G_BUDGET)
     ) else $error("column %0d head %0d cycles after its last update", c, since_update[c]);
 
     turnaround_within_budget : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 4) && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
+      (reset_seen && generate_done && generate_owner == 2'(c) && own_column_index[c] != 5'd0)
         |-> since_head[c] <= turnaround_budget[c]
     ) else $error("column %0d turnaround of %0d cycles over %0d", c, since_head[c],
                   turnaround_budget[c]);
@@ -910,7 +922,7 @@ module qrd_tile_scheduler
   for (genvar c = 0; c < 3; c++) begin : g_order
     reflectors_in_order : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ($past(1'b1, 4) && state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
+      (reset_seen && state[c] == S_IDLE && front_valid[c] && 5'(front_index[c]) < own_column_index[c]
        && !(c != COLUMN_V && next_index[c] == own_column_index[c])
        && !(c == COLUMN_V && next_index[c] == 5'd16))
         |-> 5'(front_index[c]) == next_index[c]
