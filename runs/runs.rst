@@ -70,6 +70,15 @@ S10   5c4ea69      block   sign-off        -19.0     -0.64      +8.9      --    
 R36   c78010a      tile    ECO, GDS        -144.1    -68.6      -5.3      0         0       16,891       signoff_fourth.rst
 R37   c78010a      top     ECO, GDS, flat  -31.8     -0.099     6.2       0         0       4,647        signoff_fourth.rst
 S11   fdce36b      tile    sign-off        -137.4    -56.8      +0.3      --        0       --           signoff_fourth.rst
+R38   42c7f87      tile    detailed route  -62.4     -15.0      -0.9      0         13,823  --           tile_hop_budgets.rst
+R39   42c7f87      tile    ECO, GDS        -78.9     -25.4      +4.0      0         0       17,727       tile_hop_budgets.rst
+R40   42c7f87      tile    detailed route  --        --         --        0         647     --           tile_hop_budgets.rst
+R41   42c7f87      tile    ECO, GDS        -72.8     -30.5      +6.6      0         0       17,729       tile_hop_budgets.rst
+R42   0f5eef8      top     ECO, GDS, flat  -31.7     -0.053     +9.8      0         0       4,581        block_strip_floorplan.rst
+R43   0f5eef8      top     ECO, GDS        -11.4     --         +6.0      0         0       --           block_strip_floorplan.rst
+R44   42c7f87      tile    ECO, GDS        -84.4     --         +4.9      0         0       --           tile_hop_budgets.rst
+R45   c942f1d      top     ECO, GDS, flat  +13.9     0          +7.5      0         0       4,702        block_strip_floorplan.rst
+S12   42c7f87      tile    sign-off        -75.3     -21.3      +5.5      --        0       --           signoff_fifth.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -14,15 +14,14 @@ cardoon_qrd,synth_cells,23723
 cardoon_qrd,timed_endpoints,29556
 cardoon_qrd,wire_length_um,324946
 qrd_tile,bench_merge_cycles,439
-qrd_tile,cell_area_um2,16891.3
-qrd_tile,core_area_um2,37847.3
-qrd_tile,die_area_um2,38333.7
+qrd_tile,cell_area_um2,17729.3
+qrd_tile,core_area_um2,37962.7
+qrd_tile,die_area_um2,38449.8
 qrd_tile,excepted_endpoints,0
 qrd_tile,exceptions,4
-qrd_tile,hold_slack_ns,0.000324
+qrd_tile,hold_slack_ns,0.005469
 qrd_tile,period_ns,0.709
-qrd_tile,power_mw,38.1648
-qrd_tile,setup_slack_ns,-0.137435
-qrd_tile,synth_cells,80475
+qrd_tile,setup_slack_ns,-0.075349
+qrd_tile,synth_cells,80927
 qrd_tile,timed_endpoints,76770
-qrd_tile,wire_length_um,1.4341e+06
+qrd_tile,wire_length_um,1.50166e+06
