@@ -40,9 +40,10 @@ set slew_buffer BUFx4_ASAP7_75t_R
 set block       [ord::get_db_block]
 set microns     [$block getDbUnitsPerMicron]
 
-# Nets within 2% of the 320 ps limit are patched as well, so that the
-# reroute cannot tip them over.
-set slew_aim [expr {0.98 * 320}]
+# Nets within 5% of the 320 ps limit are patched as well, so that the
+# reroute cannot tip them over. At 2% three scan enables read 322.4 ps in
+# sign-off (S12), which reads one corner at a time.
+set slew_aim [expr {0.95 * 320}]
 
 proc pin_location {pin} {
     global microns

@@ -23,10 +23,13 @@ set_repair_prices $repair_area_per_period
 # buffer and repair off it: its 18,000 scan enables then hung on the pin and
 # broke the slew limit by 130 ps in sign-off runs S3 and S6. It is released
 # until repair has built its tree.
-# Outputs get no port buffer. Each hop output is driven by its register at
-# the edge, and a buffer there cost up to 20 ps of the output budget (run S11).
+# Without output buffers a feedthrough register at the input edge drove the
+# whole tile's width and the neighbour's input, 387 ps of slew at the block
+# in S13, and setup repair removed six input buffers in R41. Every port keeps
+# its buffer, and the nets between port and buffer are held against repair.
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs
+buffer_ports -inputs -outputs
+set_dont_touch [get_nets -of_objects [get_ports {load_* refl_* unload_* ret_*}]]
 place_edge_registers {load_* refl_* unload_* ret_*}
 
 # -----------------------------------------------------------------------------

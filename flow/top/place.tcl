@@ -15,7 +15,10 @@ set_repair_prices $repair_area_per_period
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
+# The nets between port and buffer are held against repair, which had left
+# parent_ready without its buffer in R45.
 buffer_ports -inputs -outputs
+set_dont_touch [get_nets -of_objects [get_ports {child* parent* ahb_* hresetn irq}]]
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -40,8 +43,13 @@ dict for {clock chains} $scan_chains {
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
+# scan_en is held by case analysis in both modes, which keeps repair off its
+# net: its scan enables along the strip then read up to 436 ps of slew in
+# S13. It is released while repair builds its tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 estimate_parasitics -placement
