@@ -43,13 +43,14 @@ dict for {clock chains} $scan_chains {
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
-# scan_en is held by case analysis in both modes, which keeps repair off its
-# net: its scan enables along the strip then read up to 436 ps of slew in
-# S13. It is released while repair builds its tree.
+# scan_en and test_mode are held by case analysis in both modes, which
+# keeps repair off their nets: the scan enables along the strip then read up
+# to 436 ps of slew in S13, and test_mode's reset bypass 391 ps after that.
+# They are released while repair builds their trees.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 estimate_parasitics -placement
