@@ -322,8 +322,9 @@ sign-off pass against the hop budget.
        clock tree and hold buffers on the current tile views; the area bound
        leaves about 6 um for it to grow.
      - Top global route with no overflow on the new outline (make
-       top-groute). The clock report (make clock-report).
-     - open
+       top-groute; runs R42 and R45, strip of 48.0 um). The clock report
+       (make clock-report; R45: 634.5 ps insertion, 103.2 ps skew).
+     - run in place
    * - DR-23
      - high
      - A hop budget of 450 ps on both tile inputs and outputs leaves each side

@@ -41,8 +41,8 @@ An end band of 16 um at each end carries the load wires from the port
 pocket up to tile 0's lowest left pins (2.99 um to 91.02 um above the tile's
 lower edge) and the unload wires from tile 7's lowest right pins down into
 the strip. It also holds the tie cells of tile 0's left inputs and of tile
-7's right inputs. Synthesis leaves one tie-low and one tie-high cell for the
-whole top, so these inputs and the ``tile_id`` pins share two long tie nets.
+7's right inputs, among the 380 tie-low and 12 tie-high cells of the final
+DEF of run R45.
 The band of 4.9 um between the SRAMs and the tile row carries the clock,
 reset and test wires to the tiles' bottom pins.
 

@@ -55,35 +55,35 @@ stops taking merges, which in turn holds off its children.
 3.1 Outline
 -----------
 
-The eight tiles stand in one row over a strip of top logic, with the child
-SRAMs in a column at the left end and the result SRAMs at the right end. The
-figures below are those of the routed block of run R37 on the tile of run R36.
-Each is read from the file named beside it, so that a later run changes this
-table and not the text. The outline will change when the SRAMs move into the
-strip, which brings the block to about 2.5:1.
+The eight tiles stand in one row over a strip of top logic, and the six
+SRAMs stand upright in the strip, the four child SRAMs under tiles 0 and 1
+and the two result SRAMs under tile 7. The figures below are those of the
+routed block of run R45 on the tile of run R41. Each is read from the file
+named beside it, so that a later run changes this table and not the text.
 
 =====================  ===========================================  =================
-Item                   Run R37 (tile R36)                           Read from
+Item                   Run R45 (tile R41)                           Read from
 =====================  ===========================================  =================
-block                  1012.932 x 358.020 um, 2.83:1, 362,650 um²   block LEF
-tile                   113.400 x 338.040 um                         tile LEF
-tile row               8 tiles at y = 18.720 um, x = 34.128 um      block DEF
+block                  979.560 x 387.720 um, 2.53:1, 379,795 um²    block LEF
+tile                   113.562 x 338.580 um                         tile LEF
+tile row               8 tiles at y = 48.000 um, x = 17.280 um      block DEF
                        + t x 118.800 um for tile t
-channels               7 of 5.400 um                                block DEF
-strip                  18.720 um below the tile row                 block DEF
-child SRAMs            x = 1.080 um, y = 187.296 to 356.736 um      block DEF
-result SRAMs           x = 995.132 um, y = 14.064 to 98.544 um      block DEF
+channels               7 of 5.238 um                                block DEF
+strip                  48.000 um below the tile row                 block DEF
+child SRAMs            y = 1.104 um, x = 57.024, 133.488, 155.952   block DEF
+                       and 232.416 um
+result SRAMs           y = 1.104 um, x = 889.056 and 945.648 um     block DEF
 =====================  ===========================================  =================
 
-The outline fixed at RTL freeze (specification, section 10.2) is smaller,
-because the tile routes without a violation only at about 45% utilization
-against the 68% of the requirements.
+The outline of the specification, section 10.2, is smaller, because the
+tile routes without a violation only at about 47% utilization against the
+68% of the requirements.
 
 3.2 Pins
 --------
 
 Every signal pin lies on the left, right or bottom edge, and the top edge has
-none. The groups below are taken from the pin order file of run R37, which
+none. The groups below are taken from the pin order file of run R45, which
 lists each pin with its edge, offset, layer and direction. Offsets are in um
 to the pin centre, from the bottom end of the left and right edges and from
 the left end of the bottom edge.
@@ -93,15 +93,15 @@ Pins                                             Edge    Offset (um)          La
 ===============================================  ======  ===================  ========  ====
 ``clk``                                          bottom  1.164                M5        1
 ``rst_n``                                        bottom  1.644                M5        1
-``child0_*``, ``child1_*``                       left    5.244 to 13.520      M4, M6    134
-``parent_*``                                     right   1.692 to 8.784       M4, M6    67
-``hclk``, ``hresetn``, ``ahb_*``, ``irq``        bottom  458.268 to 555.472   M5, M7    89
-``scan_en``, ``test_mode``, ``scan_*``           bottom  456.528 to 556.380   M5, M7    74
+``child0_*``, ``child1_*``                       left    20.560 to 42.320     M4, M6    134
+``parent_*``                                     right   32.700 to 42.576     M4, M6    67
+``hclk``, ``hresetn``, ``ahb_*``, ``irq``        bottom  441.564 to 538.044   M5, M7    89
+``scan_en``, ``test_mode``, ``scan_*``           bottom  439.836 to 539.772   M5, M7    74
 ===============================================  ======  ===================  ========  ====
 
-The stream ports stand below the SRAM columns, so the chip reaches them at
-the lower ends of the side edges. The control and test pins lie within 50 um
-of the middle of the bottom edge.
+The stream ports stand beside the strip, at the height of the SRAMs, so the
+chip reaches them at the lower ends of the side edges. The control and test
+pins lie within 50 um of the middle of the bottom edge.
 
 3.3 Layers
 ----------
@@ -120,26 +120,24 @@ layers that the tile uses.
 
 The ``clk`` pin is at the lower-left corner, 1.164 um from it on the bottom
 edge, where the chip's clock spine ends beside the channel estimator. Inside
-the block the clock reaches every register within 650 ps of the pin (640.6 ps
-at SS in flat timing of run R37), with 86.7 ps of skew against the limit of
+the block the clock reaches every register within 650 ps of the pin (636.3 ps
+at SS in flat timing of run R47), with 80.0 ps of skew against the limit of
 120 ps.
 
 The port budgets count from the mean clock arrival at the block's own
 registers in the strip, with the tiles left out, and not from the pin
-(interface specification, section 2.2). The chip's
-clock distribution must deliver the clock to the registers of the neighbouring
-blocks at that same time, so the block's pin must be reached earlier by that
-latency. The figures of run R37 are listed below by corner. The clock tree
-figures are those of the Liberty views, from the pin to the registers with an
-ideal edge at the pin.
+(interface specification, section 2.2). The chip's clock distribution must
+deliver the clock to the registers of the neighbouring blocks at that same
+time, so the block's pin must be reached earlier by that latency. The mean
+arrivals of sign-off run S13 (block of run R45) are listed below by corner,
+with the flat insertion of R47.
 
 ===========================================  ================  ================  ================
 Figure                                       SS                TT                FF
 ===========================================  ================  ================  ================
-``clk`` tree in the view, least to most      536.4 to 644.8    429.2 to 519.9    372.6 to 454.4
-``clk`` mean arrival at the registers        562.4             450.8             392.2
-``hclk`` tree in the view, least to most     69.8 to 100.3     56.1 to 75.1      49.2 to 61.3
-``hclk`` mean arrival at the registers       88.7              67.6              56.3
+``clk`` flat insertion, least to most        556.3 to 636.3    --                380.6 to 448.8
+``clk`` mean arrival at the registers        565.9             449.6             387.6
+``hclk`` mean arrival at the registers       131.2             100.1             83.5
 ===========================================  ================  ================  ================
 
 All figures are in ps. The SDC files place the budgets at these means by the
@@ -246,27 +244,29 @@ only, with zero wait states. ``irq`` is active high and level-sensitive, on
 8. Power
 ========
 
-The supply pins are 25 ``VDD`` and 25 ``VSS`` straps on M9, each 1.6 um wide
-and over the full height of the block. A ``VDD`` strap stands every 43.2 um
-with a ``VSS`` strap 3.2 um left of it. Below them the block has M8 straps
-over its whole area and M7 straps that join the tiles' M6 supply pins. Each
-tile's supply pins are 64 ``VDD`` and 64 ``VSS`` straps on M6, 0.288 um wide
-at a pitch of 5.4 um.
+The supply pins are ``VDD`` and ``VSS`` straps on M9, each 1.6 um wide and
+over the full height of the block, 45 shapes of each net in run R48. A
+``VDD`` strap stands every 21.6 um with a ``VSS`` strap 3.2 um left of it.
+Below them the block has M8 straps over its whole area, M7 straps that join
+the tiles' M6 supply pins, and M5 to M7 straps over each SRAM. Each tile's
+supply pins are 64 ``VDD`` and 64 ``VSS`` straps on M6, 0.288 um wide at a
+pitch of 5.4 um.
 
 The static IR drop limit of 3% per rail is counted from the block's M9 pins
 and shared between the levels as listed below. The drop of the chip's own
 grid up to those pins comes on top and must be budgeted by the chip.
 
-===================================================  =====  =============================
+===================================================  =====  ==========================================
 Part of the drop, per rail                           Limit  Measured
-===================================================  =====  =============================
-inside a tile                                        1%     0.50% (3.5 mV), S11 on R36
-block pins to the tile pins and the strip cells      2%     1.22% (8.5 mV), S10 on R34
-===================================================  =====  =============================
+===================================================  =====  ==========================================
+inside a tile                                        1%     within the limit on R41 (39.2 mW a tile)
+block pins to the tile pins and the strip cells      2%     within the limit on R48; 2.63% in S13 on
+                                                            R45, before M9 went to 21.6 um
+===================================================  =====  ==========================================
 
-The block figure was taken at 363.2 mW, each tile at 38.2 mW, with ideal
-supplies at the M9 pins and each SRAM assumed to draw 3 mW. R34 has the
-outline of R37, and no sign-off run has judged R37 itself.
+The drop is static, with ideal supplies at the M9 pins and each SRAM
+assumed to draw 3 mW, and the tiles count in the block's run only as their
+views state, so both figures are estimates.
 
 9. Test
 =======
@@ -275,8 +275,8 @@ The block has 36 mux-D scan chains, ``scan_in[35:0]`` to ``scan_out[35:0]``.
 In shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns,
 with a 3 ns budget on every port. Every scan flop inverts its data, so a
 chain of odd length returns its input inverted. In functional operation
-``scan_en`` and ``test_mode`` must be held low. The chains of run R37 are
-listed below, those of the tiles as traced through the tile of run R36.
+``scan_en`` and ``test_mode`` must be held low. The chains of run R45 are
+listed below, those of the tiles as traced through the tile of run R41.
 
 ==========  =====  ===========================  =======================================
 Chains      Clock  Flops                        Length
@@ -382,6 +382,7 @@ no edge or if the DEF and the LEF disagree on the die or the pins.
 12. Open items
 ==============
 
-The block is not signed off. The tile misses setup by 137.4 ps at SS in
-sign-off (S11 on R36), and the block missed it by 31.8 ps at SS in run R37.
-The README lists every open item with its figure.
+The block is not signed off. The tile misses setup at SS by 65.2 ps on the
+tile of run R46 (75.3 ps in sign-off run S12 on R41), and the block's
+minimum period at the tile pins follows from it. The README lists every
+open item with its figure.

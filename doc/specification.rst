@@ -649,9 +649,12 @@ power assumed per SRAM                             3 mW
 SLVT cells, at each level and over the block       at most 35%
 =================================================  ====================
 
-LVT is the base flavour and RVT may be used. No power estimate exists yet.
-The power figure comes from the activity of the sustained workload run, with
-tile 7 as the instance whose activity gives the tile's power.
+LVT is the base flavour and RVT may be used. The power figure comes from the
+activity of the sustained workload run, with tile 7 as the instance whose
+activity gives the tile's power: 39.2 mW a tile at TT on the tile of run
+R41, and 363.2 mW for the block in sign-off run S10 on R34. The block's run
+S13 (58.8 mW) counted the tiles only as their views state, because the
+tile's own power check had not run, so it is no figure for the block.
 
 12. Size and design points
 ==========================
@@ -662,7 +665,7 @@ tile 7 as the instance whose activity gives the tile's power.
 The requirements estimate about 38,000 instances per tile and 20,000 in the
 top, about 325,000 in all. The design is larger, because its storage alone
 exceeds the tile estimate. The flop counts below are those of the tile's
-synthesized netlist (commit 12fdc74, LANES = 2).
+synthesized netlist (commit 42c7f87, LANES = 2).
 
 ==========================  ==========  ===========================================
 Storage                     Flops       Derivation
@@ -684,13 +687,13 @@ beside the estimate.
 ==========================  ===========  ==========  ==========================================
 Figure                      Estimate     Design      Source
 ==========================  ===========  ==========  ==========================================
-tile, synthesized cells     --           80,927      synthesis, commit 12fdc74
-tile, placed instances      38,000       108,348     run R36, after routing and the ECO stage
-block, placed instances     325,000      896,862     run R37, eight tiles and the top
+tile, synthesized cells     --           80,927      synthesis, commit 42c7f87
+tile, placed instances      38,000       114,917     run R41, after routing and the ECO stage
+block, placed instances     325,000      948,033     run R45, eight tiles and the top
 ==========================  ===========  ==========  ==========================================
 
 Placement adds the taps, the clock tree and the timing and hold repair to the
-synthesized cells, about 34% in the tile. One lane is about 4,600 cells
+synthesized cells, about 42% in the tile. One lane is about 4,600 cells
 (runs/tile_lanes_choice.rst), so the lane count cannot bring the tile near
 the estimate, and no function is cut or added to approach it.
 

@@ -39,7 +39,7 @@ R42    R36                 979.398 x         -31.7       +9.8        0          
                            387.180, 2.53
 R43    R41                 979.560 x         -11.4       +6.0        0           0         proof
                            387.720, 2.53                                                   failed
-R45    R41                 979.560 x         see below
+R45    R41                 979.560 x         +13.9       +7.5        0           0         routed, S13
                            387.720, 2.53
 =====  ==================  ================  ==========  ==========  ==========  ========  ===========
 
@@ -97,6 +97,6 @@ from its registers, and valid and last pass one select only (run R45).
 7. Not checked
 ==============
 
-No sign-off run has judged R42 or R43. The top's 62% utilization and the
+No sign-off run has judged R42 or R43; S13 judged R45 (runs/signoff_fifth.rst). The top's 62% utilization and the
 die area stay open with the R36 and R41 tiles (14.9% and 379,795 um² in
 R43), since the tile holds its cells at about 47%.

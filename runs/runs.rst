@@ -79,6 +79,11 @@ R43   0f5eef8      top     ECO, GDS        -11.4     --         +6.0      0     
 R44   42c7f87      tile    ECO, GDS        -84.4     --         +4.9      0         0       --           tile_hop_budgets.rst
 R45   c942f1d      top     ECO, GDS, flat  +13.9     0          +7.5      0         0       4,702        block_strip_floorplan.rst
 S12   42c7f87      tile    sign-off        -75.3     -21.3      +5.5      --        0       --           signoff_fifth.rst
+S13   c942f1d      block   sign-off        +10.3     --         +8.9      --        288     --           signoff_fifth.rst
+R46   ad0efdd      tile    ECO, GDS        -62.7     -18.6      +4.5      0         0       17,593       signoff_fifth.rst
+R47   ad0efdd      top     ECO, GDS, flat  +12.7     0          +8.5      0         0       4,567        signoff_fifth.rst
+R48   75592ec      top     ECO, GDS, flat  +15.6     0          +7.9      0         0       --           signoff_fifth.rst
+R49   ea1e062      top     ECO, GDS        +15.6     0          +7.9      0         0       --           signoff_fifth.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

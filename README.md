@@ -11,39 +11,53 @@ SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 
 ![Routed tile](doc/images/qrd_tile.png) ![Routed block](doc/images/cardoon_qrd.png)
 
-The pictures are the routed tile of run R36 (`make readme-tile-image`) and
-the routed block of run R37, with the tiles as their abstracts
-(`make readme-image`).
+The pictures are the routed tile of run R46 (`make readme-tile-image`) and
+the routed block of run R49, with the tiles as their abstracts and the six
+SRAMs upright in the strip under the tile row (`make readme-image`).
 
 **Status: not signed off. RTL freeze is declared** (specification, section
-10.2, with the outline that follows from 68% and 62% utilization); one change
-has been made since, with its reason in the commit (7fc0d96, the turnaround
-of tile 7). The RTL merges bit for bit with the reference model at 439
-cycles a merge against the 448 that LANES = 2 must sustain, every turnaround
-meets its budget, and the parent port's timing is checked to the cycle. Both
-levels route without a violation and have GDS, and the block's clock tree
-and every tile-to-tile hop meet their limits in flat extracted timing at
-both corners. Both levels have a complete sign-off run on the same layouts
-(S9 on the tile R33, S10 on the block R34), and the tile that the current
-flow builds (R36) has its own (S11). The tile passes 25 checks and misses
-only setup, by 137 ps at SS, and output setup by 20 ps. The block
-passes 26 checks, mutants among them; it misses setup by 19 ps at SS and
-fails with the tile, and its DRC markers are the SRAM abstract's own (a
-fault of the sign-off command, with `make sram-drc` standing in). The tile
-routes only at 45% utilization against 68%. The runs of this pass are
-recorded in `runs/signoff_fourth.rst` (S9 to S11), the earlier ones in
-`runs/signoff_third.rst` and `runs/signoff_second.rst`. Every miss stands
-in `signoff/pending` with its figure. LANES is 2
+10.2); the changes since carry their reasons in their commits (7fc0d96, the
+turnaround of tile 7; c942f1d, the intake's ready, from a routed path). The
+RTL merges bit for bit with the reference model at 439 cycles a merge
+against the 448 that LANES = 2 must sustain, every turnaround meets its
+budget, and the parent port's timing is checked to the cycle. Both levels
+route without a violation and have GDS, and the block's clock tree and
+every tile-to-tile hop meet their limits in flat extracted timing at both
+corners.
+
+The tile's hop budgets now follow the specification's derivation (365 ps,
+design review DR-23), which took the tile's sign-off setup miss at SS from
+-137.4 ps (S11) to -75.3 ps (S12 on R41) and -65.2 ps on R46, with TT and
+FF met. The SRAMs moved from columns at the ends of the tile row into the
+strip, so the block is 2.53:1 against 2.35 to 2.65, and the top meets setup
+and hold at every corner (S13 on R45). S13 failed on static IR drop and on
+slew; the flow that this commit holds fixes the drop and the slew at the
+tile pins and scan enables (R46 to R49, with the command's electrical,
+power and IR checks run alone on them), while five pins of the reset bypass
+on test_mode stay over the slew limit, and no whole sign-off run has judged
+R46 and R49 yet. Still open: the tile's setup at SS
+(hop inputs whose registers are clocked about 60 ps before the budgets'
+reference, the lanes' operand select, the generator and the scaler), the
+block's minimum period at the tile pins that follows from it, the tile's
+utilization (47% against 68%, so the die is 379,795 um² against 266,000),
+the top's utilization (14.7% against 62%, which no outline with upright
+SRAMs reaches), the instance estimate, and the block's DRC markers at the
+SRAM pins (a fault of the command, with `make sram-drc` standing in). The
+runs of this pass are recorded in `runs/tile_hop_budgets.rst`,
+`runs/block_strip_floorplan.rst`, `runs/tile_storage_selects.rst` and
+`runs/signoff_fifth.rst`, the earlier ones in `runs/signoff_fourth.rst` and
+before. Every miss stands in `signoff/pending` with its figure. LANES is 2
 (`runs/tile_lanes_choice.rst`).
 
 ## Targets and measured results
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
-on. Flow figures come from the layouts that the current flow builds (R36,
-R37); sign-off figures from S11 on R36, and from S9 and S10, which judged
-R33 and R34, the same layouts before the tile's scan patches. Timing is at SS (0.63 V, 100 C) or
-FF with 5% derates and the clock's uncertainty. Figures that rest on the
-SRAM's typical-only view are estimates.
+on. Flow figures come from the layouts that the current flow builds (the
+tile of R46, the block of R49, with R47 and R48 for the block checks);
+whole sign-off runs are S12 on R41 and S13 on R45, and the command's
+electrical, slack, power and IR checks were also run alone on R46 and R48. Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the clock's
+uncertainty. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -51,38 +65,39 @@ SRAM's typical-only view are estimates.
 | Turnaround P + G | within budget on every turnaround | every turnaround; tile 7 column 1 at 30 cycles against 31 | bench runs in the simulator and S10, 7fc0d96 | met |
 | Bit-exact against the reference model | every case | every bench run of the sign-off check passes (14 of 14 items at the block, 13 of 13 at the tile) | S10, S9 | met |
 | Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S10, eebaf10 | met |
-| Tile setup WNS after placement | no worse than -35 ps | -79.6 ps at 0.43 utilization | R33, 62afecf | missed |
-| Tile setup after routing and ECO, SS / FF | 0 | -144.1 / +25.2 ps; sign-off -137.4 ps at SS, -29.9 ps at TT, output setup -19.5 ps | R36, c78010a; S11 | SS missed |
-| Tile hold after the ECO stage, SS / FF | 0 | +19.4 / -5.3 ps in the flow; sign-off +0.3 ps at FF (-0.5 ps on R33 in S9) | R36, c78010a; S11 | met in sign-off |
-| Tile slew and capacitance | within limits | no pin over (24 SE pins over on R33 in S9) | S11 | met |
-| Tile router violations | 0 | 0 | R36, c78010a | met |
-| Tile utilization | 68% | 43.4% placed, 45.0% after ECO | R36, c78010a | missed |
-| Tile aspect | about 1:3 | 1:2.98 (113.400 x 338.040 um) | R36, c78010a | met |
-| Instances | about 38,000 a tile, 325,000 in all | 108,348 a tile, 896,862 in all | R36, R37 | missed (2.8 x) |
-| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,475 | S9, 62afecf | met |
-| SLVT share, tile / top / block | at most 35% | 35.0% / 12.2% / 34.2% | R36, R37 | met, the tile at the cap |
-| Tile clock insertion, SS mean | inside the block's 650 ps | 288.0 ps, skew 46.9 ps | S9 | tile only |
-| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT, scan held off, the block with the tiles as black boxes | R36, R37 and CI; S9, S10 | met |
-| Top setup WNS after placement | no worse than -35 ps | +31.5 ps | R34, 62afecf | met |
-| Top setup and hold after routing and ECO | 0 | -31.8 ps setup at SS (collector paths between two register trees), +111.2 ps at FF; hold +22.6 / +6.2 ps; sign-off on R34 -19.0 ps at SS | R37, c78010a; S10 | SS setup missed |
-| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R37, c78010a | met |
-| Insertion from the clk pin, SS | at most 650 ps | 640.6 ps, flat on both routed levels | R37, c78010a | met |
-| Skew across the block, SS | at most 120 ps | 86.7 ps, flat | R37, c78010a | met |
-| Skew between neighbouring tiles | 30 ps | 6.7 ps, flat | R37, c78010a | met |
-| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 114.7 ps at SS, hold 40.6 ps at FF | R37, c78010a | met |
-| Top utilization | 62% | 20.5% | R37, c78010a | missed |
-| Block aspect | about 2.5:1 | 2.83:1 (1012.932 x 358.020 um) | R37, c78010a | missed |
-| Channels | at most 10 um, no top cells | 7 channels of 5.400 um, 0 cells | R37, c78010a | met |
-| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height; 3,332 straight hops | R37, c78010a | met |
-| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | reset-x check on R37, c78010a | met |
-| Scan chains | 36, flushed | 36 flushed in the routed block, each bit both ways (SCAN SHIFT PASS); 4 in the routed tile | scan-shift-block on R37, scan-shift-routed on R36 | met |
-| Coverage, lines and branches | 90% | block 99.70% / 99.06%; tile 99.50% / 98.53% | S10, S9 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | block 26 of 30 and 14 of 20, with frame_limit as an extra bench (25 of 30 at a release, where it does not count); tile 27 of 30 and 18 of 20 | S10, S11 | met |
-| Gate-level bench with eight tile netlists | fits the machine | 20 of 20 gate-level runs pass in the block's sign-off run | S10 | met |
-| Static IR drop | 1% tile, 3% block | tile 0.50% (3.5 mV); block 1.22% (8.5 mV) at 363.2 mW with each tile at 38.2 mW, with ideal supplies at the M9 pins | S11, S10 | met |
-| DRC | no marker | tile none (S9, 82 of 408 windows); block 212 M4.S.2 markers, all between the SRAM abstract's own pins (S10); `make sram-drc` finds no other marker around the six SRAMs on R34, and 2 of M4.S.4 beside u_c1_ram0's lowest pins on R37 | S9, S10, sram-drc on R34 and R37 | tile met; block open (tool on R34, 2 markers on R37) |
-| Sign-off of the tile | SIGNOFF PASS | S11 on R36: SIGNOFF OPEN, 25 checks pass, only the listed setup and output setup open (S9 on R33 had failed hold and slew on scan nets) | S11, fdce36b | open |
-| Sign-off of the block | SIGNOFF PASS | S10 on R34: 26 checks pass; slack and DRC open (listed, DRC as a tool row), levels fails with the tile | S10, 5c4ea69 | open |
+| Tile setup WNS after placement | no worse than -35 ps | -67.6 ps at 0.44 utilization (lanes' operand select, generator) | R46, ad0efdd | missed |
+| Tile setup after routing and ECO, SS / FF | 0 | -62.7 / +108.4 ps, each corner read alone; the command's slack check -65.2 ps at SS on R46; S12 on R41 -75.3 ps at SS, +34.8 ps at TT, +90.7 ps at FF, output setup met | R46, ad0efdd; S12 | SS missed |
+| Tile hold after the ECO stage, SS / FF | 0 | +9.0 / +4.5 ps in the flow; sign-off met at every corner on R46 and in S12 | R46; S12 | met |
+| Tile slew, capacitance and port buffers | within limits, a buffer at each port | met on R46 (the command's electrical check); in S12 on R41, 3 scan enables at 322.4 ps and 6 hop inputs without a buffer | R46, ad0efdd; S12 | met on R46 |
+| Tile router violations | 0 | 0 | R46, ad0efdd | met |
+| Tile utilization | 68% | 44.1% placed, 46.7% after ECO | R46, ad0efdd | missed |
+| Tile aspect | about 1:3 | 1:2.98 (113.562 x 338.580 um) | R46, ad0efdd | met |
+| Instances | about 38,000 a tile, 325,000 in all (the design's size is derived in the specification, section 12) | 111,859 a tile, 923,442 in all | R46, R47 | missed (2.8 x), storage |
+| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,927 | S12, 42c7f87 | met |
+| SLVT share, tile / top / block | at most 35% | 34.4% / 10.6% / 33.7% | R46, R47 | met |
+| Tile clock insertion, SS mean | inside the block's 650 ps | 306.2 ps, skew 53.6 ps | S12 | tile only |
+| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT, scan held off, the block with the tiles as black boxes | R46, R49 and CI; S12, S13 | met |
+| Top setup WNS after placement | no worse than -35 ps | +20.5 ps | R47, ad0efdd | met |
+| Top setup and hold after routing and ECO | 0 | setup +15.6 ps at SS, +132.1 ps at FF; hold +26.0 / +7.9 ps; S13 on R45 +10.3 ps setup, +8.9 ps hold | R49, ea1e062; S13 | met |
+| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R49, ea1e062 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 636.3 ps, flat on both routed levels | R47, ad0efdd | met |
+| Skew across the block, SS | at most 120 ps | 80.0 ps, flat | R47, ad0efdd | met |
+| Skew between neighbouring tiles | 30 ps | 5.3 ps, flat | R47, ad0efdd | met |
+| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 99.8 ps at SS, hold 40.1 ps at FF on R47; R48 passes as well | R47, R48 | met |
+| Top utilization | 62% | 14.7%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R47, ad0efdd | missed |
+| Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.560 x 387.720 um) | S13 on R45; R49 | met |
+| Block die area | at most 266,000 um² | 379,795 um², with the tile at 47%; about 261,000 um² at 68% | S13 on R45; R49 | missed |
+| Channels | at most 10 um, no top cells | 7 channels of 5.238 um, 0 cells | R45, c942f1d | met |
+| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height; 3,332 straight hops | R45, c942f1d | met |
+| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | reset-x on the RTL of 5a0c217 | met |
+| Scan chains | 36, flushed | 36 flushed in the routed block with the R41 tile in its eight places, each bit both ways (SCAN SHIFT PASS) | scan-shift-block on R45 | met |
+| Coverage, lines and branches | 90% | block 99.71% / 99.08%; tile 99.50% / 98.53% | S13, S12 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | block 26 of 30 and 14 of 20, with frame_limit as an extra bench (25 of 30 by the block's own bench, which is what binds at a release); tile 27 of 30 and 18 of 20 | S13, S12 | met, the release bar open |
+| Gate-level bench with eight tile netlists | fits the machine | 20 of 20 gate-level runs pass in the block's sign-off run | S13 | met |
+| Static IR drop | 1% tile, 2% block (of the 3%) | block 2.63% on VSS at u_c1_ram0 in S13 on R45; within 2% on R48 with M9 every 21.6 um (the command's IR check alone); tile within 1% on R41 | S13; R48; R41 | met on R48 |
+| DRC | no marker | tile none (S12, 82 of 408 windows); block 288 M4.S.2 markers, all between the SRAM abstract's own pins (S13); `make sram-drc` finds no other marker at the six SRAMs on R45 and R47 | S12, S13, sram-drc | tile met; block open (tool) |
+| Sign-off of the tile | SIGNOFF PASS | S12 on R41: SIGNOFF FAIL, 22 checks pass; setup at SS, slew, port buffers and a stale pending row failed, power and IR did not run (they pass when run alone); on R46 the electrical check passes and setup at SS (-65.2 ps) stays open | S12, 42c7f87; R46 | open |
+| Sign-off of the block | SIGNOFF PASS | S13 on R45: SIGNOFF FAIL, 23 checks pass; IR drop and electrical failed (the drop and most of the slew fixed in R46 to R48; five reset-bypass pins remain on R49), DRC (tool), min period at the tile pins, levels and die area open | S13, c942f1d | open |
 
 ## Using the repository
 
