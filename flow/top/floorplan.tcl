@@ -119,16 +119,18 @@ foreach {owner left right} {c0 c0_ram0 c0_ram1 c1 c1_ram0 c1_ram1} {
   set x [snap_up [expr {$x + $ram_w + $back}] $grid_x]
 }
 
-# The result SRAMs face left, towards the collector, and share the width
-# under tile 7 as their pockets. The end band beside them stays free for the
-# unload wires and the parent port.
-set result_pocket [snap_down [expr {($tile_w - 2 * $ram_w) / 2}] $grid_x]
-set x [snap_down [expr {$row_right - $ram_w}] $grid_x]
-foreach name {res_ram1 res_ram0} {
-  place_macro -macro_name [[dict get $rams $name] getName] \
-    -location [list $x $ram_y] -orientation R0 -exact
-  set x [snap_down [expr {$x - $result_pocket - $ram_w}] $grid_x]
-}
+# The result SRAMs face each other across one pocket under tile 7, where
+# the collector writes and reads them, as the child pairs do. The end band
+# beside them stays free for the unload wires and the parent port. Both
+# facing left, the collector gathered between them on the tile of the plan
+# and stood behind u_res_ram0.
+set result_pocket [snap_down [expr {$tile_w - 2 * $ram_w - 2 * $back}] $grid_x]
+set x [snap_down [expr {$row_right - $ram_w - $back}] $grid_x]
+place_macro -macro_name [[dict get $rams res_ram1] getName] \
+  -location [list $x $ram_y] -orientation R0 -exact
+set x [snap_down [expr {$x - $result_pocket - $ram_w}] $grid_x]
+place_macro -macro_name [[dict get $rams res_ram0] getName] \
+  -location [list $x $ram_y] -orientation MY -exact
 
 # A turned SRAM would put its pins on a short edge, across the strip.
 dict for {name inst} $rams {
