@@ -84,6 +84,7 @@ R46   ad0efdd      tile    ECO, GDS        -62.7     -18.6      +4.5      0     
 R47   ad0efdd      top     ECO, GDS, flat  +12.7     0          +8.5      0         0       4,567        signoff_fifth.rst
 R48   75592ec      top     ECO, GDS, flat  +15.6     0          +7.9      0         0       --           signoff_fifth.rst
 R49   ea1e062      top     ECO, GDS        +15.6     0          +7.9      0         0       --           signoff_fifth.rst
+R50   29630a1      top     ECO, GDS, flat  +9.7      0          +9.1      0         0       --           signoff_fifth.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -135,7 +135,17 @@ Run    Level   SS setup    FF hold     Router  Checks
 R46    tile    -62.7 ps    +4.5 ps     0       no hop input without its buffer, EQUIVALENT
 R47    top     +12.7 ps    +8.5 ps     0       flat hops, clock tree, geometry, SRAM edges
 R48    top     +15.6 ps    +7.9 ps     0       flat hops, clock tree, geometry, EQUIVALENT
+R49    top     +15.6 ps    +7.9 ps     0       EQUIVALENT
+R50    top     +9.7 ps     +9.1 ps     0       flat hops, clock tree, geometry, EQUIVALENT
 =====  ======  ==========  ==========  ======  ===========================================
+
+R50 turns ``u_res_ram0`` to MY, so that the two result SRAMs face each other
+across one pocket under tile 7. On the tile abstract of the plan, which CI
+routes the top on, both facing left had left the collector between them and
+behind ``u_res_ram0``, and the floorplan check failed in a CI run on a clean
+checkout. On R50 the flat hops meet setup with at least 101.9 ps at SS and
+hold with 40.1 ps at FF, and the clock reaches every register within 638.3
+ps with 78.3 ps of skew and 2.7 ps between neighbouring tiles.
 
 R46's one-corner setup at SS (-62.7 ps) is better than R41's (-68.5 ps
 read the same way), with the lanes' operand select and the turnaround into

@@ -53,7 +53,7 @@ before. Every miss stands in `signoff/pending` with its figure. LANES is 2
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
 on. Flow figures come from the layouts that the current flow builds (the
-tile of R46, the block of R49, with R47 and R48 for the block checks);
+tile of R46, the block of R50, with R47 and R48 for some block figures);
 whole sign-off runs are S12 on R41 and S13 on R45, and the command's
 electrical, slack, power and IR checks were also run alone on R46 and R48. Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the clock's
 uncertainty. Figures that rest on the SRAM's typical-only view are
@@ -76,14 +76,14 @@ estimates.
 | Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,927 | S12, 42c7f87 | met |
 | SLVT share, tile / top / block | at most 35% | 34.4% / 10.6% / 33.7% | R46, R47 | met |
 | Tile clock insertion, SS mean | inside the block's 650 ps | 306.2 ps, skew 53.6 ps | S12 | tile only |
-| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT, scan held off, the block with the tiles as black boxes | R46, R49 and CI; S12, S13 | met |
+| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT, scan held off, the block with the tiles as black boxes | R46, R50 and CI; S12, S13 | met |
 | Top setup WNS after placement | no worse than -35 ps | +20.5 ps | R47, ad0efdd | met |
-| Top setup and hold after routing and ECO | 0 | setup +15.6 ps at SS, +132.1 ps at FF; hold +26.0 / +7.9 ps; S13 on R45 +10.3 ps setup, +8.9 ps hold | R49, ea1e062; S13 | met |
-| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R49, ea1e062 | met |
-| Insertion from the clk pin, SS | at most 650 ps | 636.3 ps, flat on both routed levels | R47, ad0efdd | met |
-| Skew across the block, SS | at most 120 ps | 80.0 ps, flat | R47, ad0efdd | met |
-| Skew between neighbouring tiles | 30 ps | 5.3 ps, flat | R47, ad0efdd | met |
-| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 99.8 ps at SS, hold 40.1 ps at FF on R47; R48 passes as well | R47, R48 | met |
+| Top setup and hold after routing and ECO | 0 | setup +9.7 ps at SS, +132.5 ps at FF; hold +26.5 / +9.1 ps; S13 on R45 +10.3 ps setup, +8.9 ps hold | R50, 29630a1; S13 | met |
+| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R50, 29630a1 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 638.3 ps, flat on both routed levels | R50, 29630a1 | met |
+| Skew across the block, SS | at most 120 ps | 78.3 ps, flat | R50, 29630a1 | met |
+| Skew between neighbouring tiles | 30 ps | 2.7 ps, flat | R50, 29630a1 | met |
+| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners; worst setup 101.9 ps at SS, hold 40.1 ps at FF | R50, 29630a1 | met |
 | Top utilization | 62% | 14.7%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R47, ad0efdd | missed |
 | Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.560 x 387.720 um) | S13 on R45; R49 | met |
 | Block die area | at most 266,000 um² | 379,795 um², with the tile at 47%; about 261,000 um² at 68% | S13 on R45; R49 | missed |
