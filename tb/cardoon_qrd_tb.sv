@@ -15,6 +15,7 @@ module cardoon_qrd_tb;
   localparam int  MAX_CASES   = 512;
   localparam real SAMPLE_NS   = 0.010;
   localparam int  ERROR_LIMIT = 40;
+  localparam real STOP_AFTER_ERROR_NS = 500.0;
 
   // Parent timing in clk cycles, with parent_ready high
   localparam int LONE_MERGE_CYCLES  = 721;
@@ -23,6 +24,7 @@ module cardoon_qrd_tb;
   localparam int THIRD_HEADER_GAP   = 441;
   localparam int HEADER_PERIOD      = 440;
   localparam int PARENT_SPAN_CYCLES = 142;
+  localparam int MERGE_BUDGET_CYCLES = 448;   // sustained rate at LANES = 2
   localparam int DROP_SETTLE_CYCLES = 20;
 
   localparam logic [11:0] ID_ADDR          = 12'h000;
@@ -1073,9 +1075,12 @@ module cardoon_qrd_tb;
   task automatic test_workload();
     int    merges;
     int    skip;
+    int    budget;
     real   mean;
     merges = 10;
     void'($value$plusargs("merges=%d", merges));
+    budget = MERGE_BUDGET_CYCLES;
+    void'($value$plusargs("merge_budget=%d", budget));
     skip = 2;
 
     enable_node();
@@ -1087,6 +1092,8 @@ module cardoon_qrd_tb;
       mean = real'(parent_done_cycle[merges - 1] - parent_done_cycle[skip]) / real'(merges - 1 - skip);
       $display("merge intervals from merge %0d to %0d: mean %0.2f cycles", skip, merges - 1, mean);
       $display("FIGURE merge_cycles %0d", $rtoi(mean + 0.5));
+      if (mean > real'(budget))
+        fail($sformatf("workload: mean merge interval %0.2f cycles over the budget of %0d", mean, budget));
     end else begin
       fail("too few merges to measure the interval");
     end
@@ -1867,6 +1874,16 @@ module cardoon_qrd_tb;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
         finish_run();
+      end
+      // A run ends soon after its first error, unless +keep_going is given, so
+      // that a fault which also stalls the node ends with the bench's verdict
+      // rather than at the watchdog.
+      begin
+        if (!$test$plusargs("keep_going")) begin
+          wait (error_count > 0);
+          #(STOP_AFTER_ERROR_NS);
+          finish_run();
+        end
       end
       source_process(0);
       source_process(1);
