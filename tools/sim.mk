@@ -27,6 +27,10 @@ bench_args_registers     := +test=registers
 bench_args_frame_limit   := +test=frame_limit
 bench_args_cases         := +test=cases
 
+# The sustained run, outside CI: a hundred back-to-back merges, whose mean
+# interval the bench holds to the 448 cycles of LANES = 2 (+merge_budget)
+bench_args_sustained     := +test=workload +merges=100
+
 # Poppy takes its random start from an option, not from the plusarg
 poppy_start_both_resets := --two-state=random:2 --two-state-module cardoon_qrd
 
