@@ -23,6 +23,16 @@ proc repair_routed_hold {hold_margin extraction_rules} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew and load repair on a routed database
+# -----------------------------------------------------------------------------
+# Only the limits: no setup aim and no hold repair. The changed nets are
+# routed again and extracted, as in the hold repair.
+proc repair_routed_limits {extraction_rules} {
+    repair_routed_timing -setup_margin -1000 -skip_hold \
+        -extract_args [list -ext_model_file $extraction_rules]
+}
+
+# -----------------------------------------------------------------------------
 # Prices of setup repair
 # -----------------------------------------------------------------------------
 # The core has room, so a percent of period is worth AREA_PER_PERIOD percent
