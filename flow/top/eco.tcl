@@ -35,6 +35,16 @@ set_dont_touch [get_nets $hop_nets]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_port_budgets
 remove_fillers
+
+# scan_en and test_mode are held by case analysis in both modes, which keeps
+# repair off the nets behind them. Placement repair releases them too, but
+# reads test_mode's reset bypass under the limit on its wire estimate, and
+# the routed net was 391 ps against 320 (R49). They are released here while
+# the limits are repaired on the extracted wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_routed_limits $platform/rcx_patterns.rules
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_routed_hold 2 $platform/rcx_patterns.rules
 filler_placement $fill_cells
 global_connect
