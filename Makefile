@@ -111,17 +111,17 @@ ci-checks: ci-parallel
 ci: ci-model ci-parallel ci-early ci-checks
 
 # The release run: both levels from synthesis to GDS, the top on the routed
-# tile's views, the sign-off command at each level with the release bars
-# (the tile first, since the top's levels check reads its run), the
-# project's own block checks, the bench's sustained run and the hand-off
-# views. Outside CI; it takes several hours. Every step runs, and the target
-# fails if any failed.
+# tile's views, the sign-off command at each level with the release bars and
+# its figures written to runs/signoff.csv (the tile first, since the top's
+# levels check reads its run), the project's own block checks, the bench's
+# sustained run and the hand-off views. Outside CI; it takes several hours.
+# Every step runs, and the target fails if any failed.
 signoff:
 	$(MAKE) tile-backend tile-route-check tile-equiv
 	$(MAKE) top-route-check top-equiv top-gds top-final-image
 	status=0; \
-	signoff run signoff/qrd_tile.toml --release -j 4 || status=1; \
-	signoff run signoff/cardoon_qrd.toml --release -j 4 || status=1; \
+	signoff run signoff/qrd_tile.toml --release --record -j 4 || status=1; \
+	signoff run signoff/cardoon_qrd.toml --release --record -j 4 || status=1; \
 	for check in flat-timing clock-report block-geometry sram-drc scan-shift-routed scan-shift-block reset-x \
 	             bench-verilator-sustained handoff; do \
 	  $(MAKE) $$check || status=1; \
