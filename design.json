@@ -73,6 +73,7 @@
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=registers",
+      "+test=frame_limit",
       "+test=cases"
     ]
   },

@@ -96,16 +96,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
 # -----------------------------------------------------------------------------
-# Extra bench run
-# -----------------------------------------------------------------------------
-# FRAME_COUNT saturates only after 65,535 framing errors, a run of 68,000
-# cycles that the ten runs' time allows no room for.
-[[extra_bench]]
-top      = "cardoon_qrd_tb"
-files    = ["tb/cardoon_qrd_tb.sv"]
-plusargs = ["+test=frame_limit"]
-
-# -----------------------------------------------------------------------------
 # Coverage exclusions
 # -----------------------------------------------------------------------------
 [[coverage.exclude]]
