@@ -111,22 +111,29 @@ ci-checks: ci-parallel
 ci: ci-model ci-parallel ci-early ci-checks
 
 # The release run: both levels from synthesis to GDS, the top on the routed
-# tile's views, the sign-off command at each level with the release bars and
-# its figures written to runs/signoff.csv (the tile first, since the top's
-# levels check reads its run), the project's own block checks, the bench's
-# sustained run and the hand-off views. Outside CI; it takes several hours.
-# Every step runs, and the target fails if any failed.
+# tile's views, the sign-off command at each level with the release bars (the
+# tile first, since the top's levels check reads its run), the project's own
+# block checks, the bench's sustained run and the hand-off views. Outside CI;
+# it takes several hours. Every step runs, and the target fails if any
+# failed. A release compares its figures with runs/signoff.csv, which a run
+# of its own writes first (signoff-record).
 signoff:
 	$(MAKE) tile-backend tile-route-check tile-equiv
 	$(MAKE) top-route-check top-equiv top-gds top-final-image
 	status=0; \
-	signoff run signoff/qrd_tile.toml --release --record -j 4 || status=1; \
-	signoff run signoff/cardoon_qrd.toml --release --record -j 4 || status=1; \
+	signoff run signoff/qrd_tile.toml --release -j 6 || status=1; \
+	signoff run signoff/cardoon_qrd.toml --release -j 8 || status=1; \
 	for check in flat-timing clock-report block-geometry sram-drc scan-shift-routed scan-shift-block reset-x \
 	             bench-verilator-sustained handoff; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# Both levels' sign-off figures written to runs/signoff.csv, on layouts
+# already built, to be committed before a release run
+signoff-record:
+	signoff run signoff/qrd_tile.toml --record -j 6
+	signoff run signoff/cardoon_qrd.toml --record -j 8
 
 # Every hand-off view of both levels, each Liberty view checked against its
 # routed level, then the manifest (flow/handoff.mk). The tile runs in a make
@@ -140,5 +147,5 @@ handoff:
 clean:
 	rm -rf $(BUILD)/qrd_tile $(BUILD)/cardoon_qrd $(BUILD)/signoff $(BUILD)/handoff
 
-.PHONY: ci ci-model ci-function ci-function-tile ci-function-top ci-parallel ci-flow ci-flow-tile ci-flow-top \
+.PHONY: signoff-record ci ci-model ci-function ci-function-tile ci-function-top ci-parallel ci-flow ci-flow-tile ci-flow-top \
         ci-early ci-checks signoff handoff clean
