@@ -85,6 +85,12 @@ R47   ad0efdd      top     ECO, GDS, flat  +12.7     0          +8.5      0     
 R48   75592ec      top     ECO, GDS, flat  +15.6     0          +7.9      0         0       --           signoff_fifth.rst
 R49   ea1e062      top     ECO, GDS        +15.6     0          +7.9      0         0       --           signoff_fifth.rst
 R50   29630a1      top     ECO, GDS, flat  +9.7      0          +9.1      0         0       --           signoff_fifth.rst
+R51   2986b44      top     ECO             +9.7      0          +9.1      0         0       --           release_1_0.rst
+R52   b6adeb3      tile    ECO             -71.1     -32.6      +3.5      0         0       --           release_1_0.rst
+R53   87add1e      tile    ECO, GDS        -62.7     -18.6      +4.5      0         0       17,593       release_1_0.rst
+R54   87add1e      top     ECO, GDS, flat  +9.7      0          +9.1      0         0       4,580        release_1_0.rst
+S14   87add1e      tile    sign-off        -65.2     -14.81     +6.9      --        0       --           release_1_0.rst
+S15   87add1e      block   sign-off        --        --         --        --        --      --           release_1_0.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
