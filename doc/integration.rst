@@ -120,9 +120,9 @@ layers that the tile uses.
 
 The ``clk`` pin is at the lower-left corner, 1.164 um from it on the bottom
 edge, where the chip's clock spine ends beside the channel estimator. Inside
-the block the clock reaches every register within 650 ps of the pin (636.3 ps
-at SS in flat timing of run R47), with 80.0 ps of skew against the limit of
-120 ps.
+the block the clock reaches every register within 650 ps of the pin (638.3 ps
+at SS in flat timing of run R54, the release run's block, 636.3 ps in R47),
+with 78.3 ps of skew against the limit of 120 ps (R54).
 
 The port budgets count from the mean clock arrival at the block's own
 registers in the strip, with the tiles left out, and not from the pin
@@ -259,7 +259,7 @@ grid up to those pins comes on top and must be budgeted by the chip.
 ===================================================  =====  ==========================================
 Part of the drop, per rail                           Limit  Measured
 ===================================================  =====  ==========================================
-inside a tile                                        1%     within the limit on R41 (39.2 mW a tile)
+inside a tile                                        1%     0.58% in S14 on R53 (38.97 mW a tile)
 block pins to the tile pins and the strip cells      2%     within the limit on R48; 2.63% in S13 on
                                                             R45, before M9 went to 21.6 um
 ===================================================  =====  ==========================================

@@ -651,10 +651,12 @@ SLVT cells, at each level and over the block       at most 35%
 
 LVT is the base flavour and RVT may be used. The power figure comes from the
 activity of the sustained workload run, with tile 7 as the instance whose
-activity gives the tile's power: 39.2 mW a tile at TT on the tile of run
-R41, and 363.2 mW for the block in sign-off run S10 on R34. The block's run
-S13 (58.8 mW) counted the tiles only as their views state, because the
-tile's own power check had not run, so it is no figure for the block.
+activity gives the tile's power: 38.97 mW a tile at TT in the release
+run's sign-off run S14 on the tile of run R53 (clock 7.39 mW, leakage 0.59
+mW; 39.2 mW on R41), and 363.2 mW for the block in sign-off run S10 on R34.
+The block's run S13 (58.8 mW) counted the tiles only as their views state,
+because the tile's own power check had not run, so it is no figure for the
+block.
 
 12. Size and design points
 ==========================
