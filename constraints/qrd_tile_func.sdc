@@ -49,6 +49,15 @@ set_input_delay  {*}$outside -min -40 $hop_inputs
 set_output_delay {*}$outside -max 365 $hop_outputs
 set_output_delay {*}$outside -min 0   $hop_outputs
 
+# Before the tree is built, hop inputs take 100 ps more. The edge registers
+# come out of the tree about 60 ps ahead of the mean arrival, and the -40 ps
+# minimum puts two to four hold buffers (60 to 140 ps at SS) on every input
+# path (R55). Synthesis and placement then build each hop select with the
+# input last and place it at the pin.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_input_delay {*}$outside -max 465 $hop_inputs
+}
+
 # -----------------------------------------------------------------------------
 # Reset, strap and scan
 # -----------------------------------------------------------------------------

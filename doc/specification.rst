@@ -496,6 +496,13 @@ a channel. The tile's reset and scan ports take the same budgets in func. The
 flat extracted timing of every hop at both corners and in both modes stays
 the check.
 
+Until the clock tree is built, synthesis and placement see the hop inputs at
+a maximum of 465 ps. Of the 319 ps inside the capture tile, the tree takes
+about 60 ps at SS, because the edge registers are clocked that much ahead of
+the mean arrival that the budgets count from, and the hold buffers of the
+48 ps take 60 to 140 ps more. With the tighter budget each hop select is
+built with its input last and placed beside the pin (runs R55 and R56).
+
 The first budget set 450 ps on both sides, which counted the uncertainty
 twice: each side kept only 234 ps, and 124 ps of every hop belonged to no
 one (design review, DR-23).
@@ -546,8 +553,10 @@ stands in a channel between tiles.
 
 On each tile edge the load and unload pins sit lowest, nearest the strip,
 because tile 0 and tile 7 connect them to the strip. The reflector and return
-pins sit above them. Bit i of each link stands at the same height on both
-edges, so every hop is a straight wire. Inside the tile the hop registers sit
+pins sit above them, bit i of the return link beside bit i of the reflector
+link, so that tile 7's turnaround from ``refl_in`` to ``ret_out`` stays at
+its pins on the left edge. Bit i of each link stands at the same height on
+both edges, so every hop is a straight wire. Inside the tile the hop registers sit
 at the edges at their pins' heights, and the column store, lanes and
 generator lie between them in the order of the data flow.
 

@@ -91,6 +91,8 @@ R53   87add1e      tile    ECO, GDS        -62.7     -18.6      +4.5      0     
 R54   87add1e      top     ECO, GDS, flat  +9.7      0          +9.1      0         0       4,580        release_1_0.rst
 S14   87add1e      tile    sign-off        -65.2     -14.81     +6.9      --        0       --           release_1_0.rst
 S15   87add1e      block   sign-off        --        --         --        --        --      --           release_1_0.rst
+R55   64273c4+     tile    ECO, GDS        -82.6     -31.9      +5.0      0         0       17,220       tile_setup_closure.rst
+R56   64273c4+     tile    ECO, GDS        -48.3     -18.8      +6.1      0         0       17,647       tile_setup_closure.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -52,6 +52,14 @@ foreach {link direction} $links {
     lappend pairs $group
 }
 
+# Bit i of the return link sits beside bit i of the reflector link, so that
+# tile 7's turnaround from refl_in to ret_out stays at its pins on the left
+# edge. As two bands they stood 92 um apart there (R46).
+lassign $pairs load_pairs unload_pairs refl_pairs ret_pairs
+set high_pairs {}
+foreach refl $refl_pairs ret $ret_pairs { lappend high_pairs $refl $ret }
+set pairs [list $load_pairs $unload_pairs $high_pairs]
+
 # -----------------------------------------------------------------------------
 # Left and right edges
 # -----------------------------------------------------------------------------

@@ -21,11 +21,11 @@ STRAP_WIDTH = 0.288
 
 
 def edge_rows():
-    """Pin pairs from the bottom of the edges: load, unload, reflector, return."""
+    """Pin pairs from the bottom of the edges: load, unload, then reflector and return bit by bit."""
     rows = [(f"load_in_{f}", f"load_out_{f}") for f in LOAD]
     rows += [(f"unload_in_{f}", f"unload_out_{f}") for f in UNLOAD]
-    rows += [(f"refl_in_{f}", f"refl_out_{f}") for f in REFLECTOR]
-    rows += [(f"ret_out_{f}", f"ret_in_{f}") for f in REFLECTOR]
+    for f in REFLECTOR:
+        rows += [(f"refl_in_{f}", f"refl_out_{f}"), (f"ret_out_{f}", f"ret_in_{f}")]
     return rows
 
 
