@@ -53,8 +53,10 @@ set_output_delay {*}$outside -min 0   $hop_outputs
 # come out of the tree about 60 ps ahead of the mean arrival, and the -40 ps
 # minimum puts two to four hold buffers (60 to 140 ps at SS) on every input
 # path (R55). Synthesis and placement then build each hop select with the
-# input last and place it at the pin.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# input last and place it at the pin. Before the tree the budgets have no
+# reference register, which is the test here: every tool that reads this
+# file then agrees on when the tree exists.
+if {"-reference_pin" ni $outside} {
     set_input_delay {*}$outside -max 465 $hop_inputs
 }
 
