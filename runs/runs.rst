@@ -13,7 +13,9 @@ Every run that decided something is listed below, failed ones too. Slack is
 setup at the SS corner with 5% derates and 25 ps uncertainty, from placement
 parasitics unless the stage says otherwise. Hold is the worst hold slack where
 it was measured. Area is the placed standard-cell area of the level. A dash
-means that the figure does not exist at that stage.
+means that the figure does not exist at that stage. A commit marked + ran with
+uncommitted changes on top of it, and one marked - ran on a draft of that
+commit's changes; the run's record says which.
 
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 Run   Commit       Level   Stage reached   WNS ps    TNS ns     Hold ps   Overflow  DRC     Area um2     Record
@@ -92,7 +94,16 @@ R54   87add1e      top     ECO, GDS, flat  +9.7      0          +9.1      0     
 S14   87add1e      tile    sign-off        -65.2     -14.81     +6.9      --        0       --           release_1_0.rst
 S15   87add1e      block   sign-off        --        --         --        --        --      --           release_1_0.rst
 R55   64273c4+     tile    ECO, GDS        -82.6     -31.9      +5.0      0         0       17,220       tile_setup_closure.rst
-R56   64273c4+     tile    ECO, GDS        -48.3     -18.8      +6.1      0         0       17,647       tile_setup_closure.rst
+R56   f2ede2e      tile    ECO, GDS        -48.3     -18.8      +6.1      0         0       17,647       tile_setup_closure.rst
+R57   4257475-     tile    ECO             -19.2     -0.16      -6.2      0         6,493   17,764       tile_setup_closure.rst
+R58   4257475-     tile    route (stopped) --        --         --        0         17,238  --           tile_setup_closure.rst
+R59   4257475-     tile    global route    --        --         --        18,618    --      --           tile_setup_closure.rst
+R60   4257475-     tile    global route    --        --         --        30,478    --      --           tile_setup_closure.rst
+R61   4257475-     tile    ECO, GDS        -71.4     -24.3      +5.2      0         0       17,966       tile_setup_closure.rst
+R62   4257475-     tile    global route    --        --         --        23,308    --      --           tile_setup_closure.rst
+R63   4257475      tile    ECO, GDS        -79.6     -12.1      +5.1      0         0       18,103       tile_setup_closure.rst
+R64   4257475-     tile    route (stopped) --        --         --        0         1,246   --           tile_setup_closure.rst
+R65   4257475-     tile    route (stopped) --        --         --        0         12,613  --           tile_setup_closure.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
