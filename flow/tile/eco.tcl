@@ -25,8 +25,12 @@ set_thread_count $route_threads
 # rounds spend nothing on it. The 5 ps of hold margin cover the difference
 # between the router's extraction and sign-off's. Hold buffers may take setup
 # slack from the hop inputs that miss setup already, since a hold miss cannot
-# be cured by a slower clock and a setup miss can.
-set routed_hold_margin 5
+# be cured by a slower clock and a setup miss can. With both corners loaded
+# the budgets' reference register is chosen once for both, and FF hold on
+# the hop inputs read 9.7 ps better than with the fast corner alone, as
+# sign-off reads it (R56: +6.1 against -3.6 ps), so the margin covers that
+# too.
+set routed_hold_margin 15
 remove_fillers
 repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules
 
