@@ -29,8 +29,9 @@ set_thread_count $route_threads
 # the budgets' reference register is chosen once for both, and FF hold on
 # the hop inputs read 9.7 ps better than with the fast corner alone, as
 # sign-off reads it (R56: +6.1 against -3.6 ps), so the margin covers that
-# too.
-set routed_hold_margin 15
+# too. At 15 ps the repair left a short on M4 (R67); at 10 ps FF hold reads
+# +1.0 ps alone (R68).
+set routed_hold_margin 10
 remove_fillers
 repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules
 
