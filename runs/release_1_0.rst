@@ -237,3 +237,15 @@ S15c: mutants                             26 of 30 and 14 of 20, by the block's 
 S15d: coverage, bench                     lines 99.71%, branches 99.08%; every bench run
                                           passes; the runs took 47 s together
 ========================================  ==============================================
+
+2.5 S16, the block's DRC on R54
+-------------------------------
+
+The command's DRC check was run alone on the release build of the block
+(``--only drc``, 4 jobs, 12,758 s). It ended OPEN with 3 of its 4 items
+passed. The one open item is the pending ``tool:`` row: 268 M4.S.2 markers,
+and every one of them lies inside the outline of one of the six SRAMs, where
+the command draws the abstract's pins as metal. No other rule failed in the
+765 windows that it drew. The 531,753 markers in the 15 rules that stock
+blocks also break were not judged by the command. ``make sram-drc``, the
+stand-in for this row, passed on R54 in the release run.

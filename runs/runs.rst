@@ -93,17 +93,22 @@ R53   87add1e      tile    ECO, GDS        -62.7     -18.6      +4.5      0     
 R54   87add1e      top     ECO, GDS, flat  +9.7      0          +9.1      0         0       4,580        release_1_0.rst
 S14   87add1e      tile    sign-off        -65.2     -14.81     +6.9      --        0       --           release_1_0.rst
 S15   87add1e      block   sign-off        --        --         --        --        --      --           release_1_0.rst
+S16   87add1e      block   sign-off, DRC   --        --         --        --        268     --           release_1_0.rst
 R55   64273c4+     tile    ECO, GDS        -82.6     -31.9      +5.0      0         0       17,220       tile_setup_closure.rst
 R56   f2ede2e      tile    ECO, GDS        -48.3     -18.8      +6.1      0         0       17,647       tile_setup_closure.rst
 R57   4257475-     tile    ECO             -19.2     -0.16      -6.2      0         6,493   17,764       tile_setup_closure.rst
-R58   4257475-     tile    route (stopped) --        --         --        0         17,238  --           tile_setup_closure.rst
+R58   4257475-     tile    route, stopped  --        --         --        0         17,238  --           tile_setup_closure.rst
 R59   4257475-     tile    global route    --        --         --        18,618    --      --           tile_setup_closure.rst
 R60   4257475-     tile    global route    --        --         --        30,478    --      --           tile_setup_closure.rst
 R61   4257475-     tile    ECO, GDS        -71.4     -24.3      +5.2      0         0       17,966       tile_setup_closure.rst
 R62   4257475-     tile    global route    --        --         --        23,308    --      --           tile_setup_closure.rst
 R63   4257475      tile    ECO, GDS        -79.6     -12.1      +5.1      0         0       18,103       tile_setup_closure.rst
-R64   4257475-     tile    route (stopped) --        --         --        0         1,246   --           tile_setup_closure.rst
-R65   4257475-     tile    route (stopped) --        --         --        0         12,613  --           tile_setup_closure.rst
+R64   4257475-     tile    route, stopped  --        --         --        0         1,246   --           tile_setup_closure.rst
+R65   4257475-     tile    route, stopped  --        --         --        0         12,613  --           tile_setup_closure.rst
+R66   836ebca      tile    ECO, GDS        -48.3     -18.8      -3.6      0         0       17,647       tile_setup_closure.rst
+R67   b4636d1      tile    ECO             --        --         --        0         1       --           tile_setup_closure.rst
+R68   eb559b0      tile    ECO, GDS        -48.3     -18.8      +1.0      0         0       17,650       tile_setup_closure.rst
+R69   eb559b0      top     ECO, GDS, flat  +7.5      0          +9.9      0         0       4,896        tile_setup_closure.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

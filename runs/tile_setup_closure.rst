@@ -14,18 +14,18 @@ routing and the ECO stage, with 18.6 ns of negative slack. Grouped by the
 worst start of each failing endpoint, the classes of S14 on that layout
 were:
 
-==========================================  ========  ==========
-Endpoints, worst start                      Worst ps  Endpoints
-==========================================  ========  ==========
-``ret_out_data`` from ``refl_in_data``      -65.2     106
-lanes' operands from the return pointer     -58.4     148
-lanes' ``y`` from the scaler                -56.2     36
-``norm_body`` from the return pointer       -53.1     44
-lanes' operands from ``tile_id``            -49.0     13
-reciprocal square root, ``error_3``         -45.4     13
-``refl_out_data`` from ``refl_in_data``     -43.1     26
-``unload_out_data`` from ``unload_in_valid``  -41.8   15
-==========================================  ========  ==========
+==============================================  ========  ==========
+Endpoints, worst start                          Worst ps  Endpoints
+==============================================  ========  ==========
+``ret_out_data`` from ``refl_in_data``          -65.2     106
+lanes' operands from the return pointer         -58.4     148
+lanes' ``y`` from the scaler                    -56.2     36
+``norm_body`` from the return pointer           -53.1     44
+lanes' operands from ``tile_id``                -49.0     13
+reciprocal square root, ``error_3``             -45.4     13
+``refl_out_data`` from ``refl_in_data``         -43.1     26
+``unload_out_data`` from ``unload_in_valid``    -41.8     15
+==============================================  ========  ==========
 
 Each run below is the tile flow at four threads from synthesis to GDS. The
 figures are read after the ECO stage, at SS, with each corner in a session
@@ -71,18 +71,18 @@ The table below compares the three layouts. R46's classes are those of S14,
 the sign-off run on the same layout; R55's and R56's come from the flow's
 own timing of the routed tile.
 
-===========================================  ========  ========  ========
-Figure                                       R46       R55       R56
-===========================================  ========  ========  ========
-setup at SS after the ECO stage              -62.7     -82.6     -48.3
-negative slack at SS, ns                     -18.6     -31.9     -18.8
-hold at FF                                   +4.5      +5.0      +6.1
-``ret_out_data`` from ``refl_in_data``       -65.2     -54.6     -23.3
-``refl_out_data`` from ``refl_in_data``      -43.1     -38.7     above -23
-``unload_out_data`` from ``unload_in_valid`` -41.8     -81.0     -29.0
-cells after the ECO stage                    111,859   111,310   114,390
-utilization after the ECO stage              0.467     0.457     0.470
-===========================================  ========  ========  ========
+==============================================  ========  ========  ========
+Figure                                          R46       R55       R56
+==============================================  ========  ========  ========
+setup at SS after the ECO stage                 -62.7     -82.6     -48.3
+negative slack at SS, ns                        -18.6     -31.9     -18.8
+hold at FF                                      +4.5      +5.0      +6.1
+``ret_out_data`` from ``refl_in_data``          -65.2     -54.6     -23.3
+``refl_out_data`` from ``refl_in_data``         -43.1     -38.7     above -23
+``unload_out_data`` from ``unload_in_valid``    -41.8     -81.0     -29.0
+cells after the ECO stage                       111,859   111,310   114,390
+utilization after the ECO stage                 0.467     0.457     0.470
+==============================================  ========  ========  ========
 
 R55 ran on 64273c4 with its changes uncommitted, and its output register
 move was taken back. R56's changes are commit f2ede2e. R56 is kept. Its worst classes are the reciprocal square root
@@ -191,7 +191,7 @@ R59    routability-driven, shares held back    18,618      --          --
        in routing too
 R60    as R59, one store read port             30,478      --          --
 R61    as R59, routing at full capacity        18,618      0           -71.4 ps
-R62    as R59, y formed after the select      23,308      --          --
+R62    as R59, y formed after the select       23,308      --          --
 =====  ======================================  ==========  ==========  =========
 
 R59, R60 and R62 stopped at the route stage's overflow check, which the
@@ -224,11 +224,34 @@ up to 40 um from its register, behind a capture clock 65 ps ahead of the
 budgets' reference. Synthesis draws move the results by tens of
 picoseconds between runs that differ in one constraint (R65).
 
-6. Outcome
+6. FF hold on the hop inputs (R66 to R68)
+=========================================
+
+R66 rebuilt R56 from its commit exactly, and the route check failed it: FF
+hold read -3.6 ps with the fast corner alone (``refl_in_data[125]`` to
+``refl_out_data[125]``), where the ECO stage, with both corners loaded, had
+read +6.1 ps. With both corners in one session the port budgets' reference
+register is chosen once for both, so that session's FF hold on the hop
+inputs is 9.7 ps kinder than sign-off's. The ECO stage's hold margin covers
+the difference.
+
+====  ======================  ==========  ==========  ==========  ==========
+Run   Routed hold margin      Setup SS    Hold FF,    Hold SS     Router
+                                          alone                   violations
+====  ======================  ==========  ==========  ==========  ==========
+R66   5 ps (as R56)           -48.3 ps    -3.6 ps     +8.0 ps     0
+R67   15 ps                   --          --          --          1 (short)
+R68   10 ps                   -48.3 ps    +1.0 ps     +11.0 ps    0
+====  ======================  ==========  ==========  ==========  ==========
+
+R67's short on M4 stopped extraction. R68 is the tile of main (commit
+eb559b0).
+
+7. Outcome
 ==========
 
-R56 stays the tile of main: it routes clean and has the best setup of any
-routed tile (-48.3 ps). The RTL of R57 to R65 improves every class inside the
+R56, with the hold margin of R68, stays the tile of main: it routes clean and
+has the best setup of any routed tile (-48.3 ps). The RTL of R57 to R65 improves every class inside the
 tile, but no placement of it has yet both routed and met R56's setup, and on
 it the command's coverage check fails on an exclusion that no longer matches
 (the generator's norm exponent test was rewritten) and its mutants reach 25
@@ -241,3 +264,31 @@ R65 ran on drafts of it, with the settings their sections give. Open on it:
   routing needs;
 - the coverage exclusion and a test for each surviving mutant;
 - the lanes' writes into the store (-43.3 ps in R63).
+
+8. The block on R68 (R69)
+=========================
+
+R69 is the top flow of eb559b0 on the routed tile of R68, whose pins now
+interleave the reflector and return links. The table below gives its
+figures from the flow and the project's block checks.
+
+==================================  ===========================================
+Figure                              R69
+==================================  ===========================================
+router violations, overflow         0, 0
+setup at SS / FF                    +7.5 / +125.4 ps
+hold at SS / FF                     +23.7 / +9.9 ps
+flat hop timing, 3,332 hops         worst setup +115.9 ps at SS, worst hold
+                                    +42.3 ps at FF, func and shift, 0 misses
+clock tree at SS                    insertion 634.3 ps, skew 99.5 ps,
+                                    neighbouring tiles 2.2 ps (CLOCK TREE PASS)
+outline                             979.398 x 387.180 um, 2.53:1
+geometry                            3,808 link pins, 0 off height, 0 cells in
+                                    the 7 channels (check_top PASS)
+equivalence against the RTL         EQUIVALENT, tiles as black boxes
+SRAM DRC, reset from X              SRAM DRC PASS, RESET X PASS
+==================================  ===========================================
+
+The skew across the block rose from 78.3 ps (R54) to 99.5 ps, within its
+120 ps. The scan shift checks of the routed tile and block were not run on
+R68 and R69, and neither was the sign-off command.

@@ -11,10 +11,11 @@ SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 
 ![Routed tile](doc/images/qrd_tile.png) ![Routed block](doc/images/cardoon_qrd.png)
 
-The pictures are the routed tile of run R46, whose layout the release run
-rebuilt exactly as R53 (`make readme-tile-image`), and the routed block of
-the release run, R54, with the tiles as their abstracts and the six SRAMs
-upright in the strip under the tile row (`make readme-image`).
+The pictures are the routed tile of run R68 (eb559b0) and the routed block
+of run R69 on it, with the tiles as their abstracts and the six SRAMs upright
+in the strip under the tile row (`make readme-tile-image`, `make
+readme-image`). The release's layouts, R53 and R54, are recorded in
+`runs/release_1_0.rst`.
 
 ## Release 1.0: not signed off
 
@@ -70,7 +71,8 @@ Open, each with its best figure and its cause (every one stands in
   reaches (specification, section 10.2).
 - Instances: 111,859 a tile against about 38,000, from the storage that the
   architecture asks for (specification, section 12).
-- The block's DRC: S15b had not ended it. In S13 the 288 M4.S.2 markers lay
+- The block's DRC: S15b had not ended it; S16 ended it afterwards on the same
+  layout, open only on that row (268 markers, all inside the SRAMs). In S13 the 288 M4.S.2 markers lay
   between the SRAM abstract's own pins (listed as a fault of the command);
   `make sram-drc` on R54 finds no marker beyond the abstract's own at any of
   the six SRAMs.
@@ -80,6 +82,42 @@ Open, each with its best figure and its cause (every one stands in
 
 LANES is 2 (`runs/tile_lanes_choice.rst`). The earlier passes are recorded
 in `runs/signoff_fifth.rst` and before.
+
+## After release 1.0
+
+Main has moved past the release on the tile's hop inputs
+(`runs/tile_setup_closure.rst`). The return link's pins now stand beside the
+reflector link's, bit by bit, so that tile 7's turnaround from `refl_in` to
+`ret_out` stays at its pins, and synthesis and placement see the hop inputs
+at 465 ps until the clock tree exists, which reserves the tree's lead at the
+edge registers and the hold buffers of the -40 ps minimum. The routed tile
+R68 (eb559b0, the placement and route of R56) misses setup at SS by 48.3 ps
+in the flow, against 62.7 ps in R46, and the hop inputs are within 30 ps.
+Its ECO stage repairs hold with 10 ps of margin, since with both corners
+loaded FF hold on the hop inputs reads 9.7 ps kinder than with the fast
+corner alone; R56 read -3.6 ps alone, R68 reads +1.0 ps. Its
+worst paths are now the reciprocal square root, the lanes' operand select
+and the accumulator. The block on it, R69, routes clean (setup +7.5 ps at SS,
+hold +23.7 and +9.9 ps), every one of its 3,332 hops meets setup and hold in
+flat extracted timing at both corners and in both modes (worst setup
++115.9 ps at SS, worst hold +42.3 ps at FF), the clock tree keeps its limits
+(insertion 634.3 ps, skew 99.5 ps, neighbouring tiles 2.2 ps), and the
+geometry check passes (979.398 x 387.180 um, 2.53:1, 0 cells in the
+channels). Neither level has been through the
+sign-off command since the release.
+
+A tile RTL that takes the lane grant off the operand selects, registers the
+position decode and shortens the arithmetic without moving any cycle is kept
+on branch `tile-select-rtl` (4257475, runs R57 to R65). Every class inside
+the tile improves (-19.2 ps after routing in R57), but its new read ports
+crowd the store's band: R57 left 6,493 router violations, and the placement
+that routes clean (R63) loses the hop inputs again (-79.6 ps). It is not on
+main, and on it the command's coverage check and its tile mutants (25 of 30)
+also fail.
+
+The block's DRC on the release layout (S16, 3.5 hours) is open only on the
+pending `tool:` row: its 268 M4.S.2 markers all lie inside the six SRAMs'
+outlines, and no other rule fails.
 
 ## Targets and measured results
 
@@ -96,9 +134,9 @@ rest on the SRAM's typical-only view are estimates.
 | Turnaround P + G | within budget on every turnaround | every turnaround; tile 7 column 1 at 30 cycles against 31 | bench runs in the simulator and S10, 7fc0d96 | met |
 | Bit-exact against the reference model | every case | every bench run of the command's bench check passes at both levels | S14, S15 | met |
 | Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S15 | met |
-| Tile setup WNS after placement | no worse than -35 ps | -67.6 ps at 0.44 utilization; -34.9 ps with synthesis at high effort (R52, not kept: no gain after routing) | R53 (= R46), 87add1e; R52 | missed |
-| Tile setup after routing and ECO, SS / FF | 0 | -62.7 / +108.4 ps in the flow, each corner read alone; sign-off -65.2 ps at SS (739 endpoints), +41.0 ps at TT, +99.5 ps at FF | R53, S14 | SS missed |
-| Tile hold, SS / TT / FF | 0 | +10.2 / +10.5 / +6.9 ps | S14 | met |
+| Tile setup WNS after placement | no worse than -35 ps | -49.0 ps at 0.435 utilization, hop inputs held to 465 ps until the tree (R56); at the release -67.6 ps; -34.9 ps with synthesis at high effort (R52, not kept: no gain after routing) | R56, f2ede2e; R53 (= R46), 87add1e; R52 | missed |
+| Tile setup after routing and ECO, SS / FF | 0 | -48.3 / +113.5 ps in the flow, each corner read alone (R68, not yet signed off); at the release -62.7 / +108.4 ps in the flow and sign-off -65.2 ps at SS (739 endpoints), +41.0 ps at TT, +99.5 ps at FF | R68, eb559b0; R53, S14 | SS missed |
+| Tile hold, SS / TT / FF | 0 | +10.2 / +10.5 / +6.9 ps at the release; +11.0 ps at SS and +1.0 ps at FF in the flow, each corner read alone (R68) | S14; R68, eb559b0 | met |
 | Tile slew, capacitance and port buffers | within limits, a buffer at each port | every item of the electrical check passes | S14 | met |
 | Tile router violations | 0 | 0 | R53 | met |
 | Tile utilization | 68% | 44.1% placed, 46.7% after ECO | R53 | missed |
@@ -127,7 +165,7 @@ rest on the SRAM's typical-only view are estimates.
 | Gate-level bench with eight tile netlists | fits the machine | 22 of 22 gate-level items pass in the block's sign-off run | S15 | met |
 | Static IR drop | 1% tile, 2% block (of the 3%) | tile 0.58%; block 0.98% on VDD, 1.09% on VSS (limit 2%) | S14, S15 | met |
 | Power, sustained workload at TT | figure | tile 38.97 mW; block the power check passes in S15b; its figure was not written before this release (363.2 mW in S10 on R34) | S14, S15 | figure |
-| DRC | no marker | tile none (82 of 408 windows); block not ended in S15b; 288 M4.S.2 markers in S13, all between the SRAM abstract's own pins; `make sram-drc` on R54 finds no other marker at the six SRAMs | S14, S15, sram-drc | tile met; block open |
+| DRC | no marker | tile none (82 of 408 windows); block: only the 268 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 windows); `make sram-drc` on R54 finds no other marker at the six SRAMs | S14, S16 on R54, sram-drc | tile met; block open (tool row) |
 | Hand-off views | every view, Liberty checked against the routed ports | every view at both levels; 0 Liberty misses at the 5 ps tolerance at SS, TT and FF; the manifest names 87add1e | release run (make handoff) | met |
 | Sign-off of the tile | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; setup at SS and the record check fail | S14, 87add1e | open |
 | Sign-off of the block | SIGNOFF PASS | no verdict: S15 stopped on a full disk; the checks run again alone pass but for the minimum period at the tile pins, and DRC, levels, goals and record had not ended | S15, 87add1e | open |
