@@ -287,8 +287,9 @@ geometry                            3,808 link pins, 0 off height, 0 cells in
                                     the 7 channels (check_top PASS)
 equivalence against the RTL         EQUIVALENT, tiles as black boxes
 SRAM DRC, reset from X              SRAM DRC PASS, RESET X PASS
+scan shift                          the routed tile's 4 chains and the block's
+                                    36, each bit both ways (SCAN SHIFT PASS)
 ==================================  ===========================================
 
 The skew across the block rose from 78.3 ps (R54) to 99.5 ps, within its
-120 ps. The scan shift checks of the routed tile and block were not run on
-R68 and R69, and neither was the sign-off command.
+120 ps. The sign-off command was not run on R68 or R69.

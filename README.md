@@ -101,9 +101,10 @@ and the accumulator. The block on it, R69, routes clean (setup +7.5 ps at SS,
 hold +23.7 and +9.9 ps), every one of its 3,332 hops meets setup and hold in
 flat extracted timing at both corners and in both modes (worst setup
 +115.9 ps at SS, worst hold +42.3 ps at FF), the clock tree keeps its limits
-(insertion 634.3 ps, skew 99.5 ps, neighbouring tiles 2.2 ps), and the
+(insertion 634.3 ps, skew 99.5 ps, neighbouring tiles 2.2 ps), the
 geometry check passes (979.398 x 387.180 um, 2.53:1, 0 cells in the
-channels). Neither level has been through the
+channels), and the SRAM DRC, reset-from-X and scan shift checks (4 tile
+chains, 36 block chains) pass. Neither level has been through the
 sign-off command since the release.
 
 A tile RTL that takes the lane grant off the operand selects, registers the
