@@ -117,8 +117,8 @@ MH is M with the bits below the index cleared. A table may hold both, so that
 error = (2^33 - MH x square17) - (M - MH) x square17 needs only a 10 x 18-bit
 product.
 
-Over every input, y is within 1.07 LSB of 2^(16+j) / sqrt(X), which is a
-relative error below 2^-15.9. The largest errors come from the clamp at
+Over every input, y is within 1.10 LSB of 2^(16+j) / sqrt(X), a relative
+error below 2^-15.3. The largest errors come from the clamp at
 2^16 - 1, where f is close to 1, and from the truncation of X to M.
 
 4.4 Reflector generator
