@@ -123,7 +123,8 @@ m x 2^e. The 264 entries of a problem are numbered in this order:
 
 Entry n is in beat n/2 (rounded down) of the data beats. The parent port
 uses the same format. On the parent port the diagonal entries of R are real
-and non-negative, and an all-zero result carries exponent -32.
+and non-negative, and an all-zero result carries its merge exponent c + g,
+clamped to -32 to 31 (specification, section 4.8).
 
 3.3 Pairing and dropping
 ------------------------
@@ -263,8 +264,8 @@ LAST_MERGE  25:24  HEADROOM          its headroom g
 
 STATUS reads 0x0000_0001 while the compute domain is in reset and 0 after it,
 until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change in
-the ``clk`` cycle after the last beat of a parent problem is transferred. An all-zero result, whose
-exponent is -32 by rule, does not set EXP_OVERFLOW.
+the ``clk`` cycle after the last beat of a parent problem is transferred. An all-zero result
+does not set EXP_OVERFLOW.
 
 4.4 Crossing rules
 ------------------
