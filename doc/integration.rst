@@ -219,8 +219,10 @@ applied alone are listed below (interface specification, section 5).
 Reset      Minimum length          Clears                                    Keeps
 =========  ======================  ========================================  ========================================
 rst_n      64 clk cycles and       problems received, merges in progress,    AHB registers, IRQ_STATUS and irq, and
-           16 hclk cycles          results not yet sent, counters, sticky    the hclk copy of the counters until
-                                   bits and LAST_MERGE                       the first copy after the reset
+           16 hclk cycles          results not yet sent, counters, sticky    the hclk copy of the counters and
+                                   bits and LAST_MERGE, and STATUS bits 1    LAST_MERGE until the first copy after
+                                   to 4 until the first copy after the       the reset
+                                   reset
 hresetn    16 hclk cycles          AHB registers, IRQ_STATUS, IRQ_ENABLE     compute domain, which takes no new
                                    and irq                                   header, sends every problem it holds
                                                                              and keeps its counters

@@ -326,8 +326,8 @@ applied alone:
   sent are lost. A parent problem in flight is cut off without ``last``; the
   parent side must discard it.
 * The counters, sticky bits and LAST_MERGE in the compute domain return to 0.
-  The ``hclk`` copy shows them as they were until the first copy after the
-  reset ends.
+  The ``hclk`` copy shows the counters and LAST_MERGE as they were until the
+  first copy after the reset ends, and STATUS bits 1 to 4 read 0 until then.
 * STATUS.COMPUTE_RESET is 1 from 3 ``hclk`` cycles after ``rst_n`` falls
   until 3 ``hclk`` cycles after it rises. A write to CLEAR in that time gets
   ERROR.

@@ -371,8 +371,10 @@ specification, section 5, gives it cycle by cycle.
 Reset      Clears                                Keeps                                 Minimum length
 =========  ====================================  ====================================  ==================
 rst_n      buffered problems, merges, results,   AHB registers, IRQ_STATUS, irq, and   64 clk cycles and
-           counters, sticky bits and LAST_MERGE  the hclk copy until the first copy    16 hclk cycles
-           of the compute domain                 after the reset
+           counters, sticky bits and LAST_MERGE  the hclk copy of the counters and     16 hclk cycles
+           of the compute domain, and STATUS     LAST_MERGE until the first copy
+           bits 1 to 4 until the first copy      after the reset
+           after the reset
 hresetn    AHB registers, IRQ_STATUS,            compute domain, which finishes the    16 hclk cycles
            IRQ_ENABLE and irq                    problems it holds and keeps its
                                                  counters
