@@ -373,7 +373,8 @@ run at 10 ns. The 36 scan chains are mux-D. Chains 0 to 31 lie in the tiles
 35 in the top on ``hclk``. Every scan flop inverts its data, so a chain of n
 flops gives a bit from ``scan_in`` at ``scan_out`` after n cycles, inverted if
 n is odd. The chain lengths are given in the hand-off's pin order file. In
-test mode every clock gate is open and both resets are driven by their ports.
+shift every clock gate is open, and in test mode both resets are driven by
+their ports.
 Both resets must be held at 1 for the whole of a shift.
 
 7. Tile ports

@@ -447,8 +447,9 @@ Chains      Level       Clock     Ports
 35          top         hclk      ``scan_in[35]``
 ==========  ==========  ========  ======================
 
-The test enable of each clock gate is driven by ``test_mode``, so all gates
-are open and all flops are clocked in shift. In test mode both resets are
+The test enable of the top's clock gates is driven by ``test_mode`` and that
+of the tiles' by ``scan_en``, so all gates are open and all flops are clocked
+in shift. In test mode both resets are
 driven directly by their ports. A chain of n flops returns a bit from
 ``scan_in`` at ``scan_out`` after n cycles, inverted where n is odd. The chain lengths are given in the pin order file of the hand-off.
 
