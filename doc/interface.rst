@@ -219,7 +219,8 @@ cases below, which give the two-cycle ERROR response (``ahb_hresp`` high with
 
 A read of an unmapped address returns 0, and a write to it or to a read-only
 register is ignored, both with OKAY. ``ahb_hrdata`` is 0 in every cycle that
-does not end a read.
+does not end a read. A read right after a write to the same register returns
+its value after the write.
 
 4.2 Register map
 ----------------
@@ -234,7 +235,7 @@ Offset  Name          Access  Reset         Function
 0x008   STATUS        RO      see 4.3       state of the compute side
 0x00C   IRQ_STATUS    W1C     0x0000_0000   event flags, see 4.5
 0x010   IRQ_ENABLE    RW      0x0000_0000   one enable per event flag
-0x014   CLEAR         WO      --            bit 0 clears counters and sticky bits
+0x014   CLEAR         WO      --            bit 0 clears counters and sticky bits, reads 0
 0x020   MERGE_COUNT   RO      0x0000_0000   merges sent on the parent port
 0x024   DROP_COUNT    RO      0x0000_0000   problems dropped for the index
 0x028   FRAME_COUNT   RO      0x0000_0000   bits 15:0 child 0, 31:16 child 1
