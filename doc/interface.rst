@@ -255,7 +255,7 @@ Register    Bits   Name              Meaning
 ==========  =====  ================  ===============================================
 STATUS      0      COMPUTE_RESET     the compute domain is in reset (rst_n)
 STATUS      1      ENABLED           the compute side has taken CTRL.ENABLE = 1
-STATUS      2      BUSY              a problem is buffered, merging or being sent
+STATUS      2      BUSY              a problem is being received, buffered, merging or being sent
 STATUS      3      SATURATED         an entry has saturated since the last CLEAR
 STATUS      4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR (either way)
 LAST_MERGE  15:0   INDEX             index of the last problem sent to the parent
