@@ -271,9 +271,10 @@ does not set EXP_OVERFLOW.
 4.4 Crossing rules
 ------------------
 
-CTRL.ENABLE is passed to the compute domain through a synchronizer. The
-compute side takes a new value of ENABLE only between problems. With ENABLE
-low, the intakes take no new header, while problems already received are
+CTRL.ENABLE is passed to the compute domain through a synchronizer.
+STATUS.ENABLED shows the synchronized value. Each intake reads it only while
+it waits for a header, so with ENABLE low an intake finishes the problem that
+it is receiving and takes no new header, while problems already received are
 merged and sent.
 
 Counters, STATUS bits 1 to 4 and LAST_MERGE live in the compute domain. A copy
