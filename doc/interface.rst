@@ -295,8 +295,9 @@ cycles later. An event in the same cycle as the clear is lost. The copy seen by
 
 IRQ_STATUS holds one flag for each event below. A flag is set when its event
 reaches ``hclk`` and stays set until a 1 is written to it. A write of 1 and an
-event in the same ``hclk`` cycle leave the flag set. ``irq`` is high while any
-flag is set whose bit in IRQ_ENABLE is 1, one ``hclk`` cycle after the flag.
+event in the same ``hclk`` cycle leave the flag set. ``irq`` is high in the
+``hclk`` cycle after each one in which some flag and its IRQ_ENABLE bit are
+both 1, and low otherwise.
 
 =====  =============  ===============================================
 Bit    Name           Event
