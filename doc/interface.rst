@@ -193,8 +193,10 @@ each later header after the one before, while the next pair  440
 of problems waits
 ===========================================================  ======
 
-A parent problem holds its 133 beats and ten idle cycles, seven of them after
-the header. A lone merge starts on an idle node, with no result due on the
+A parent problem holds its 133 beats and ten idle cycles, seven of them right
+after the header. Where the other three fall among the data beats is free.
+
+A lone merge starts on an idle node, with no result due on the
 parent port and no drop in the 20 cycles before, and its header leaves before
 another pair of problems is complete. In a back-to-back run both children
 start on an idle node in the same cycle and send every problem without a gap.
