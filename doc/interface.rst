@@ -181,27 +181,29 @@ the rising ``clk`` edge that transfers the last data beat of the later of its
 two child problems, and each figure counts ``clk`` cycles between two
 transferring edges.
 
-===========================================================  ======
-Interval                                                     Cycles
-===========================================================  ======
-last beat of a parent problem after its header               142
-header of a lone merge after its child problems              721
-first header of a back-to-back run after its child problems  733
-second header of a back-to-back run after the first          468
-third header after the second                                441
-each later header after the one before, while the next pair  440
-of problems waits
-===========================================================  ======
+=============================================================================  ======
+Interval                                                                       Cycles
+=============================================================================  ======
+last beat of a parent problem after its header                                 142
+header of a lone merge after its child problems                                721
+header of a merge started on an idle node after its child problems, at most    743
+first header of a back-to-back run after its child problems                    733
+second header of a back-to-back run after the first                            468
+third header after the second                                                  441
+each later header after the one before, while the next pair of problems waits  440
+=============================================================================  ======
 
 A parent problem holds its 133 beats and ten idle cycles, seven of them right
 after the header. Where the other three fall among the data beats is free.
 
-A lone merge starts on an idle node, with no result due on the
-parent port and no drop in the 20 cycles before, and its header leaves before
-another pair of problems is complete. In a back-to-back run both children
-start on an idle node in the same cycle and send every problem without a gap.
-The next problem is then loaded into the tiles while a merge computes, and
-the merge takes 12 cycles longer than a lone one.
+A merge starts on an idle node when its pair completes while no other merge
+is loading, computing or being sent, with no drop in the 20 cycles before. A
+lone merge starts on an idle node, and its header leaves before another pair
+of problems is complete. Both figures hold however the two child problems
+were paced. In a back-to-back run both children start on an idle node in the
+same cycle and send every problem without a gap. The second problem is then
+loaded into the tiles while the first merge computes, and the first header
+leaves 12 cycles later than that of a lone merge.
 
 4. Registers
 ============
