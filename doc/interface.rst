@@ -123,7 +123,8 @@ m x 2^e. The 264 entries of a problem are numbered in this order:
 
 Entry n is in beat n/2 (rounded down) of the data beats. The parent port
 uses the same format. On the parent port the diagonal entries of R are real
-and non-negative, and an all-zero result carries exponent -32.
+and non-negative, and an all-zero result carries its merge exponent c + g,
+clamped to -32 to 31 (specification, section 4.8).
 
 3.3 Pairing and dropping
 ------------------------
@@ -180,25 +181,29 @@ the rising ``clk`` edge that transfers the last data beat of the later of its
 two child problems, and each figure counts ``clk`` cycles between two
 transferring edges.
 
-===========================================================  ======
-Interval                                                     Cycles
-===========================================================  ======
-last beat of a parent problem after its header               142
-header of a lone merge after its child problems              721
-first header of a back-to-back run after its child problems  733
-second header of a back-to-back run after the first          468
-third header after the second                                441
-each later header after the one before, while the next pair  440
-of problems waits
-===========================================================  ======
+=============================================================================  ======
+Interval                                                                       Cycles
+=============================================================================  ======
+last beat of a parent problem after its header                                 142
+header of a lone merge after its child problems                                721
+header of a merge started on an idle node after its child problems, at most    743
+first header of a back-to-back run after its child problems                    733
+second header of a back-to-back run after the first                            468
+third header after the second                                                  441
+each later header after the one before, while the next pair of problems waits  440
+=============================================================================  ======
 
-A parent problem holds its 133 beats and ten idle cycles, seven of them after
-the header. A lone merge starts on an idle node, with no result due on the
-parent port and no drop in the 20 cycles before, and its header leaves before
-another pair of problems is complete. In a back-to-back run both children
-start on an idle node in the same cycle and send every problem without a gap.
-The next problem is then loaded into the tiles while a merge computes, and
-the merge takes 12 cycles longer than a lone one.
+A parent problem holds its 133 beats and ten idle cycles, seven of them right
+after the header. Where the other three fall among the data beats is free.
+
+A merge starts on an idle node when its pair completes while no other merge
+is loading, computing or being sent, with no drop in the 20 cycles before. A
+lone merge starts on an idle node, and its header leaves before another pair
+of problems is complete. Both figures hold however the two child problems
+were paced. In a back-to-back run both children start on an idle node in the
+same cycle and send every problem without a gap. The second problem is then
+loaded into the tiles while the first merge computes, and the first header
+leaves 12 cycles later than that of a lone merge.
 
 4. Registers
 ============
@@ -218,7 +223,8 @@ cases below, which give the two-cycle ERROR response (``ahb_hresp`` high with
 
 A read of an unmapped address returns 0, and a write to it or to a read-only
 register is ignored, both with OKAY. ``ahb_hrdata`` is 0 in every cycle that
-does not end a read.
+does not end a read. A read right after a write to the same register returns
+its value after the write.
 
 4.2 Register map
 ----------------
@@ -233,7 +239,7 @@ Offset  Name          Access  Reset         Function
 0x008   STATUS        RO      see 4.3       state of the compute side
 0x00C   IRQ_STATUS    W1C     0x0000_0000   event flags, see 4.5
 0x010   IRQ_ENABLE    RW      0x0000_0000   one enable per event flag
-0x014   CLEAR         WO      --            bit 0 clears counters and sticky bits
+0x014   CLEAR         WO      --            bit 0 clears counters and sticky bits, reads 0
 0x020   MERGE_COUNT   RO      0x0000_0000   merges sent on the parent port
 0x024   DROP_COUNT    RO      0x0000_0000   problems dropped for the index
 0x028   FRAME_COUNT   RO      0x0000_0000   bits 15:0 child 0, 31:16 child 1
@@ -253,7 +259,7 @@ Register    Bits   Name              Meaning
 ==========  =====  ================  ===============================================
 STATUS      0      COMPUTE_RESET     the compute domain is in reset (rst_n)
 STATUS      1      ENABLED           the compute side has taken CTRL.ENABLE = 1
-STATUS      2      BUSY              a problem is buffered, merging or being sent
+STATUS      2      BUSY              a problem is being received, buffered, merging or being sent
 STATUS      3      SATURATED         an entry has saturated since the last CLEAR
 STATUS      4      EXP_OVERFLOW      an exponent left -32 to 31 since the last CLEAR (either way)
 LAST_MERGE  15:0   INDEX             index of the last problem sent to the parent
@@ -263,15 +269,16 @@ LAST_MERGE  25:24  HEADROOM          its headroom g
 
 STATUS reads 0x0000_0001 while the compute domain is in reset and 0 after it,
 until CTRL.ENABLE is taken. MERGE_COUNT, SAT_COUNT and LAST_MERGE change in
-the ``clk`` cycle after the last beat of a parent problem is transferred. An all-zero result, whose
-exponent is -32 by rule, does not set EXP_OVERFLOW.
+the ``clk`` cycle after the last beat of a parent problem is transferred. An all-zero result
+does not set EXP_OVERFLOW.
 
 4.4 Crossing rules
 ------------------
 
-CTRL.ENABLE is passed to the compute domain through a synchronizer. The
-compute side takes a new value of ENABLE only between problems. With ENABLE
-low, the intakes take no new header, while problems already received are
+CTRL.ENABLE is passed to the compute domain through a synchronizer.
+STATUS.ENABLED shows the synchronized value. Each intake reads it only while
+it waits for a header, so with ENABLE low an intake finishes the problem that
+it is receiving and takes no new header, while problems already received are
 merged and sent.
 
 Counters, STATUS bits 1 to 4 and LAST_MERGE live in the compute domain. A copy
@@ -292,8 +299,9 @@ cycles later. An event in the same cycle as the clear is lost. The copy seen by
 
 IRQ_STATUS holds one flag for each event below. A flag is set when its event
 reaches ``hclk`` and stays set until a 1 is written to it. A write of 1 and an
-event in the same ``hclk`` cycle leave the flag set. ``irq`` is high while any
-flag is set whose bit in IRQ_ENABLE is 1, one ``hclk`` cycle after the flag.
+event in the same ``hclk`` cycle leave the flag set. ``irq`` is high in the
+``hclk`` cycle after each one in which some flag and its IRQ_ENABLE bit are
+both 1, and low otherwise.
 
 =====  =============  ===============================================
 Bit    Name           Event
@@ -325,8 +333,8 @@ applied alone:
   sent are lost. A parent problem in flight is cut off without ``last``; the
   parent side must discard it.
 * The counters, sticky bits and LAST_MERGE in the compute domain return to 0.
-  The ``hclk`` copy shows them as they were until the first copy after the
-  reset ends.
+  The ``hclk`` copy shows the counters and LAST_MERGE as they were until the
+  first copy after the reset ends, and STATUS bits 1 to 4 read 0 until then.
 * STATUS.COMPUTE_RESET is 1 from 3 ``hclk`` cycles after ``rst_n`` falls
   until 3 ``hclk`` cycles after it rises. A write to CLEAR in that time gets
   ERROR.
@@ -372,7 +380,8 @@ run at 10 ns. The 36 scan chains are mux-D. Chains 0 to 31 lie in the tiles
 35 in the top on ``hclk``. Every scan flop inverts its data, so a chain of n
 flops gives a bit from ``scan_in`` at ``scan_out`` after n cycles, inverted if
 n is odd. The chain lengths are given in the hand-off's pin order file. In
-test mode every clock gate is open and both resets are driven by their ports.
+shift every clock gate is open, and in test mode both resets are driven by
+their ports.
 Both resets must be held at 1 for the whole of a shift.
 
 7. Tile ports

@@ -371,8 +371,10 @@ specification, section 5, gives it cycle by cycle.
 Reset      Clears                                Keeps                                 Minimum length
 =========  ====================================  ====================================  ==================
 rst_n      buffered problems, merges, results,   AHB registers, IRQ_STATUS, irq, and   64 clk cycles and
-           counters, sticky bits and LAST_MERGE  the hclk copy until the first copy    16 hclk cycles
-           of the compute domain                 after the reset
+           counters, sticky bits and LAST_MERGE  the hclk copy of the counters and     16 hclk cycles
+           of the compute domain, and STATUS     LAST_MERGE until the first copy
+           bits 1 to 4 until the first copy      after the reset
+           after the reset
 hresetn    AHB registers, IRQ_STATUS,            compute domain, which finishes the    16 hclk cycles
            IRQ_ENABLE and irq                    problems it holds and keeps its
                                                  counters
@@ -445,8 +447,9 @@ Chains      Level       Clock     Ports
 35          top         hclk      ``scan_in[35]``
 ==========  ==========  ========  ======================
 
-The test enable of each clock gate is driven by ``test_mode``, so all gates
-are open and all flops are clocked in shift. In test mode both resets are
+The test enable of the top's clock gates is driven by ``test_mode`` and that
+of the tiles' by ``scan_en``, so all gates are open and all flops are clocked
+in shift. In test mode both resets are
 driven directly by their ports. A chain of n flops returns a bit from
 ``scan_in`` at ``scan_out`` after n cycles, inverted where n is odd. The chain lengths are given in the pin order file of the hand-off.
 
