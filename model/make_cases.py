@@ -314,7 +314,8 @@ number of cases in hex. ``cases.rst`` lists the cases.
 
 The folder ``extra`` holds arithmetic corner cases in the same format, which
 only the bench's case run sends (saturation of an upper entry in each tile,
-the collector's rounding of negative ties, the generator's clamps). They are
+the collector's rounding of negative ties, the generator's clamps, the
+collector's exponent clamps of an all-zero result). They are
 written by ``model/make_extra_cases.py``, which checks on the model's own
 steps that each case reaches its target. ``extra/cases.rst`` lists them.
 """

@@ -31,6 +31,7 @@ class Probe:
         self.norm_clamps = 0
         self.head_clamps = 0
         self.renorm_entries = None
+        self.renorm_exponent = None
         self.renorm = None
         self._update = qa.update_head_entry
         self._renormalize = qa.renormalize
@@ -63,6 +64,7 @@ class Probe:
 
     def renormalize(self, entries, exponent):
         self.renorm_entries = list(entries)
+        self.renorm_exponent = exponent
         self.renorm = self._renormalize(entries, exponent)
         return self.renorm
 
@@ -214,6 +216,50 @@ def head_clamp(probe):
     raise SystemExit("no case with a clamped head magnitude")
 
 
+def vector_child(exponent, fill):
+    """Zero factor, with vector entries fill(row, vector)."""
+    entries = mc.zero_entries()
+    for vector in range(qa.VECTORS):
+        for row in range(qa.ORDER):
+            entries[mc.z_entry_index(row, vector)] = fill(row, vector)
+    return qm.Problem(entries, exponent, 0)
+
+
+def zero_result(probe, pair):
+    """Merge exponent c + g and parent exponent of an all-zero result, else None.
+
+    With child 0 zero and a zero factor in child 1, every reflector is the
+    identity and child 1's vectors stay in the lower rows, which the parent
+    does not carry.
+    """
+    probe.merge(*pair)
+    if any(part for entry in probe.renorm_entries for part in entry):
+        return None
+    return probe.renorm_exponent, probe.renorm.exponent
+
+
+def upper_zero_clamp(probe):
+    """Full-scale vectors at exponent 31: z = 0, c = 31, g = 3, clamped to 31."""
+    child1 = vector_child(31, lambda row, vector: (-32768, 32767))
+    pair = (qm.Problem(mc.zero_entries(), -32, 0), child1)
+    if zero_result(probe, pair) != (34, 31):
+        raise SystemExit("no all-zero result clamped to exponent 31")
+    return pair
+
+
+def lower_zero_clamp(probe, rng):
+    """Vector parts within 20 at exponent -32: z = 10, c = -42, clamped to -32."""
+    for _ in range(TRIALS):
+        child1 = vector_child(-32, lambda row, vector: (rng.randint(-20, 20), rng.randint(-20, 20)))
+        if qa.intake_stats(child1.entries, child1.exponent).z != 10:
+            continue
+        pair = (qm.Problem(mc.zero_entries(), 31, 0), child1)
+        found = zero_result(probe, pair)
+        if found and found[0] < -32 and found[1] == -32:
+            return pair
+    raise SystemExit("no all-zero result clamped to exponent -32")
+
+
 def build_cases():
     rng = random.Random(20261)
     probe = Probe()
@@ -234,6 +280,10 @@ def build_cases():
                   collector_ties(probe, rng)))
     cases.append(("norm_clamp", "column 0 norm mantissa clamped to 2^16 - 1", norm_clamp(probe)))
     cases.append(("head_clamp", "column 0 head magnitude clamped to 2^16 - 1", head_clamp(probe)))
+    cases.append(("zero_clamp_upper", "all-zero result, merge exponent 34 clamped to 31",
+                  upper_zero_clamp(probe)))
+    cases.append(("zero_clamp_lower", "all-zero result, merge exponent below -32 clamped to -32",
+                  lower_zero_clamp(probe, rng)))
     return cases
 
 
