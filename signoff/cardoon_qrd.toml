@@ -123,11 +123,6 @@ module = "qrd_sequencer"
 text   = ["default: begin"]
 reason = "the state holds only its five named codes from reset on, so no input reaches the default arm"
 
-[[coverage.exclude]]
-module = "qrd_collector"
-text   = ["header_exponent <= (exponent < -8'sd32) ? 6'h20"]
-reason = "a result is all zero only when both children are, and the loader then sets the merge exponent to -32, so neither clamp of that branch acts"
-
 # -----------------------------------------------------------------------------
 # Inputs that no logic needs
 # -----------------------------------------------------------------------------
