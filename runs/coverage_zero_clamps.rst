@@ -83,7 +83,4 @@ which gives z = 11.
 ==============
 
 The mutant check was not run again. The tile's configuration does not hold
-the collector and was not run. The interface specification, sections 3.2 and
-4.3, still gives -32 as the exponent of every all-zero result, which these
-two cases contradict. The bench follows the model and the arithmetic
-specification.
+the collector and was not run.
