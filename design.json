@@ -74,7 +74,8 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=frame_limit",
-      "+test=cases"
+      "+test=cases",
+      "+test=event_bursts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -201,6 +201,10 @@ module cardoon_qrd_tb;
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
+  real hclk_rise_ns = 0.0;
+
+  always @(posedge hclk) hclk_rise_ns = $realtime;
+
   task automatic wait_clk(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
@@ -508,7 +512,13 @@ module cardoon_qrd_tb;
     model_overflow    = 1'b0;
   endfunction
 
+  // Rising edge and clk cycle of each framing error, for the burst runs
+  real         frame_error_ns [$];
+  int unsigned frame_error_cycle [$];
+
   function automatic void frame_error(int ch, int next_state);
+    frame_error_ns.push_back($realtime - SAMPLE_NS + clk_period_ns - clk_high_ns);
+    frame_error_cycle.push_back(clk_cycle);
     if (model_frames[ch] != 32'hFFFF) model_frames[ch]++;
     if (hresetn) model_events |= EVENT_FRAMING;
     frame_state[ch] = next_state;
@@ -1709,6 +1719,130 @@ module cardoon_qrd_tb;
     check_state("FRAME_COUNT after CLEAR");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Event bursts
+  // ---------------------------------------------------------------------------
+  // Longest delay from an event to its flag, and from an event held behind an earlier one to its own
+  // change at hclk (interface specification, section 4.5)
+  function automatic real event_flag_ns();
+    return 5.0 * hclk_period_ns + 6.0 * clk_period_ns;
+  endfunction
+
+  function automatic real held_event_ns();
+    return 9.0 * hclk_period_ns + 7.0 * clk_period_ns;
+  endfunction
+
+  // Falling clk edge at a given time after a rising hclk edge, so that events fall at chosen phases
+  // of hclk
+  task automatic wait_hclk_phase(real phase_ns);
+    real since;
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(negedge clk);
+      since = $realtime - hclk_rise_ns;
+      if (since >= phase_ns && since < phase_ns + clk_period_ns / 8.0) return;
+    end
+    $display("no falling clk edge %0.3f ns after a rising hclk edge in 2000 cycles", phase_ns);
+  endtask
+
+  // Waits for irq after an event at the given time and reports the delay to the flag, which irq
+  // follows by one hclk cycle
+  task automatic wait_flag(real event_ns, real limit_ns, string what);
+    real flag_ns;
+    while (irq !== 1'b1 && $realtime < event_ns + limit_ns + 2.0 * hclk_period_ns) @(negedge hclk);
+    flag_ns = hclk_rise_ns - hclk_period_ns - event_ns;
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq still low %0.3f ns after the event", what, $realtime - event_ns));
+    else if (flag_ns > limit_ns)
+      fail($sformatf("%s: flag set %0.3f ns after the event, more than %0.3f ns", what, flag_ns, limit_ns));
+    else
+      $display("%s: flag set %0.3f ns after the event", what, flag_ns);
+  endtask
+
+  // Two framing errors in consecutive cycles, from header beats with last high
+  task automatic framing_pair(int first, int second, logic [15:0] index, real phase_ns);
+    string what;
+    what = $sformatf("framing errors on child %0d and %0d at hclk phase %0.3f ns", first, second, phase_ns);
+    frame_error_ns.delete();
+    frame_error_cycle.delete();
+
+    wait_hclk_phase(phase_ns);
+    #(SAMPLE_NS);
+    queue_problem(first, index, FRAME_EARLY, -1);
+    if (second != first) begin
+      @(negedge clk);
+      #(SAMPLE_NS);
+    end
+    queue_problem(second, index + 16'd1, FRAME_EARLY, -1);
+
+    for (int cycle = 0; cycle < 100 && frame_error_cycle.size() < 2; cycle++) @(negedge clk);
+    if (frame_error_cycle.size() < 2) begin
+      fail($sformatf("bench fault: %s not both taken", what));
+      return;
+    end
+    if (frame_error_cycle[1] != frame_error_cycle[0] + 1)
+      fail($sformatf("bench fault: %s %0d cycles apart", what, frame_error_cycle[1] - frame_error_cycle[0]));
+
+    wait_flag(frame_error_ns[0], event_flag_ns(), what);
+    check_events(what);
+
+    // cleared once the second error can no longer set the flag
+    while ($realtime < frame_error_ns[1] + held_event_ns()) @(negedge hclk);
+    clear_events(4'hF);
+  endtask
+
+  // Two drops in a row: child 0 holds two problems, and a newer one on child 1 drops both, three
+  // cycles apart
+  task automatic drop_pair(logic [15:0] index, real phase_ns);
+    string       what;
+    real         last_ns;
+    int unsigned drops;
+    what = $sformatf("drops of %0d and %0d at hclk phase %0.3f ns", index, index + 16'd1, phase_ns);
+
+    // child 1's problem from the pair before is dropped on its own when child 0's first one arrives
+    queue_problem(0, index);
+    queue_problem(0, index + 16'd1);
+    for (int cycle = 0; cycle < 2000 && pair_queue[0].size() < 2; cycle++) @(negedge clk);
+    #(held_event_ns() + 20.0 * clk_period_ns);
+    clear_events(4'hF);
+    check_events({what, ", before them"});
+
+    drops = model_drops;
+    wait_hclk_phase(phase_ns);
+    queue_problem(1, index + 16'd2);
+    for (int cycle = 0; cycle < 2000 && model_drops < drops + 2; cycle++) @(negedge clk);
+    if (model_drops < drops + 2) begin
+      fail($sformatf("bench fault: %s not made", what));
+      return;
+    end
+    last_ns = $realtime;
+
+    // measured from the last beat of child 1's problem, a few cycles ahead of the drops
+    wait_flag(last_ns, event_flag_ns() + 20.0 * clk_period_ns, what);
+    check_events(what);
+  endtask
+
+  // Bursts of framing errors and drops, each at several phases of hclk, set their flags
+  task automatic test_event_bursts();
+    enable_node();
+    ahb_write(IRQ_ENABLE_ADDR, {28'h0, EVENT_FRAMING | EVENT_DROP});
+    clear_events(4'hF);
+
+    for (int step = 0; step < 4; step++)
+      framing_pair(0, 0, 16'(800 + 2 * step), real'(step) * hclk_period_ns / 4.0);
+    for (int step = 0; step < 4; step++)
+      framing_pair(0, 1, 16'(810 + 2 * step), real'(step) * hclk_period_ns / 4.0);
+    if (model_frames[0] != 12 || model_frames[1] != 4)
+      fail($sformatf("bench fault: framing counts %0d/%0d", model_frames[0], model_frames[1]));
+
+    for (int step = 0; step < 6; step++)
+      drop_pair(16'(900 + 4 * step), real'(step) * hclk_period_ns / 6.0);
+    if (model_drops != 17)
+      fail($sformatf("bench fault: %0d drops", model_drops));
+
+    check_state("event bursts");
+    check_events("event bursts");
+  endtask
+
   // Every model case, with LAST_MERGE and the flags per case (DR-01, DR-11)
   task automatic test_cases();
     logic [7:0]  flags;
@@ -1903,6 +2037,7 @@ module cardoon_qrd_tb;
       "registers":     test_registers();
       "frame_limit":   test_frame_limit();
       "cases":         test_cases();
+      "event_bursts":  test_event_bursts();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
 
