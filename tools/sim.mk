@@ -13,7 +13,7 @@ BENCH_PERIOD  := +period_ns=0.709
 BENCH_THREADS ?= 2
 
 BENCH_RUNS := workload backpressure framing pairing compute_reset ahb_reset \
-              both_resets reset_sweep registers frame_limit cases
+              both_resets reset_sweep registers frame_limit cases event_bursts
 
 bench_args_workload      := +test=workload
 bench_args_backpressure  := +test=backpressure +seed=1
@@ -26,6 +26,7 @@ bench_args_reset_sweep   := +test=reset_sweep
 bench_args_registers     := +test=registers
 bench_args_frame_limit   := +test=frame_limit
 bench_args_cases         := +test=cases
+bench_args_event_bursts  := +test=event_bursts
 
 # The sustained run, outside CI: a hundred back-to-back merges, whose mean
 # interval the bench holds to the 448 cycles of LANES = 2 (+merge_budget)
