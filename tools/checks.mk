@@ -80,6 +80,43 @@ reset-x-netlist:
 	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(CHECKS_TILE_SYNTH) $(CHECKS_TOP_SYNTH),-nospecify)
 
 # -----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# -----------------------------------------------------------------------------
+# The top's resets and crossings alone, with a synchronizer model that delays
+# the reset paths and lets a first stage resolve late. Each run sets the
+# clocks and the wire delays: the reset into clk 50 ps and 300 ps behind the
+# toggles at the functional clocks, then hclk faster than clk at two ratios.
+CHECKS_CROSSING_LIST := tests/unit/crossing_files.f
+CHECKS_CROSSING_RUNS := lag_50ps lag_300ps hclk_fast hclk_close
+
+crossing_args_lag_50ps   := +ahb_reset_lag_ns=0.05 +compute_reset_lag_ns=0.05
+crossing_args_lag_300ps  := +wire_lag_ns=0.4 +ahb_reset_lag_ns=0.7 +compute_reset_lag_ns=0.7
+crossing_args_hclk_fast  := $(crossing_args_lag_300ps) +clk_period_ns=2.857 +hclk_period_ns=0.710
+crossing_args_hclk_close := $(crossing_args_lag_300ps) +clk_period_ns=1.0 +hclk_period_ns=0.7
+
+# $(call checks_crossing_run,RUN): a run passes when the simulator exits with
+# 0, no assertion fails and the bench ends on CROSSING PASS
+define checks_crossing_run
+log=$(CHECKS_BUILD)/crossing/$(1).log; \
+$(CHECKS_SIM) -f $(CHECKS_CROSSING_LIST) --top crossing_tb +window_ns=0.02 $(crossing_args_$(1)) \
+  > $$log 2>&1; code=$$?; \
+if [ $$code -eq 0 ] && ! grep -q '^ERROR' $$log && grep -qx 'CROSSING PASS' $$log; then \
+  echo "crossing $(1): PASS"; \
+else \
+  echo "crossing $(1): FAIL, exit $$code, see $$log"; grep '^ERROR' $$log | head -10; status=1; \
+fi;
+endef
+
+.PHONY: crossing-sim
+crossing-sim:
+	@$(call checks_require,$(shell grep -v '^//' $(CHECKS_CROSSING_LIST)))
+	@mkdir -p $(CHECKS_BUILD)/crossing
+	@status=0; \
+	$(foreach run,$(CHECKS_CROSSING_RUNS),$(call checks_crossing_run,$(run))) \
+	if [ $$status -eq 0 ]; then echo "CROSSING PASS"; else echo "CROSSING FAIL"; fi; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
 CHECKS_SCAN_SRAM := tests/scan/fakeram_256x64.sv
