@@ -106,7 +106,7 @@ ci-early: ci-parallel
 
 # The project's own simulations
 ci-checks: ci-parallel
-	$(MAKE) reset-x scan-shift checks-cases
+	$(MAKE) reset-x crossing-sim scan-shift checks-cases
 
 ci: ci-model ci-parallel ci-early ci-checks
 
@@ -124,7 +124,7 @@ signoff:
 	signoff run signoff/qrd_tile.toml --release -j 6 || status=1; \
 	signoff run signoff/cardoon_qrd.toml --release -j 8 || status=1; \
 	for check in flat-timing clock-report block-geometry sram-drc scan-shift-routed scan-shift-block reset-x \
-	             bench-verilator-sustained handoff; do \
+	             crossing-sim bench-verilator-sustained handoff; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
