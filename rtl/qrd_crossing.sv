@@ -55,7 +55,11 @@ module qrd_crossing
   // ---------------------------------------------------------------------------
   // Clear command
   // ---------------------------------------------------------------------------
-  qrd_toggle_sync u_clear (
+  // hresetn clears the toggle on the edge that also takes it into the reset
+  // register, so the change is held back until the reset is seen in clk.
+  qrd_toggle_sync #(
+    .DELAYED (1'b1)
+  ) u_clear (
     .source_clk      (hclk),
     .source_rst_n    (hresetn),
     .source_pulse    (clear_request),
