@@ -118,21 +118,28 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_enable_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_enable_sync.stage1*/D]
 
-# CLEAR toggle, hclk to clk
+# CLEAR toggle, hclk to clk, and its acknowledge back
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_clear.u_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_clear.u_sync.stage1*/D]
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_clear.u_acknowledge_sync.stage1*/D]
+set_false_path -hold -to [get_pins u_crossing.u_clear.u_acknowledge_sync.stage1*/D]
 
 # Status acknowledge, hclk to clk
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_acknowledge_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_acknowledge_sync.stage1*/D]
 
-# AHB reset seen by the compute side, hclk to clk
+# AHB reset seen by the compute side, hclk to clk. It leaves hclk on the edge
+# that clears the CLEAR toggle, and the two bounds let the paths differ by up
+# to one clk period, which the two registers behind the toggle's synchronizer
+# cover.
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_reset.u_ahb_to_clk.stage1*/D]
 set_false_path -hold -to [get_pins u_reset.u_ahb_to_clk.stage1*/D]
 
-# Event toggles, clk to hclk
+# Event toggles, clk to hclk, and their acknowledges back
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.g_event*.u_event.u_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.g_event*.u_event.u_sync.stage1*/D]
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.g_event*.u_event.u_acknowledge_sync.stage1*/D]
+set_false_path -hold -to [get_pins u_crossing.g_event*.u_event.u_acknowledge_sync.stage1*/D]
 
 # Status request, clk to hclk
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_request_sync.stage1*/D]

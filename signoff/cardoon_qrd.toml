@@ -63,9 +63,9 @@ lib  = { slow = "build/qrd_tile/qrd_tile_slow.lib", fast = "build/qrd_tile/qrd_t
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_crossing.acknowledge", "u_crossing.g_event[*].u_event.toggle", "u_crossing.request",
-          "u_crossing.u_clear.toggle", "u_regs.ctrl_enable"]
-reason = "single register bits that change once per handshake, toggle or enable, each into a two-stage qrd_sync of the other clock"
+from   = ["u_crossing.acknowledge", "u_crossing.g_event[*].u_event.history", "u_crossing.g_event[*].u_event.toggle",
+          "u_crossing.request", "u_crossing.u_clear.history", "u_crossing.u_clear.toggle", "u_regs.ctrl_enable"]
+reason = "single register bits that change once per handshake, toggle, toggle acknowledge or enable, each into a two-stage qrd_sync of the other clock"
 
 [[crossing]]
 scheme = "reset"
@@ -78,7 +78,7 @@ reason = "the asynchronous compute reset, taken by its synchronizers in clk and 
 scheme = "reset"
 from   = ["u_reset.ahb_reset_q"]
 modes  = ["func"]
-reason = "hresetn registered on hclk, then synchronized into clk"
+reason = "hresetn registered on hclk, then synchronized into clk; the CLEAR toggle that hresetn clears on the same edge passes two more clk registers behind its synchronizer, so its receiver sees the reset no later than the change"
 
 [[crossing]]
 scheme = "qualified"
