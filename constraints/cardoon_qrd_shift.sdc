@@ -27,8 +27,9 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Shift holds scan enable and test mode high. Test mode opens every clock gate
-# and hands both resets to their ports.
+# Shift holds scan enable and test mode high. Scan enable opens the tiles'
+# clock gates and test mode the top's, and test mode hands both resets to
+# their ports.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -51,8 +52,9 @@ set at_hclk [at_mean_arrival hclk]
 # -----------------------------------------------------------------------------
 # Ports on clk
 # -----------------------------------------------------------------------------
-# Every port has 3 ns outside the block in shift. The compute reset is a plain
-# input here, timed on both clocks.
+# Every port has 3 ns outside the block in shift. The compute reset keeps its
+# delays on both clocks, but the case analysis above holds it at 1, so no path
+# from it is timed.
 set clk_inputs  [get_ports {rst_n scan_en test_mode child0_valid child0_data[*] child0_last child1_valid child1_data[*] child1_last parent_ready}]
 set clk_outputs [get_ports {child0_ready child1_ready parent_valid parent_data[*] parent_last}]
 for {set chain 0} {$chain < 35} {incr chain} {

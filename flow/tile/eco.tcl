@@ -22,8 +22,8 @@ set_thread_count $route_threads
 # -----------------------------------------------------------------------------
 # Hold misses after extraction are mended here with routing patches. Setup is
 # left to the RTL: the setup aim lies far below the worst slack, so that the
-# rounds spend nothing on it. The 5 ps of hold margin cover the difference
-# between the router's extraction and sign-off's. Hold buffers may take setup
+# rounds spend nothing on it. The hold margin covers the difference between
+# the router's extraction and sign-off's. Hold buffers may take setup
 # slack from the hop inputs that miss setup already, since a hold miss cannot
 # be cured by a slower clock and a setup miss can. With both corners loaded
 # the budgets' reference register is chosen once for both, and FF hold on
