@@ -221,8 +221,8 @@ Reset      Minimum length          Clears                                    Kee
 rst_n      64 clk cycles and       problems received, merges in progress,    AHB registers, IRQ_STATUS and irq, and
            16 hclk cycles          results not yet sent, counters, sticky    the hclk copy of the counters until
                                    bits and LAST_MERGE                       the first copy after the reset
-hresetn    16 hclk cycles          AHB registers, IRQ_STATUS, IRQ_ENABLE     compute domain, which takes no new
-                                   and irq                                   header, sends every problem it holds
+hresetn    16 hclk cycles and      AHB registers, IRQ_STATUS, IRQ_ENABLE     compute domain, which takes no new
+           16 clk cycles           and irq                                   header, sends every problem it holds
                                                                              and keeps its counters
 =========  ======================  ========================================  ========================================
 

@@ -304,8 +304,12 @@ Bit    Name           Event
 3      SATURATED      a merge with a saturated entry was sent
 =====  =============  ===============================================
 
-Events are carried by toggle synchronizers. Two events of one kind less than
-four ``hclk`` cycles apart may set the flag once.
+Events are carried by toggle synchronizers. A flag is set at most 5 ``hclk``
+cycles plus 6 ``clk`` cycles after its event (18.5 ns at the functional
+clocks), and a burst of events of one kind sets it at least once. An event
+that comes while an earlier one of its kind is still crossing is carried
+after it, at most 9 ``hclk`` cycles plus 7 ``clk`` cycles after the event, so
+a flag cleared in between may be set once more.
 
 5. Resets
 =========
@@ -341,7 +345,8 @@ ports accept a header in the first cycle that ``ready`` is high.
 
 ``hresetn`` is active low, asserted and released synchronously to ``hclk``,
 and resets the ``hclk`` domain in the cycle after it is sampled low. It must be
-held low for at least 16 ``hclk`` cycles. While it is applied alone:
+held low for at least 16 ``hclk`` cycles and 16 ``clk`` cycles. While it is
+applied alone:
 
 * The AHB registers return to their reset values, so CTRL.ENABLE is 0,
   IRQ_STATUS and IRQ_ENABLE are 0 and ``irq`` is low.
@@ -351,8 +356,10 @@ held low for at least 16 ``hclk`` cycles. While it is applied alone:
   reads 0 until the first copy after the reset ends, a few ``hclk`` cycles
   later.
 
-A transfer whose address phase is in the first ``hclk`` cycle after
-``hresetn`` rises is taken and answered normally.
+A CLEAR whose write ends less than 4 ``hclk`` cycles plus 13 ``clk`` cycles
+(20.6 ns at the functional clocks) before the first ``hclk`` edge that samples
+``hresetn`` low may be lost. A transfer whose address phase is in the first
+``hclk`` cycle after ``hresetn`` rises is taken and answered normally.
 
 5.3 Both resets
 ---------------

@@ -345,8 +345,12 @@ Configuration crosses from hclk to clk as a synchronized enable, with
 registers that are held stable while a merge runs. The compute side copies
 them on the synchronized enable and does not read hclk registers during a
 merge. Status and counters cross back by a request and acknowledge
-handshake with held data, and events by toggle synchronizers. Each crossing
-has a maximum delay of one clk period (709 ps).
+handshake with held data. CLEAR crosses to clk and events cross to hclk by
+toggle synchronizers, whose sending side changes the toggle again only when
+the receiving side's history, synchronized back, shows the last change. It
+holds the pulses that come in the meantime as one, so a burst of pulses is
+carried as at least one at any spacing and any ratio of the clocks. Each
+crossing has a maximum delay of one clk period (709 ps).
 
 7.2 Resets
 ----------
@@ -373,8 +377,8 @@ Reset      Clears                                Keeps                          
 rst_n      buffered problems, merges, results,   AHB registers, IRQ_STATUS, irq, and   64 clk cycles and
            counters, sticky bits and LAST_MERGE  the hclk copy until the first copy    16 hclk cycles
            of the compute domain                 after the reset
-hresetn    AHB registers, IRQ_STATUS,            compute domain, which finishes the    16 hclk cycles
-           IRQ_ENABLE and irq                    problems it holds and keeps its
+hresetn    AHB registers, IRQ_STATUS,            compute domain, which finishes the    16 hclk cycles and
+           IRQ_ENABLE and irq                    problems it holds and keeps its       16 clk cycles
                                                  counters
 =========  ====================================  ====================================  ==================
 
@@ -415,16 +419,25 @@ handshake in flight back to idle                                 6 hclk + 6 clk
 total in series                                                  7 hclk + 9 clk
 ===============================================================  ================
 
-At the functional clocks this is 26.4 ns against 45.7 ns for 16 hclk cycles,
-and it is 16 cycles where both clocks run at 10 ns, as in scan shift.
+The length is stated in both clocks, 16 cycles of each, so that it covers
+the total at any ratio of the two. At the functional clocks the total is
+26.4 ns against 45.7 ns for 16 hclk cycles.
 
 The hold on a crossing must not lag the first change that a reset causes on
 it. The receiving side therefore takes the hold from the second stage of its
-reset synchronizer and not from a later register. A cleared toggle leaves the
-compute side up to 4 clk cycles after ``rst_n`` falls, and the hclk side one
-hclk cycle after ``hresetn`` falls, while the reset enters the receiving
-synchronizer at once. The reset then passes the same stages ahead of the
-change.
+reset synchronizer and not from a later register. A cleared event toggle
+leaves the compute side 2 to 4 clk cycles after ``rst_n`` falls, more than
+the crossing's bound of one clk period, while ``rst_n`` enters its
+synchronizer into hclk at once. The reset then passes the same stages ahead
+of the change. ``hresetn`` clears the CLEAR toggle on the first edge that
+samples it low, the edge on which the register ahead of the reset's
+synchronizer into clk takes it too. The two paths into clk may differ by up
+to one clk period, and the reset's first stage may resolve a cycle late, so
+the CLEAR toggle passes two more clk registers behind its synchronizer. The
+reset is then seen no later than the change at any ratio of the clocks. The
+change reaches the history within 7 clk cycles of that edge, and the reset
+is seen in clk until at least one clk cycle after ``hresetn`` rises, so 16
+clk cycles of ``hresetn`` absorb it.
 
 8. Modes and test
 =================
