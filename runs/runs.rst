@@ -109,6 +109,8 @@ R66   836ebca      tile    ECO, GDS        -48.3     -18.8      -3.6      0     
 R67   b4636d1      tile    ECO             --        --         --        0         1       --           tile_setup_closure.rst
 R68   eb559b0      tile    ECO, GDS        -48.3     -18.8      +1.0      0         0       17,650       tile_setup_closure.rst
 R69   eb559b0      top     ECO, GDS, flat  +7.5      0          +9.9      0         0       4,896        tile_setup_closure.rst
+R70   3bac9ee      block   RTL bench       --        --         --        --        --      --           crossing_toggles.rst
+R71   7783c5a      block   RTL bench       --        --         --        --        --      --           crossing_toggles.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.
