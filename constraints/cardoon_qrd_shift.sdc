@@ -27,8 +27,9 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Shift holds scan enable and test mode high. Test mode opens every clock gate
-# and hands both resets to their ports.
+# Shift holds scan enable and test mode high. Scan enable opens the tiles'
+# clock gates and test mode the top's, and test mode hands both resets to
+# their ports.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -51,8 +52,9 @@ set at_hclk [at_mean_arrival hclk]
 # -----------------------------------------------------------------------------
 # Ports on clk
 # -----------------------------------------------------------------------------
-# Every port has 3 ns outside the block in shift. The compute reset is a plain
-# input here, timed on both clocks.
+# Every port has 3 ns outside the block in shift. The compute reset keeps its
+# delays on both clocks, but the case analysis above holds it at 1, so no path
+# from it is timed.
 set clk_inputs  [get_ports {rst_n scan_en test_mode child0_valid child0_data[*] child0_last child1_valid child1_data[*] child1_last parent_ready}]
 set clk_outputs [get_ports {child0_ready child1_ready parent_valid parent_data[*] parent_last}]
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -90,21 +92,28 @@ set_output_delay {*}$at_hclk -min 0    $hclk_outputs
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_enable_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_enable_sync.stage1*/D]
 
-# CLEAR toggle, hclk to clk
+# CLEAR toggle, hclk to clk, and its acknowledge back
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_clear.u_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_clear.u_sync.stage1*/D]
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_clear.u_acknowledge_sync.stage1*/D]
+set_false_path -hold -to [get_pins u_crossing.u_clear.u_acknowledge_sync.stage1*/D]
 
 # Status acknowledge, hclk to clk
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_acknowledge_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.u_acknowledge_sync.stage1*/D]
 
-# AHB reset seen by the compute side, hclk to clk
+# AHB reset seen by the compute side, hclk to clk. It leaves hclk on the edge
+# that clears the CLEAR toggle, and the two bounds let the paths differ by up
+# to one clk period, which the two registers behind the toggle's synchronizer
+# cover.
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_reset.u_ahb_to_clk.stage1*/D]
 set_false_path -hold -to [get_pins u_reset.u_ahb_to_clk.stage1*/D]
 
-# Event toggles, clk to hclk
+# Event toggles, clk to hclk, and their acknowledges back
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.g_event*.u_event.u_sync.stage1*/D]
 set_false_path -hold -to [get_pins u_crossing.g_event*.u_event.u_sync.stage1*/D]
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.g_event*.u_event.u_acknowledge_sync.stage1*/D]
+set_false_path -hold -to [get_pins u_crossing.g_event*.u_event.u_acknowledge_sync.stage1*/D]
 
 # Status request, clk to hclk
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_crossing.u_request_sync.stage1*/D]

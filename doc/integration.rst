@@ -223,8 +223,8 @@ rst_n      64 clk cycles and       problems received, merges in progress,    AHB
                                    bits and LAST_MERGE, and STATUS bits 1    LAST_MERGE until the first copy after
                                    to 4 until the first copy after the       the reset
                                    reset
-hresetn    16 hclk cycles          AHB registers, IRQ_STATUS, IRQ_ENABLE     compute domain, which takes no new
-                                   and irq                                   header, sends every problem it holds
+hresetn    16 hclk cycles and      AHB registers, IRQ_STATUS, IRQ_ENABLE     compute domain, which takes no new
+           16 clk cycles           and irq                                   header, sends every problem it holds
                                                                              and keeps its counters
 =========  ======================  ========================================  ========================================
 
