@@ -766,7 +766,10 @@ test=ahb_reset                      ``hresetn`` alone, access in the first cycle
 test=both_resets                    both at minimum length, from a random state
 test=reset_sweep                    ``rst_n`` in each cycle of a crossing transfer
 test=registers                      register map, W1C, interrupt, errors
+test=frame_limit                    FRAME_COUNT held at its maximum
 test=cases                          every model case, with its status
+test=event_bursts                   two events of one kind in consecutive
+                                    cycles, each setting its flag
 ==================================  ==============================================
 
 The RTL holds the following by assertion: the one-cycle hop, the 20-cycle
@@ -782,6 +785,9 @@ Scripts of the project cover what the sign-off checks do not measure:
 * a shift simulation through every scan chain
 * a four-state simulation from an unknown start, in which no control output
   is unknown after reset
+* a simulation of the resets and crossings alone, with each reset's path into
+  the other clock slower than the toggles' and hclk both slower and faster
+  than clk
 * flat timing of every tile hop at both corners
 * matched tile pin offsets and no top-level cell in a channel
 * insertion delay and skew against section 9
