@@ -65,7 +65,7 @@ $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/route.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.sum FORCE
-	@$(call content_stamp,$@,$< flow/top/eco.tcl tools/pnr_hooks.tcl $(TOP_TIMING))
+	@$(call content_stamp,$@,$< flow/top/eco.tcl tools/pnr_hooks.tcl tools/eco_hooks.tcl $(TOP_TIMING))
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.sum FORCE
 	@$(call content_stamp,$@,$< flow/top/final.tcl $(TOP_TIMING))

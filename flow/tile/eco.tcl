@@ -129,10 +129,58 @@ foreach pin [get_pins -hierarchical */SI] {
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: [llength $hold_pins] scan inputs short of hold, [expr {[llength $slew_patches] / 2}] scan nets near the slew limit"
 
+# Link output drive
+# A link output drives the neighbour's matching input, whose wire to its port
+# buffer carries up to 30 fF, three times the SDC's output load, and the views
+# give that input a transition limit down to 222 ps. Each link output's buffer
+# is sized up until it drives the matching input net of its own tile, which is
+# the neighbour's, plus the hop, on top of the SDC's load, within 180 ps.
+set link_slew_aim 180
+set hop_load      2
+set buffer_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+
+proc larger_buffer {cell} {
+    global buffer_sizes
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $cell -> size vt]} { return "" }
+    set index [lsearch -exact $buffer_sizes $size]
+    if {$index < 0 || $index == [llength $buffer_sizes] - 1} { return "" }
+    return "[lindex $buffer_sizes [expr {$index + 1}]]$vt"
+}
+
+set sized {}
+foreach port [get_ports -filter "direction == output"] {
+    set name    [get_property $port name]
+    set partner [get_ports -quiet [regsub {_out} $name {_in}]]
+    if {$partner eq "" || $partner eq $port} continue
+    set_load -wire_load [expr {[get_property [get_nets -of_objects $partner] capacitance] + $hop_load}] $port
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    while {[get_property $port slew_max] > $link_slew_aim} {
+        set inst [get_property $driver instance]
+        set cell [larger_buffer [get_property [get_property $inst liberty_cell] name]]
+        if {$cell eq ""} {
+            puts "eco: $name keeps [get_property $port slew_max] ps, its driver has no larger size"
+            break
+        }
+        replace_cell $inst $cell
+        dict set sized [get_property $inst full_name] $cell
+    }
+    set_load -wire_load 0 $port
+}
+puts "eco: [dict size $sized] link output buffers sized up"
+
 # Buffers
 global_route -start_incremental
-set held [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+set held [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $sized [$inst getName]]} continue
+    set inst
+}]
 set touched {}
+foreach name [dict keys $sized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+    }
+}
 foreach {net pins} $slew_patches {
     lappend touched [sta::sta_to_db_net $net]
     insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [midway $net $pins] \

@@ -1,11 +1,12 @@
 # =============================================================================
-# eco.tcl : top hold repair on the routed database
+# eco.tcl : top setup and hold repair on the routed database
 # =============================================================================
 
 set top_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/top/clock_figures.tcl
 source $flow_dir/../tools/pnr_hooks.tcl
+source $flow_dir/../tools/eco_hooks.tcl
 
 set ::clock_tree_built 1
 load_stage route
@@ -45,7 +46,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_routed_limits $platform/rcx_patterns.rules
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Sign-off's extraction read a child input 7 ps slower than this session's
+# (S18: -2.1 ps against +4.9 ps), so setup is repaired with room for that,
+# after the hold buffers, which may take setup slack from the child inputs.
 repair_routed_hold 2 $platform/rcx_patterns.rules
+repair_routed_setup 15 $platform/rcx_patterns.rules
 filler_placement $fill_cells
 global_connect
 check_placement
