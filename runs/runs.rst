@@ -111,6 +111,14 @@ R68   eb559b0      tile    ECO, GDS        -48.3     -18.8      +1.0      0     
 R69   eb559b0      top     ECO, GDS, flat  +7.5      0          +9.9      0         0       4,896        tile_setup_closure.rst
 R70   3bac9ee      block   RTL bench       --        --         --        --        --      --           crossing_toggles.rst
 R71   7783c5a      block   RTL bench       --        --         --        --        --      --           crossing_toggles.rst
+R72   ac2895c      tile    ECO, GDS        -48.3     -18.8      +1.0      0         0       17,650       block_crossings_layout.rst
+R73   ac2895c      top     ECO, GDS, flat  +4.9      0          +9.7      0         0       4,757        block_crossings_layout.rst
+S17   ac2895c+     tile    sign-off        -43.1     -11.48     +0.9      --        0       --           block_crossings_layout.rst
+S18   0be9b44+     block   sign-off, stop  -2.1      -0.002     --        --        --      --           block_crossings_layout.rst
+R74   631bd11      tile    ECO, GDS        -48.3     -18.6      +1.0      0         0       17,651       block_crossings_layout.rst
+R75   631bd11      top     ECO, GDS, flat  +2.2      0          +8.5      0         0       4,731        block_crossings_layout.rst
+S19   631bd11      block   slack, electr.  +8.7      0          +4.9      --        --      --           block_crossings_layout.rst
+S20   a4ebebf+     block   sign-off        --        --         --        --        --      --           block_crossings_layout.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -15,15 +15,15 @@ cardoon_qrd,synth_cells,24114
 cardoon_qrd,timed_endpoints,29556
 cardoon_qrd,wire_length_um,316530
 qrd_tile,bench_merge_cycles,439
-qrd_tile,cell_area_um2,17729.3
-qrd_tile,core_area_um2,37962.7
-qrd_tile,die_area_um2,38449.8
+qrd_tile,cell_area_um2,17649.7
+qrd_tile,core_area_um2,37847.3
+qrd_tile,die_area_um2,38333.7
 qrd_tile,excepted_endpoints,0
 qrd_tile,exceptions,4
-qrd_tile,hold_slack_ns,0.005469
+qrd_tile,hold_slack_ns,0.000869
 qrd_tile,period_ns,0.709
-qrd_tile,power_mw,39.245
-qrd_tile,setup_slack_ns,-0.075349
-qrd_tile,synth_cells,80927
+qrd_tile,power_mw,39.2601
+qrd_tile,setup_slack_ns,-0.043131
+qrd_tile,synth_cells,80657
 qrd_tile,timed_endpoints,76770
-qrd_tile,wire_length_um,1.50166e+06
+qrd_tile,wire_length_um,1.45938e+06

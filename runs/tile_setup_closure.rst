@@ -256,8 +256,9 @@ tile, but no placement of it has yet both routed and met R56's setup, and on
 it the command's coverage check fails on an exclusion that no longer matches
 (the generator's norm exponent test was rewritten) and its mutants reach 25
 of 30 at the tile (survivors in the scheduler, generator, store, scaler and
-buffer). It is kept, with the flow of R63, on the branch ``tile-select-rtl``
-(commit 4257475). R63 is that commit's flow exactly; R57 to R62, R64 and
+buffer). It was kept, with the flow of R63, on the branch ``tile-select-rtl``
+(commit 4257475), which did not reach this repository, so the sections above
+are its only description. R63 is that commit's flow exactly; R57 to R62, R64 and
 R65 ran on drafts of it, with the settings their sections give. Open on it:
 
 - the hop inputs' hold buffers and select placement under the spread that
