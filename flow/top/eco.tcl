@@ -37,6 +37,50 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_port_budgets
 remove_fillers
 
+# Early registers
+# Sign-off holds each port register's clock within 5% of the period of
+# their mean at SS, and counts a few more registers as port registers than
+# port_register_pins finds (u_collector.busy, 37.6 ps early in S22). Every
+# top register that the tree clocks more than 25 ps before the port
+# registers' mean gets a delay buffer at its clock pin, ahead of the repairs
+# below, which then time it.
+set early_aim   25.0
+set clock_delay BUFx2_ASAP7_75t_SL
+set port_arrivals [lmap pin [port_register_pins] { clock_arrival $pin slow }]
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set early {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\] * \\* ? \\?} [$inst getName]]/CLK"]
+    if {$pin eq ""} continue
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne "" && $port_mean - $arrival > $early_aim} { lappend early $pin }
+}
+puts [format "eco: %d registers clocked over %.0f ps before the port registers' mean of %.1f ps" \
+    [llength $early] $early_aim $port_mean]
+if {[llength $early]} {
+    global_route -start_incremental
+    set held [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+    set touched {}
+    foreach pin $early {
+        set db_pin [sta::sta_to_db_pin $pin]
+        lappend touched [$db_pin getNet]
+        lassign [$db_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $clock_delay -load_pins $pin \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name clk_early_delay -net_name clk_early_delay
+    }
+    foreach inst $held { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 1
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
 # scan_en and test_mode are held by case analysis in both modes, which keeps
 # repair off the nets behind them. Placement repair releases them too, but
 # reads test_mode's reset bypass under the limit on its wire estimate, and
