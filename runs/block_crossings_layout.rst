@@ -32,7 +32,13 @@ R74   tile     R72's ECO stage again, with the link outputs sized
 R75   top      the top flow on R74, with setup repair in its ECO stage
 S19   block    ``--only slack,electrical`` on R75
 S20   block    ``signoff run signoff/cardoon_qrd.toml --record -j 10``
+               on R75, killed for lack of memory
+S21   tile     the tile's layout checks alone on R74, stopped
+S22   block    ``signoff run signoff/cardoon_qrd.toml --record -j 12``
                on R75
+R76   top      R75's ECO stage again, with delays at early registers
+S23   block    ``--only clocks,slack,electrical`` on R76
+S24   block    ``--only routing,lvs,equiv,placement`` on R76
 ====  =======  ======================================================
 
 2. The tile, R72 and S17
@@ -201,7 +207,93 @@ slack check is open only on the listed minimum period:
          fail min_period/func/SS: -0.048316 ns (at least 0), u_tile0/clk; 8 of 8 endpoints miss, by 0.3865 ns in all [open: ...]
    figures: period_ns=0.709 setup_slack_ns=0.008716 hold_slack_ns=0.004906
 
-6. The block, S20
-=================
+6. The block, S20 to S22
+========================
 
-S20 had not ended when this record was written.
+S20, the whole run on R75, was killed by the machine's memory limit after
+its mutant check, while the tile's layout checks on R74 (S21) ran beside it
+and built their own simulations. The 18 checks that S20 had ended all
+passed, but for the listed minimum period. S21 had passed the tile's
+placement, equivalence, LVS, electrical, parasitics and corner checks, with
+setup at SS open as listed (-43.2 ps, 805 endpoints; hold +10.4, +10.4 and
++0.2 ps at SS, TT and FF); it was stopped before its DRC, IR, power and
+routing checks, and these were not run on R74.
+
+S22 is the whole run on R75 again, alone.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1517 s
+         fail port_skew/func/SS/clk: 0.037639 ns (at most 0.03545), u_collector.busy$_DFF_P_/CLK at 0.5421, mean 0.5798; 1 of 302 port registers over
+   OPEN  slack        35 of 36 items passed, 1077 s
+         fail min_period/func/SS: -0.048316 ns (at least 0), u_tile0/clk; 8 of 8 endpoints miss, by 0.3865 ns in all [open: ...]
+   OPEN  drc          3 of 4 items passed, 4940 s
+         fail rule/M4.S.2: 266 of 'Min. horizontal spacing between M4 : 40nm' at (870.74, 37.21) in cardoon_qrd, (870.76, 37.21) in cardoon_qrd, (870.74, 36.06) in cardoon_qrd and 263 more; stock blocks have none [open: tool: ...]
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail qrd_tile: no run of its own has judged this GDS; see 'signoff help levels' [open: ...]
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 3.792e+05 (at most 2.66e+05) [open: ...]
+   SIGNOFF FAIL cardoon_qrd (not signed off): 24 passed; failed: clocks; open: drc, slack, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 24 checks that pass include the bench (16 items, 43 s of runs), coverage
+(lines 99.71%, branches 99.08%, the collector's zero-exponent clamps
+counted), mutants (27 of 30, and 14 of 20 in control), the 24 gate-level
+runs, crossings, electrical, power (58.3 mW, each tile counted only as its
+Liberty view states, since no tile run judged R74's GDS), IR (0.98% on VDD,
+1.09% on VSS), LVS and routing. Setup at SS is +8.7 ps and hold at FF
++4.9 ps. The DRC's pending ``tool:`` row was tried again: the M4.S.2
+markers in the command's window reports, read back by their coordinates,
+all lie inside the six SRAM outlines, and no other rule fails in its 765
+windows. The levels check is open because the tile's run S17 judged R72's
+GDS, not R74's. S22 wrote the block's figures to ``runs/signoff.csv``.
+
+7. The early registers, R76, S23 and S24
+========================================
+
+The port skew that S22 failed comes from the routed tree. The top's clock
+tree balances its three register branches within 13 ps on placement
+estimates, but after routing the collector's registers are clocked about
+30 ps before the intakes'. The top's ECO stage now puts a BUFx2 at the clock
+pin of each top register that the routed tree clocks more than 25 ps before
+the port registers' mean, ahead of its other repairs (296 registers in R76,
+on the tile R74).
+
+==================================  ======================  ======================
+Figure                              R75                     R76
+==================================  ======================  ======================
+top setup at SS / FF, flow          +2.2 / +127.7 ps        +2.2 / +127.7 ps
+top hold at SS / FF, flow           +22.3 / +8.5 ps         +22.3 / +8.5 ps
+router violations, overflow         0, 0                    0, 0
+flat hop timing, 3,332 hops         worst setup +114.1 ps   worst setup +114.1 ps
+                                    at SS, hold +47.0 ps    at SS, hold +47.0 ps
+                                    at FF, 0 misses         at FF, 0 misses
+clock insertion, largest, SS        642.1 ps                642.1 ps
+least insertion, SS                 533.2 ps                538.1 ps
+skew across the block, SS           108.9 ps                103.9 ps
+neighbouring tiles, SS              7.7 ps                  7.7 ps
+top cells, area                     38,644, 4,731 um²       38,938, 4,752 um²
+equivalence, geometry, SRAM DRC,    pass                    pass
+scan shift
+==================================  ======================  ======================
+
+S23 and S24 are the command's checks alone on R76, each with a folder of
+its own: clocks, slack and electrical (S23), and routing, LVS, equivalence
+and placement (S24).
+
+.. code-block:: text
+
+   S23  PASS  electrical   13 of 13 items passed, 424 s
+   S23  OPEN  slack        35 of 36 items passed, 424 s
+          fail min_period/func/SS: -0.048316 ns (at least 0), u_tile0/clk; 8 of 8 endpoints miss, by 0.3865 ns in all [open: ...]
+   S23  PASS  clocks       16 of 16 items passed, 828 s
+   S23  figures: period_ns=0.709 setup_slack_ns=0.008684 hold_slack_ns=0.004996
+   S24  PASS  equiv        6 of 6 items passed, 76 s
+   S24  PASS  placement    4 of 4 items passed, 121 s
+   S24  PASS  routing      6 of 6 items passed, 795 s
+   S24  PASS  lvs          7 of 7 items passed, 1319 s
+
+No whole run of the command has been made on R76, and the tile's DRC, IR,
+power and routing checks have not been run on R74. The DRC, IR, power,
+mutant, coverage, bench and gate-level checks of the block on R76 are those
+of S22 on R75, whose RTL is the same and whose layout differs only by the
+296 clock buffers and their wires.

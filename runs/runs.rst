@@ -118,7 +118,12 @@ S18   0be9b44+     block   sign-off, stop  -2.1      -0.002     --        --    
 R74   631bd11      tile    ECO, GDS        -48.3     -18.6      +1.0      0         0       17,651       block_crossings_layout.rst
 R75   631bd11      top     ECO, GDS, flat  +2.2      0          +8.5      0         0       4,731        block_crossings_layout.rst
 S19   631bd11      block   slack, electr.  +8.7      0          +4.9      --        --      --           block_crossings_layout.rst
-S20   a4ebebf+     block   sign-off        --        --         --        --        --      --           block_crossings_layout.rst
+S20   a4ebebf+     block   sign-off, kill  --        --         --        --        --      --           block_crossings_layout.rst
+S21   a4ebebf+     tile    layout, stop    -43.2     -11.5      +0.2      --        --      --           block_crossings_layout.rst
+S22   1943a6e      block   sign-off        +8.7      0          +4.9      --        266     --           block_crossings_layout.rst
+R76   957352a      top     ECO, GDS, flat  +2.2      0          +8.5      0         0       4,752        block_crossings_layout.rst
+S23   957352a      block   clocks, slack   +8.7      0          +5.0      --        --      --           block_crossings_layout.rst
+S24   957352a      block   route, LVS      --        --         --        --        --      --           block_crossings_layout.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

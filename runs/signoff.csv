@@ -1,19 +1,19 @@
 name,figure,value
 cardoon_qrd,bench_merge_cycles,439
-cardoon_qrd,cell_area_um2,4407.62
-cardoon_qrd,core_area_um2,376846
-cardoon_qrd,die_area_um2,379795
-cardoon_qrd,die_aspect,2.52646
-cardoon_qrd,excepted_endpoints,700
-cardoon_qrd,exceptions,36
-cardoon_qrd,hold_slack_ns,0.008867
+cardoon_qrd,cell_area_um2,4437.26
+cardoon_qrd,core_area_um2,376256
+cardoon_qrd,die_area_um2,379203
+cardoon_qrd,die_aspect,2.52957
+cardoon_qrd,excepted_endpoints,720
+cardoon_qrd,exceptions,44
+cardoon_qrd,hold_slack_ns,0.004906
 cardoon_qrd,max_delays_ns,0.709
 cardoon_qrd,period_ns,0.709
-cardoon_qrd,power_mw,58.8248
-cardoon_qrd,setup_slack_ns,0.01029
-cardoon_qrd,synth_cells,24114
-cardoon_qrd,timed_endpoints,29556
-cardoon_qrd,wire_length_um,316530
+cardoon_qrd,power_mw,58.2955
+cardoon_qrd,setup_slack_ns,0.008716
+cardoon_qrd,synth_cells,23788
+cardoon_qrd,timed_endpoints,29624
+cardoon_qrd,wire_length_um,308173
 qrd_tile,bench_merge_cycles,439
 qrd_tile,cell_area_um2,17649.7
 qrd_tile,core_area_um2,37847.3

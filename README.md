@@ -11,9 +11,9 @@ SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 
 ![Routed tile](doc/images/qrd_tile.png) ![Routed block](doc/images/cardoon_qrd.png)
 
-The pictures are the routed tile of run R68 (eb559b0) and the routed block
-of run R69 on it, with the tiles as their abstracts and the six SRAMs upright
-in the strip under the tile row (`make readme-tile-image`, `make
+The pictures are the routed tile of run R74 (631bd11) and the routed block
+of run R76 on it (957352a), with the tiles as their abstracts and the six SRAMs
+upright in the strip under the tile row (`make readme-tile-image`, `make
 readme-image`). The release's layouts, R53 and R54, are recorded in
 `runs/release_1_0.rst`.
 
@@ -85,91 +85,116 @@ in `runs/signoff_fifth.rst` and before.
 
 ## After release 1.0
 
-Main has moved past the release on the tile's hop inputs
-(`runs/tile_setup_closure.rst`). The return link's pins now stand beside the
-reflector link's, bit by bit, so that tile 7's turnaround from `refl_in` to
-`ret_out` stays at its pins, and synthesis and placement see the hop inputs
-at 465 ps until the clock tree exists, which reserves the tree's lead at the
-edge registers and the hold buffers of the -40 ps minimum. The routed tile
-R68 (eb559b0, the placement and route of R56) misses setup at SS by 48.3 ps
-in the flow, against 62.7 ps in R46, and the hop inputs are within 30 ps.
-Its ECO stage repairs hold with 10 ps of margin, since with both corners
-loaded FF hold on the hop inputs reads 9.7 ps kinder than with the fast
-corner alone; R56 read -3.6 ps alone, R68 reads +1.0 ps. Its
-worst paths are now the reciprocal square root, the lanes' operand select
-and the accumulator. The block on it, R69, routes clean (setup +7.5 ps at SS,
-hold +23.7 and +9.9 ps), every one of its 3,332 hops meets setup and hold in
-flat extracted timing at both corners and in both modes (worst setup
-+115.9 ps at SS, worst hold +42.3 ps at FF), the clock tree keeps its limits
-(insertion 634.3 ps, skew 99.5 ps, neighbouring tiles 2.2 ps), the
-geometry check passes (979.398 x 387.180 um, 2.53:1, 0 cells in the
-channels), and the SRAM DRC, reset-from-X and scan shift checks (4 tile
-chains, 36 block chains) pass. Neither level has been through the
-sign-off command since the release.
+Main has moved past the release in four ways.
 
-A tile RTL that takes the lane grant off the operand selects, registers the
-position decode and shortens the arithmetic without moving any cycle is kept
-on branch `tile-select-rtl` (4257475, runs R57 to R65). Every class inside
-the tile improves (-19.2 ps after routing in R57), but its new read ports
-crowd the store's band: R57 left 6,493 router violations, and the placement
-that routes clean (R63) loses the hop inputs again (-79.6 ps). It is not on
-main, and on it the command's coverage check and its tile mutants (25 of 30)
-also fail.
+- The tile's hop inputs (`runs/tile_setup_closure.rst`). The return link's
+  pins stand beside the reflector link's, bit by bit, and synthesis and
+  placement see the hop inputs at 465 ps until the clock tree exists. The
+  routed tile misses setup at SS by 48.3 ps in the flow (62.7 ps at the
+  release), and by 43.1 ps in the sign-off command (S17, against 65.2 ps in
+  S14). Its worst paths are the lanes' operand selects from the two
+  reflector buffers, the reciprocal square root and the accumulator. The
+  hop inputs are within 30 ps.
+- The crossings between `clk` and `hclk` (`runs/crossing_toggles.rst`).
+  Each toggle synchronizer holds a second event until the first change has
+  been taken, so a burst of events sets its IRQ_STATUS flag at least once at
+  any spacing and clock ratio. The CLEAR receiver passes its toggle through
+  two more `clk` registers, so an AHB reset alone never raises a CLEAR. The
+  bench run `event_bursts` and the crossing simulation (`make
+  crossing-sim`) cover both, and each failed on the earlier RTL.
+- Coverage counts the collector's clamps of an all-zero result's exponent
+  again, which two new corner cases reach
+  (`runs/coverage_zero_clamps.rst`).
+- The tile's ECO stage sizes its link outputs for the neighbour's input
+  net, and the top's ECO stage repairs setup and delays the clocks of
+  registers that the routed tree clocks early
+  (`runs/block_crossings_layout.rst`).
 
-The block's DRC on the release layout (S16, 3.5 hours) is open only on the
-pending `tool:` row: its 268 M4.S.2 markers all lie inside the six SRAMs'
-outlines, and no other rule fails.
+The layouts of main are the tile R74 and the block R76 on it (957352a).
+R74 is the placement and route of R56 and R68, whose ECO stage now also
+sizes 95 link output buffers. R76 routes clean (setup +2.2 ps at SS in the
+flow, hold +22.3 and +8.5 ps), every one of its 3,332 hops meets setup and
+hold in flat extracted timing at both corners and in both modes (worst
+setup +114.1 ps at SS, worst hold +47.0 ps at FF), the clock tree keeps its
+limits (insertion 642.1 ps, skew 103.9 ps, neighbouring tiles 7.7 ps), and
+the geometry, SRAM DRC, reset-from-X, crossing and scan shift checks pass.
+
+The tile's sign-off run S17 (on R72, the same layout before the link
+outputs were sized) ends SIGNOFF OPEN on setup at SS alone. On R74 the
+tile's slack, electrical, LVS, equivalence, placement, parasitics and corner
+checks were run again (S21): setup at SS is again the only open item
+(-43.2 ps), and its DRC, IR, power and routing checks were not run again.
+The block's whole run S22 on R75 ends SIGNOFF FAIL: 24 checks pass, the
+port skew of `clk` fails (u_collector.busy 37.6 ps before the port
+registers' mean, against 35.45 ps), and the open items are the listed ones
+(the minimum period at the tile pins, the DRC's `tool:` row, levels and die
+area). R76 mends the port skew in the top's ECO stage, and the command's
+clock, slack, electrical, routing, LVS, equivalence and placement checks on
+R76 (S23, S24) pass but for the listed minimum period. **No whole run of
+either level has been made on the layouts of main, and neither level is
+signed off.** The DRC's `tool:` row was tried again in S22: its 266 M4.S.2
+markers all lie inside the six SRAM outlines, and no other rule fails.
+
+An RTL of the tile that took the lane grant off the operand selects and
+shortened the arithmetic (runs R57 to R65) improved every class inside the
+tile but did not route with better setup. Its branch did not reach this
+repository, and its run record is its only description.
 
 ## Targets and measured results
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
-on. Unless a row says otherwise, figures come from the release run on
-87add1e: the tile R53 and its sign-off run S14, the block R54 and its
-sign-off run S15, and the project's checks on them. Timing is at SS (0.63
-V, 100 C) or FF with 5% derates and the clock's uncertainty. Figures that
-rest on the SRAM's typical-only view are estimates.
+on. Unless a row says otherwise, figures come from main at 957352a: the
+tile R74 and the block R76 on it, with the project's checks on them; the
+block's whole sign-off run S22 on R75 (R76 before its clock delays at
+early registers) and its checks alone on R76 (S23, S24); the tile's whole
+sign-off run S17 on R72 (R74 before its link outputs were sized) and its
+checks alone on R74 (S21). Timing is at SS (0.63 V, 100 C) or FF with 5%
+derates and the clock's uncertainty. Figures that rest on the SRAM's
+typical-only view are estimates. The release's figures are in
+`runs/release_1_0.rst`.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Merge interval, LANES = 2 | at most 448 cycles | 439 cycles (bench workload); 439.91 over 100 merges (sustained run) | S15 and the release run, 87add1e | met |
+| Merge interval, LANES = 2 | at most 448 cycles | 439 cycles (bench workload); 439.91 over 100 merges (sustained run) | S22; release run, 87add1e | met |
 | Turnaround P + G | within budget on every turnaround | every turnaround; tile 7 column 1 at 30 cycles against 31 | bench runs in the simulator and S10, 7fc0d96 | met |
-| Bit-exact against the reference model | every case | every bench run of the command's bench check passes at both levels | S14, S15 | met |
-| Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S15 | met |
-| Tile setup WNS after placement | no worse than -35 ps | -49.0 ps at 0.435 utilization, hop inputs held to 465 ps until the tree (R56); at the release -67.6 ps; -34.9 ps with synthesis at high effort (R52, not kept: no gain after routing) | R56, f2ede2e; R53 (= R46), 87add1e; R52 | missed |
-| Tile setup after routing and ECO, SS / FF | 0 | -48.3 / +113.5 ps in the flow, each corner read alone (R68, not yet signed off); at the release -62.7 / +108.4 ps in the flow and sign-off -65.2 ps at SS (739 endpoints), +41.0 ps at TT, +99.5 ps at FF | R68, eb559b0; R53, S14 | SS missed |
-| Tile hold, SS / TT / FF | 0 | +10.2 / +10.5 / +6.9 ps at the release; +11.0 ps at SS and +1.0 ps at FF in the flow, each corner read alone (R68) | S14; R68, eb559b0 | met |
-| Tile slew, capacitance and port buffers | within limits, a buffer at each port | every item of the electrical check passes | S14 | met |
-| Tile router violations | 0 | 0 | R53 | met |
-| Tile utilization | 68% | 44.1% placed, 46.7% after ECO | R53 | missed |
-| Tile aspect | about 1:3 | 1:2.98 (113.562 x 338.580 um) | R53 | met |
-| Instances | about 38,000 a tile, 325,000 in all (the design's size is derived in the specification, section 12) | 111,859 a tile, 923,571 in all | R53, R54 | missed (2.8 x), storage |
-| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,927 | S14 | met |
-| SLVT share, tile / top / block | at most 35% | 34.4% / 9.2% / 33.6% | R53, R54 | met |
-| Tile clock at the registers, SS | inside the block's 650 ps | mean 305.6 ps, skew 52.6 ps | S14 | tile only |
-| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT in the flow (scan held off, the block with the tiles as black boxes); the command's equivalence check passes at both levels | R53, R54, S14, S15 | met |
-| Top setup WNS after placement | no worse than -35 ps | +20.5 ps | R47, ad0efdd | met |
-| Top setup and hold after routing and ECO | 0 | setup +9.7 ps at SS, +132.8 ps at FF; hold +26.5 / +9.1 ps in the flow; sign-off setup and hold met at SS, TT and FF in func and shift, but for the minimum period at the tile pins | R54, S15 | met |
-| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R54 | met |
-| Insertion from the clk pin, SS | at most 650 ps | 638.3 ps, flat on both routed levels | R54 | met |
-| Skew across the block, SS | at most 120 ps | 78.3 ps, flat | R54 | met |
-| Skew between neighbouring tiles | 30 ps | 2.7 ps, flat | R54 | met |
-| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners, func and shift; worst setup +101.9 ps at SS, hold +40.1 ps at FF | R54 | met |
-| Top utilization | 62% | 14.7%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R54 | missed |
-| Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.560 x 387.720 um) | R54, S15 | met |
-| Block die area | at most 266,000 um² | 379,795 um², with the tile at 47%; about 261,000 um² at 68% | R54, S15 | missed |
-| Channels | at most 10 um, no top cells | 7 channels of 5.238 um, 0 cells | R54 | met |
-| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height or edge; 3,332 straight hops | R54 | met |
-| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | release run, 87add1e | met |
-| Scan chains | 36, flushed | 36 flushed in the routed block with the routed tile in its eight places, each bit both ways (SCAN SHIFT PASS); the tile's 4 alone too | release run, 87add1e | met |
-| Coverage, lines and branches | 90% | block 99.71% / 99.08%; tile 99.50% / 98.55% | S15, S14 | met |
-| Mutants caught, by the level's own bench | 26 of 30, 14 of 20 in control | block 26 of 30 and 14 of 20, frame_limit now among its own runs; tile 26 of 30 (2 more proved equivalent) and 18 of 20 | S15, S14 | met, the release bar too |
-| Gate-level bench with eight tile netlists | fits the machine | 22 of 22 gate-level items pass in the block's sign-off run | S15 | met |
-| Static IR drop | 1% tile, 2% block (of the 3%) | tile 0.58%; block 0.98% on VDD, 1.09% on VSS (limit 2%) | S14, S15 | met |
-| Power, sustained workload at TT | figure | tile 38.97 mW; block the power check passes in S15b; its figure was not written before this release (363.2 mW in S10 on R34) | S14, S15 | figure |
-| DRC | no marker | tile none (82 of 408 windows); block: only the 268 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 windows); `make sram-drc` on R54 finds no other marker at the six SRAMs | S14, S16 on R54, sram-drc | tile met; block open (tool row) |
-| Hand-off views | every view, Liberty checked against the routed ports | every view at both levels; 0 Liberty misses at the 5 ps tolerance at SS, TT and FF; the manifest names 87add1e | release run (make handoff) | met |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; setup at SS and the record check fail | S14, 87add1e | open |
-| Sign-off of the block | SIGNOFF PASS | no verdict: S15 stopped on a full disk; the checks run again alone pass but for the minimum period at the tile pins, and DRC, levels, goals and record had not ended | S15, 87add1e | open |
+| Bit-exact against the reference model | every case | every bench run of the command's bench check passes at both levels, the two zero-clamp cases among them | S17, S22 | met |
+| Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S22 | met |
+| Event flags and CLEAR across the clocks (interface specification, sections 4.5 and 5.2) | a burst sets its flag; no CLEAR from an AHB reset alone | bench run `event_bursts` in both simulators; `make crossing-sim` at four clock ratios and reset delays: 0 clears from 400 AHB resets, 0 bursts lost | R71; this commit's `make crossing-sim` | met |
+| Tile setup WNS after placement | no worse than -35 ps | -49.0 ps at 0.435 utilization, hop inputs held to 465 ps until the tree | R56, f2ede2e (= R74's placement) | missed |
+| Tile setup after routing and ECO, SS / TT / FF | 0 | sign-off -43.2 ps at SS (805 endpoints), +70.8 ps at TT, +120.8 ps at FF; -48.3 / +103.5 ps at SS / FF in the flow | S21, R74 | SS missed |
+| Tile hold, SS / TT / FF | 0 | +10.4 / +10.4 / +0.2 ps | S21 | met |
+| Tile slew, capacitance and port buffers | within limits, a buffer at each port | every item of the electrical check passes | S21 | met |
+| Tile router violations | 0 | 0 | R74 | met |
+| Tile utilization | 68% | 43.5% placed, 47.0% after ECO | R74 | missed |
+| Tile aspect | about 1:3 | 1:2.98 (113.400 x 338.040 um) | R74 | met |
+| Instances | about 38,000 a tile, 325,000 in all (the design's size is derived in the specification, section 12) | 114,417 a tile, 944,198 in all | R74, R76 | missed (3.0 x), storage |
+| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,657 | S17 | met |
+| SLVT share, tile / top / block | at most 35% | 34.5% / 26.2% / 34.2% | R74, R76 | met |
+| Tile clock at the registers, SS | inside the block's 650 ps | mean 287.8 ps, skew 73.4 ps | S17 | tile only |
+| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT in the flow (scan held off, the block with the tiles as black boxes); the command's equivalence check passes at both levels | R74, R76, S21, S24 | met |
+| Top setup WNS after placement | no worse than -35 ps | +25.6 ps | R75 (R76's placement) | met |
+| Top setup and hold after routing and ECO | 0 | sign-off setup +8.7 ps at SS, hold +5.0 ps at FF, met at SS, TT and FF in func and shift but for the minimum period at the tile pins (-48.3 ps, the tile's own setup miss); in the flow setup +2.2 ps at SS and +127.7 ps at FF, hold +22.3 / +8.5 ps | S23, R76 | met |
+| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R76 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 642.1 ps, flat on both routed levels | R76 | met |
+| Skew across the block, SS | at most 120 ps | 103.9 ps, flat | R76 | met |
+| Skew between neighbouring tiles | 30 ps | 7.7 ps, flat | R76 | met |
+| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners, func and shift; worst setup +114.1 ps at SS, hold +47.0 ps at FF | R76 | met |
+| Top utilization | 62% | 15.0%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R76 | missed |
+| Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.398 x 387.180 um) | R76 | met |
+| Block die area | at most 266,000 um² | 379,203 um², with the tile at 47%; about 261,000 um² at 68% | R76, S22 | missed |
+| Channels | at most 10 um, no top cells | 7 channels of 5.238 um, 0 cells | R76 | met |
+| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height or edge; 3,332 straight hops | R76 | met |
+| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | a4ebebf | met |
+| Scan chains | 36, flushed | 36 flushed in the routed block with the routed tile in its eight places, each bit both ways (SCAN SHIFT PASS); the tile's 4 alone too | R74, R76 | met |
+| Coverage, lines and branches | 90% | block 99.71% / 99.08%, the collector's zero-exponent clamps counted; tile 99.50% / 98.55% | S22, S17 | met |
+| Mutants caught, by the level's own bench | 26 of 30, 14 of 20 in control | block 27 of 30 and 14 of 20; tile 26 of 30 and 18 of 20 | S22, S17 | met |
+| Gate-level bench with eight tile netlists | fits the machine | 24 of 24 gate-level items pass (12 runs each on the synthesized and the final netlist) | S22 | met |
+| Static IR drop | 1% tile, 2% block (of the 3%) | tile 0.58%; block 0.98% on VDD, 1.09% on VSS (limit 2%) | S17, S22 | met |
+| Power, sustained workload at TT | figure | tile 39.26 mW; block 58.3 mW, each tile counted only as its Liberty view states, since no tile run judged R74's GDS | S17, S22 | figure |
+| DRC | no marker | tile none (82 of 408 windows, on R72; not run on R74); block: only the 266 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 windows, on R75); `make sram-drc` on R76 finds no marker beyond the abstract's own at the six SRAMs | S17, S22, sram-drc | tile met on R72; block open (tool row) |
+| Hand-off views | every view, Liberty checked against the routed ports | every view at both levels at the release; not built again for R74 and R75 | release run (make handoff), 87add1e | met at the release |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF OPEN on R72, setup at SS alone (S17); on R74 the slack, electrical, LVS, equivalence, placement, parasitics and corner checks ran (S21): only setup at SS is open | S17, S21 | open |
+| Sign-off of the block | SIGNOFF PASS | SIGNOFF FAIL on R75 (S22): 24 checks pass, the port skew of clk fails (37.6 ps against 35.45 ps), open are the minimum period at the tile pins, the DRC's tool row, levels and die area; on R76 the clock, slack, electrical, routing, LVS, equivalence and placement checks pass but for the minimum period (S23, S24); no whole run on R76 | S22, S23, S24 | open |
 
 ## Using the repository
 
@@ -182,15 +207,15 @@ synthesis through the ECO stage, its route check against the pending list and
 the equivalence proof of its final netlist; the top on the planned tile
 abstract through its own ECO stage, route check and the equivalence proof of
 its final netlist with the tiles as black boxes), the early constraint
-check on each placed database, and the project's own reset, scan and
-check-case runs. It takes about 30 minutes, most of it in the tile's
+check on each placed database, and the project's own reset, crossing, scan
+and check-case runs. It takes about 30 minutes, most of it in the tile's
 detailed routing and the block's mutant check.
 
 Stages are make targets per level (`tile-synth`, `tile-place`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-views`, `tile-gds`,
 `top-groute`, `top-cts`, `top-route`, `top-eco`, `top-final`, `top-equiv`,
 `top-gds` and so on), and the block checks are `flat-timing`, `clock-report`, `block-geometry`,
-`sram-drc` and `scan-shift-block`. Each saves its database under `build/` and reruns
+`sram-drc`, `scan-shift-block`, `reset-x` and `crossing-sim`. Each saves its database under `build/` and reruns
 only when the content of its inputs changes. `build/` may be a link to a
 folder elsewhere.
 
