@@ -344,13 +344,15 @@ hclk    2.857 ns    10 ns        AHB-Lite slave, registers, irq
 Configuration crosses from hclk to clk as a synchronized enable, with
 registers that are held stable while a merge runs. The compute side copies
 them on the synchronized enable and does not read hclk registers during a
-merge. Status and counters cross back by a request and acknowledge
-handshake with held data. CLEAR crosses to clk and events cross to hclk by
-toggle synchronizers, whose sending side changes the toggle again only when
-the receiving side's history, synchronized back, shows the last change. It
-holds the pulses that come in the meantime as one, so a burst of pulses is
-carried as at least one at any spacing and any ratio of the clocks. Each
-crossing has a maximum delay of one clk period (709 ps).
+merge. Status and counters cross back by a request and acknowledge handshake
+with held data. ``hresetn`` clears both the request and the acknowledge, so
+the first copy after an AHB reset holds values taken after it. CLEAR crosses
+to clk and events cross to hclk by toggle synchronizers, whose sending side
+changes the toggle again only when the receiving side's history,
+synchronized back, shows the last change. It holds the pulses that come in
+the meantime as one, so a burst of pulses is carried as at least one at any
+spacing and any ratio of the clocks. Each crossing has a maximum delay of
+one clk period (709 ps).
 
 7.2 Resets
 ----------
@@ -763,6 +765,8 @@ test=framing                        early and late ``last``, recovery
 test=pairing                        index mismatch, wrap, distance 32768
 test=compute_reset                  ``rst_n`` alone in mid-traffic
 test=ahb_reset                      ``hresetn`` alone, access in the first cycle
+test=ahb_reset_copy                 ``hresetn`` alone over a merge, first copy
+                                    after it
 test=both_resets                    both at minimum length, from a random state
 test=reset_sweep                    ``rst_n`` in each cycle of a crossing transfer
 test=registers                      register map, W1C, interrupt, errors

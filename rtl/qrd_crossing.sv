@@ -99,11 +99,13 @@ module qrd_crossing
   );
 
   // The held copy is never reset, so a copy taken during a compute reset
-  // shows the values from before it
+  // shows the values from before it. The request is cleared by the AHB reset
+  // too, so that it matches the acknowledge that hresetn clears and the first
+  // copy after the reset is one taken after it.
   always_ff @(posedge clk) begin
-    if (!compute_rst_n) begin
+    if (!compute_rst_n || ahb_reset_in_clk) begin
       request <= 1'b0;
-    end else if (!ahb_reset_in_clk && (request == acknowledge_sync)) begin
+    end else if (request == acknowledge_sync) begin
       request <= ~request;
     end
   end

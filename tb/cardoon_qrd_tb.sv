@@ -1370,6 +1370,55 @@ module cardoon_qrd_tb;
     check_events("AHB reset");
   endtask
 
+  // A merge sent while hresetn is held alone, then the copied state read from the first cycle after
+  // the release. Each read returns 0 until the first copy, and that copy is already newer than the
+  // merge. The reset starts at eight points of the status handshake.
+  localparam int COPY_READS = 24;
+
+  task automatic test_ahb_reset_copy();
+    logic [31:0] expected;
+    bit          copied;
+
+    enable_node();
+    queue_pairs(16'd5000, 1);
+    wait_drain(4000, "AHB reset copy, first merge");
+
+    for (int step = 0; step < 8; step++) begin
+      string what;
+      what = $sformatf("AHB reset copy, step %0d", step);
+      if (step > 0) enable_node();
+      queue_pairs(16'(5001 + step), 1);
+      while (!sources_idle()) @(negedge clk);
+      wait_clk(100);
+      wait_hclk(step);
+      ahb_reset_assert();
+
+      wait_results(2000, what);
+      wait_hclk(30 + 8 * step);
+      for (int n = 0; n < COPY_READS; n++)
+        ahb_push(1'b1, 2'b10, 1'b0, n % 2 ? LAST_MERGE_ADDR : MERGE_COUNT_ADDR);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_execute();
+
+      copied = 1'b0;
+      for (int n = 0; n < COPY_READS; n++) begin
+        expected = n % 2 ? model_last_merge : model_merges;
+        if (ahb_error[n]) fail($sformatf("%s: read %0d answered with ERROR", what, n));
+        if (ahb_read_data[n] === expected)
+          copied = 1'b1;
+        else if (copied || ahb_read_data[n] !== 32'h0)
+          fail($sformatf("%s: read %0d of %s gave %h, expected %s%h", what, n,
+                         register_name(n % 2 ? LAST_MERGE_ADDR : MERGE_COUNT_ADDR), ahb_read_data[n],
+                         copied ? "" : "0 or ", expected));
+      end
+      if (!copied) fail($sformatf("%s: no copy in %0d hclk cycles after the release", what, COPY_READS));
+    end
+
+    check_state("AHB reset copy", 1'b0);
+    check_events("AHB reset copy");
+  endtask
+
   // Both resets at the minimum length, released in either order, from a random start (DR-04, DR-06)
   task automatic test_both_resets();
     enable_node();
@@ -2026,19 +2075,20 @@ module cardoon_qrd_tb;
     initial_reset();
 
     case (test_name)
-      "workload":      test_workload();
-      "backpressure":  test_backpressure();
-      "framing":       test_framing();
-      "pairing":       test_pairing();
-      "compute_reset": test_compute_reset();
-      "ahb_reset":     test_ahb_reset();
-      "both_resets":   test_both_resets();
-      "reset_sweep":   test_reset_sweep();
-      "registers":     test_registers();
-      "frame_limit":   test_frame_limit();
-      "cases":         test_cases();
-      "event_bursts":  test_event_bursts();
-      default:         fail($sformatf("no test named %s", test_name));
+      "workload":       test_workload();
+      "backpressure":   test_backpressure();
+      "framing":        test_framing();
+      "pairing":        test_pairing();
+      "compute_reset":  test_compute_reset();
+      "ahb_reset":      test_ahb_reset();
+      "ahb_reset_copy": test_ahb_reset_copy();
+      "both_resets":    test_both_resets();
+      "reset_sweep":    test_reset_sweep();
+      "registers":      test_registers();
+      "frame_limit":    test_frame_limit();
+      "cases":          test_cases();
+      "event_bursts":   test_event_bursts();
+      default:          fail($sformatf("no test named %s", test_name));
     endcase
 
     wait_hclk(4);
