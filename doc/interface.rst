@@ -181,17 +181,18 @@ the rising ``clk`` edge that transfers the last data beat of the later of its
 two child problems, and each figure counts ``clk`` cycles between two
 transferring edges.
 
-=============================================================================  ======
-Interval                                                                       Cycles
-=============================================================================  ======
-last beat of a parent problem after its header                                 142
-header of a lone merge after its child problems                                721
-header of a merge started on an idle node after its child problems, at most    743
-first header of a back-to-back run after its child problems                    733
-second header of a back-to-back run after the first                            468
-third header after the second                                                  441
-each later header after the one before, while the next pair of problems waits  440
-=============================================================================  ======
+==========================================================================================  ==========
+Interval                                                                                    Cycles
+==========================================================================================  ==========
+last beat of a parent problem after its header                                              142
+header of a lone merge after its child problems                                             721
+header of a merge started on an idle node after its child problems, at most                 743
+first header of a back-to-back run after its child problems                                 733
+second header of a back-to-back run after the first, while the next pair of problems waits  468
+third header after the second, while the next pair of problems waits                        441
+each later header after the one before, while the next pair of problems waits               440
+last header of a back-to-back run after the one before                                      431 to 454
+==========================================================================================  ==========
 
 A parent problem holds its 133 beats and ten idle cycles, seven of them right
 after the header. Where the other three fall among the data beats is free.
