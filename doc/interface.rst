@@ -291,9 +291,12 @@ before the read and its value at the read. Counters stop at 0xFFFF_FFFF (0xFFFF
 for each half of FRAME_COUNT).
 
 A write of 1 to CLEAR bit 0 is passed to the compute domain by a toggle. The
-counters, SATURATED and EXP_OVERFLOW are cleared there one to eight ``hclk``
-cycles later. An event in the same cycle as the clear is lost. The copy seen by
-``hclk`` shows the cleared values within the copy delay above.
+counters, SATURATED and EXP_OVERFLOW are cleared there on a ``clk`` edge at
+most 3 ``hclk`` cycles plus 8 ``clk`` cycles after the ``hclk`` edge that ends
+the write, or 4 ``hclk`` plus 16 ``clk`` cycles when an earlier CLEAR is still
+crossing (14.2 and 22.8 ns at the functional clocks). An event in the same
+cycle as the clear is lost. The copy seen by ``hclk`` shows the cleared values
+within the copy delay above.
 
 4.5 Interrupt
 -------------
