@@ -58,21 +58,22 @@ stops taking merges, which in turn holds off its children.
 The eight tiles stand in one row over a strip of top logic, and the six
 SRAMs stand upright in the strip, the four child SRAMs under tiles 0 and 1
 and the two result SRAMs under tile 7. The figures below are those of the
-routed block of run R45 on the tile of run R41. Each is read from the file
-named beside it, so that a later run changes this table and not the text.
+routed block of run R76 on the tile of run R74, the layouts of main. Each is
+read from the file named beside it, so that a later run changes this table
+and not the text.
 
 =====================  ===========================================  =================
-Item                   Run R45 (tile R41)                           Read from
+Item                   Run R76 (tile R74)                           Read from
 =====================  ===========================================  =================
-block                  979.560 x 387.720 um, 2.53:1, 379,795 um²    block LEF
-tile                   113.562 x 338.580 um                         tile LEF
+block                  979.398 x 387.180 um, 2.53:1, 379,203 um²    block LEF
+tile                   113.400 x 338.040 um                         tile LEF
 tile row               8 tiles at y = 48.000 um, x = 17.280 um      block DEF
                        + t x 118.800 um for tile t
-channels               7 of 5.238 um                                block DEF
+channels               7 of 5.400 um                                block DEF
 strip                  48.000 um below the tile row                 block DEF
 child SRAMs            y = 1.104 um, x = 57.024, 133.488, 155.952   block DEF
                        and 232.416 um
-result SRAMs           y = 1.104 um, x = 889.056 and 945.648 um     block DEF
+result SRAMs           y = 1.104 um, x = 854.064 and 939.600 um     block DEF
 =====================  ===========================================  =================
 
 The outline of the specification, section 10.2, is smaller, because the
@@ -384,7 +385,6 @@ no edge or if the DEF and the LEF disagree on the die or the pins.
 12. Open items
 ==============
 
-The block is not signed off. The tile misses setup at SS by 65.2 ps on the
-tile of run R46 (75.3 ps in sign-off run S12 on R41), and the block's
-minimum period at the tile pins follows from it. The README lists every
-open item with its figure.
+The block is not signed off. The tile misses setup at SS by 43.2 ps on the
+tile of run R74 (sign-off run S21), and the block's minimum period at the
+tile pins follows from it. The README lists every open item with its figure.

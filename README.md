@@ -30,7 +30,7 @@ and S15 on the block. So `make signoff` as it now stands has not yet run from
 end to end.
 
 The tile's run S14 ended SIGNOFF FAIL with 25 checks passed; only setup at
-SS (-65.2 ps) and the record check failed. The block's run S15 lost its
+SS and the record check failed. The block's run S15 lost its
 layout checks to a full disk on the machine and stopped before it wrote a
 verdict; the checks that had ended passed (bench, coverage, gate-level runs,
 equivalence, RTL, structure, crossings, placement, grid). The rest were run
@@ -49,36 +49,31 @@ The requirements' exit criteria on this run:
 | Matched pin offsets on every tile and zero top cells in the channels | 3,808 link pins on 8 tiles, none off height or edge; 7 channels with 0 cells (`make block-geometry` on R54) | met |
 | The sustained run meets 448 cycles a merge at LANES = 2 | 439.91 cycles over 100 merges (`make bench-verilator-sustained`) | met |
 
-Open, each with its best figure and its cause (every one stands in
-`signoff/pending`):
+The items below were open at the release and are open on main. Each stands
+in `signoff/pending`, and the table of targets gives its figure for the
+layouts of main.
 
-- Tile setup at SS: -65.2 ps, 739 endpoints (S14; TT +41.0 ps and FF +99.5
-  ps are met). The tile's logic misses by 53.4 ps even with ideal clocks:
-  the lanes' operand select from the return buffer (up to 31 cells deep,
-  with a 64-load select in its middle), the generator, the scaler and the
-  accumulator; the hop inputs lose another 60 ps to registers clocked before
-  the budgets' reference. A synthesis at high effort gained 33 ps at
-  placement and nothing after routing (R52). The fix is in the RTL and has
-  not been started.
-- The block's minimum period at the tile pins (-61.7 ps at the tiles' clk pins in S15b), which is
-  the tile's setup miss as its view gives it, and the block's levels check,
-  which waits for the tile.
-- Tile utilization 46.7% against 68% (R53): the column store's and the
-  reflector buffers' selects crowd their bands; one attempt at the cause
-  (a shifting reflector buffer) routed worse. The die area follows from it:
-  379,795 um² against 266,000.
-- Top utilization 14.7% against 62%, which no outline with upright SRAMs
-  reaches (specification, section 10.2).
-- Instances: 111,859 a tile against about 38,000, from the storage that the
-  architecture asks for (specification, section 12).
-- The block's DRC: S15b had not ended it; S16 ended it afterwards on the same
-  layout, open only on that row (268 markers, all inside the SRAMs). In S13 the 288 M4.S.2 markers lay
-  between the SRAM abstract's own pins (listed as a fault of the command);
-  `make sram-drc` on R54 finds no marker beyond the abstract's own at any of
-  the six SRAMs.
-- The tile's record check (S14): `runs/signoff.csv` holds the figures of
-  S12 and S13, on older layouts, and a release cannot write it; `make
-  signoff-record` writes it. The block's had not ended in S15b.
+- Tile setup at SS. Its worst paths lie inside the tile. A synthesis
+  at high effort gained nothing after routing (R52), and the RTL change of
+  R57 to R65 (below) did not route with better setup.
+- The block's minimum period at the tile pins, which is the tile's setup
+  miss as its view gives it, and the block's levels check, which waits for
+  the tile.
+- Tile utilization against 68%: the column store's and the reflector
+  buffers' selects crowd their bands, and one attempt at the cause (a
+  shifting reflector buffer, `runs/tile_storage_selects.rst`) routed worse.
+  The die area follows from it.
+- Top utilization against 62%, which no outline with upright SRAMs reaches
+  (specification, section 10.2).
+- Instances a tile, from the storage that the architecture asks for
+  (specification, section 12).
+- The block's DRC, open on its `tool:` row alone. Its M4.S.2 markers lie
+  inside the SRAMs' outlines, between the SRAM abstract's own pins, and
+  `make sram-drc` finds no marker beyond the abstract's own.
+
+S14's record check failed because `runs/signoff.csv` then held the figures
+of older layouts, and a release cannot write it. `make signoff-record`
+writes it.
 
 LANES is 2 (`runs/tile_lanes_choice.rst`). The earlier passes are recorded
 in `runs/signoff_fifth.rst` and before.
