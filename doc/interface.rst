@@ -181,17 +181,18 @@ the rising ``clk`` edge that transfers the last data beat of the later of its
 two child problems, and each figure counts ``clk`` cycles between two
 transferring edges.
 
-=============================================================================  ======
-Interval                                                                       Cycles
-=============================================================================  ======
-last beat of a parent problem after its header                                 142
-header of a lone merge after its child problems                                721
-header of a merge started on an idle node after its child problems, at most    743
-first header of a back-to-back run after its child problems                    733
-second header of a back-to-back run after the first                            468
-third header after the second                                                  441
-each later header after the one before, while the next pair of problems waits  440
-=============================================================================  ======
+==========================================================================================  ==========
+Interval                                                                                    Cycles
+==========================================================================================  ==========
+last beat of a parent problem after its header                                              142
+header of a lone merge after its child problems                                             721
+header of a merge started on an idle node after its child problems, at most                 743
+first header of a back-to-back run after its child problems                                 733
+second header of a back-to-back run after the first, while the next pair of problems waits  468
+third header after the second, while the next pair of problems waits                        441
+each later header after the one before, while the next pair of problems waits               440
+last header of a back-to-back run after the one before                                      431 to 454
+==========================================================================================  ==========
 
 A parent problem holds its 133 beats and ten idle cycles, seven of them right
 after the header. Where the other three fall among the data beats is free.
@@ -290,9 +291,12 @@ before the read and its value at the read. Counters stop at 0xFFFF_FFFF (0xFFFF
 for each half of FRAME_COUNT).
 
 A write of 1 to CLEAR bit 0 is passed to the compute domain by a toggle. The
-counters, SATURATED and EXP_OVERFLOW are cleared there one to eight ``hclk``
-cycles later. An event in the same cycle as the clear is lost. The copy seen by
-``hclk`` shows the cleared values within the copy delay above.
+counters, SATURATED and EXP_OVERFLOW are cleared there on a ``clk`` edge at
+most 3 ``hclk`` cycles plus 8 ``clk`` cycles after the ``hclk`` edge that ends
+the write, or 4 ``hclk`` plus 16 ``clk`` cycles when an earlier CLEAR is still
+crossing (14.2 and 22.8 ns at the functional clocks). An event in the same
+cycle as the clear is lost. The copy seen by ``hclk`` shows the cleared values
+within the copy delay above.
 
 4.5 Interrupt
 -------------
