@@ -24,8 +24,8 @@ u_c0_ram0       tile 0    MY           57.024      right, into the pocket of chi
 u_c0_ram1       tile 1    R0           133.488     left, into the pocket of child 0
 u_c1_ram0       tile 1    MY           155.952     right, into the pocket of child 1
 u_c1_ram1       tile 1    R0           232.416     left, into the pocket of child 1
-u_res_ram0      tile 7    R0           888.624     left, towards the collector
-u_res_ram1      tile 7    R0           945.216     left, into its own pocket
+u_res_ram0      tile 7    MY           854.064     right, into the result pocket
+u_res_ram1      tile 7    R0           939.600     left, into the result pocket
 ==============  ========  ===========  ==========  ==================================
 
 Free rows between SRAMs are called pockets. The child ports enter on the
@@ -34,8 +34,8 @@ left edge beside the port pocket, which lies between the left end band and
 registers below tile 0's load pins. Each pair of child SRAMs faces a pocket
 between its two SRAMs, where its intake writes and the loader reads, and
 the two pairs stand back to back. The result SRAMs stand at the right end
-under tile 7, beside the parent port. Placement gathers the collector on
-the strip side of them, so both face left, each with a pocket in front.
+under tile 7, beside the parent port, and face each other across the
+result pocket, where the collector writes and reads them.
 
 An end band of 16 um at each end carries the load wires from the port
 pocket up to tile 0's lowest left pins (2.99 um to 91.02 um above the tile's
