@@ -70,7 +70,6 @@
       "+test=pairing",
       "+test=compute_reset",
       "+test=ahb_reset",
-      "+test=ahb_reset_copy",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=registers",

@@ -97,8 +97,8 @@ The findings of the first review are listed below.
      - ``hresetn`` is HRESETn, released synchronously to hclk, timed with the
        AHB budget and used directly as the synchronous reset.
      - test=ahb_reset (write and read in the first hclk cycle after
-       ``hresetn`` rises), test=ahb_reset_copy (status reads from the first
-       hclk cycle after a reset held over a merge), test=registers.
+       ``hresetn`` rises, and status reads from that cycle after a reset
+       held over a merge), test=registers.
      - test in place
    * - DR-06
      - medium

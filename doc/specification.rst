@@ -764,9 +764,9 @@ test=backpressure,seed=1            random gaps on the children, parent held off
 test=framing                        early and late ``last``, recovery
 test=pairing                        index mismatch, wrap, distance 32768
 test=compute_reset                  ``rst_n`` alone in mid-traffic
-test=ahb_reset                      ``hresetn`` alone, access in the first cycle
-test=ahb_reset_copy                 ``hresetn`` alone over a merge, first copy
-                                    after it
+test=ahb_reset                      ``hresetn`` alone, access in the first cycle,
+                                    first status copy after a reset held over
+                                    a merge
 test=both_resets                    both at minimum length, from a random state
 test=reset_sweep                    ``rst_n`` in each cycle of a crossing transfer
 test=registers                      register map, W1C, interrupt, errors

@@ -1368,6 +1368,8 @@ module cardoon_qrd_tb;
     if (model_merges <= merges_before) fail("no merge after the AHB reset");
     check_state("AHB reset");
     check_events("AHB reset");
+
+    ahb_reset_copy();
   endtask
 
   // A merge sent while hresetn is held alone, then the copied state read from the first cycle after
@@ -1375,7 +1377,7 @@ module cardoon_qrd_tb;
   // merge. The reset starts at eight points of the status handshake.
   localparam int COPY_READS = 24;
 
-  task automatic test_ahb_reset_copy();
+  task automatic ahb_reset_copy();
     logic [31:0] expected;
     bit          copied;
 
@@ -2075,20 +2077,19 @@ module cardoon_qrd_tb;
     initial_reset();
 
     case (test_name)
-      "workload":       test_workload();
-      "backpressure":   test_backpressure();
-      "framing":        test_framing();
-      "pairing":        test_pairing();
-      "compute_reset":  test_compute_reset();
-      "ahb_reset":      test_ahb_reset();
-      "ahb_reset_copy": test_ahb_reset_copy();
-      "both_resets":    test_both_resets();
-      "reset_sweep":    test_reset_sweep();
-      "registers":      test_registers();
-      "frame_limit":    test_frame_limit();
-      "cases":          test_cases();
-      "event_bursts":   test_event_bursts();
-      default:          fail($sformatf("no test named %s", test_name));
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "framing":       test_framing();
+      "pairing":       test_pairing();
+      "compute_reset": test_compute_reset();
+      "ahb_reset":     test_ahb_reset();
+      "both_resets":   test_both_resets();
+      "reset_sweep":   test_reset_sweep();
+      "registers":     test_registers();
+      "frame_limit":   test_frame_limit();
+      "cases":         test_cases();
+      "event_bursts":  test_event_bursts();
+      default:         fail($sformatf("no test named %s", test_name));
     endcase
 
     wait_hclk(4);
