@@ -13,25 +13,24 @@ BENCH_PERIOD  := +period_ns=0.709
 BENCH_THREADS ?= 2
 
 BENCH_RUNS := workload backpressure framing pairing compute_reset ahb_reset \
-              ahb_reset_copy both_resets reset_sweep registers frame_limit cases event_bursts
+              both_resets reset_sweep registers frame_limit cases event_bursts
 
-bench_args_workload       := +test=workload
-bench_args_backpressure   := +test=backpressure +seed=1
-bench_args_framing        := +test=framing
-bench_args_pairing        := +test=pairing
-bench_args_compute_reset  := +test=compute_reset
-bench_args_ahb_reset      := +test=ahb_reset
-bench_args_ahb_reset_copy := +test=ahb_reset_copy
-bench_args_both_resets    := +test=both_resets +verilator+rand+reset+2
-bench_args_reset_sweep    := +test=reset_sweep
-bench_args_registers      := +test=registers
-bench_args_frame_limit    := +test=frame_limit
-bench_args_cases          := +test=cases
-bench_args_event_bursts   := +test=event_bursts
+bench_args_workload      := +test=workload
+bench_args_backpressure  := +test=backpressure +seed=1
+bench_args_framing       := +test=framing
+bench_args_pairing       := +test=pairing
+bench_args_compute_reset := +test=compute_reset
+bench_args_ahb_reset     := +test=ahb_reset
+bench_args_both_resets   := +test=both_resets +verilator+rand+reset+2
+bench_args_reset_sweep   := +test=reset_sweep
+bench_args_registers     := +test=registers
+bench_args_frame_limit   := +test=frame_limit
+bench_args_cases         := +test=cases
+bench_args_event_bursts  := +test=event_bursts
 
 # The sustained run, outside CI: a hundred back-to-back merges, whose mean
 # interval the bench holds to the 448 cycles of LANES = 2 (+merge_budget)
-bench_args_sustained      := +test=workload +merges=100
+bench_args_sustained     := +test=workload +merges=100
 
 # Poppy takes its random start from an option, not from the plusarg
 poppy_start_both_resets := --two-state=random:2 --two-state-module cardoon_qrd
