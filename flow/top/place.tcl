@@ -16,9 +16,9 @@ set_repair_prices $repair_area_per_period
 # Port buffers
 # -----------------------------------------------------------------------------
 # The nets between port and buffer are held against repair, which had left
-# parent_ready without its buffer in R45.
+# parent_ready (R45) and rst_n (R77) without their buffers.
 buffer_ports -inputs -outputs
-set_dont_touch [get_nets -of_objects [get_ports {child* parent* ahb_* hresetn irq}]]
+set_dont_touch [get_nets -of_objects [get_ports {child* parent* ahb_* rst_n hresetn irq}]]
 
 # -----------------------------------------------------------------------------
 # Global placement
