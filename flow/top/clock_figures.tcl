@@ -25,14 +25,22 @@ proc spread {values} {
 # Port registers
 # -----------------------------------------------------------------------------
 # Registers that take a clk port through logic alone, or drive one. The port
-# budgets count from the mean arrival, so these must sit near it.
+# budgets count from the mean arrival, so these must sit near it. Sign-off
+# counts the ends of the clk scan chains too (u_collector.busy in S22 and
+# u_collector.entry_slot[459] in S27 drove scan_out).
 proc port_register_pins {} {
-    global port_register_pins
+    global port_register_pins scan_chains
     if {[info exists port_register_pins]} { return $port_register_pins }
     set block [ord::get_db_block]
+    lassign [dict get $scan_chains clk] first count
+    set scan_ports {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
     set ports {}
     foreach bterm [$block getBTerms] {
-        if {[regexp {^(child[01]|parent)_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        if {[$bterm getNet] eq "NULL"} continue
+        if {[regexp {^(child[01]|parent)_} [$bterm getName]] || [$bterm getName] in $scan_ports} {
             lappend ports $bterm
         }
     }

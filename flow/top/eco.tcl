@@ -37,16 +37,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_port_budgets
 remove_fillers
 
-# Early registers
+# Early and late registers
 # Sign-off holds each port register's clock within 5% of the period of
-# their mean at SS, and counts a few more registers as port registers than
-# port_register_pins finds (u_collector.busy, 37.6 ps early in S22). Every
-# top register that the tree clocks more than 25 ps before the port
-# registers' mean gets a delay buffer at its clock pin, ahead of the repairs
-# below, which then time it.
+# their mean at SS. Every top register that the tree clocks more than 25 ps
+# before the port registers' mean gets a delay buffer at its clock pin,
+# ahead of the repairs below, which then time it.
 set early_aim   25.0
 set clock_delay BUFx2_ASAP7_75t_SL
-set port_arrivals [lmap pin [port_register_pins] { clock_arrival $pin slow }]
+set port_pins [port_register_pins]
+set port_arrivals [lmap pin $port_pins { clock_arrival $pin slow }]
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
 set early {}
 foreach inst [$block getInsts] {
@@ -58,10 +57,52 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco: %d registers clocked over %.0f ps before the port registers' mean of %.1f ps" \
     [llength $early] $early_aim $port_mean]
-if {[llength $early]} {
+
+# The tree builder balances a gated branch with a string of single-load
+# buffers, and the collector's entry slots came out 37 ps after the mean in
+# S27, two of them scan chain ends and so port registers. Above each port
+# register clocked more than 30 ps after the mean, the nearest buffer that
+# drives a single buffer is taken out.
+set late_aim 30.0
+set late {}
+foreach pin $port_pins arrival $port_arrivals {
+    if {$arrival - $port_mean <= $late_aim} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[$inst getName] ni $late} { lappend late [$inst getName] }
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+puts [format "eco: %d clock buffers taken out above port registers clocked over %.0f ps after the mean" \
+    [llength $late] $late_aim]
+
+if {[llength $early] || [llength $late]} {
     global_route -start_incremental
-    set held [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
     set touched {}
+    foreach name $late {
+        set inst   [$block findInst $name]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        lappend touched $input
+        if {[$output getWire] ne "NULL"} { odb::dbWire_destroy [$output getWire] }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set held [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
     foreach pin $early {
         set db_pin [sta::sta_to_db_pin $pin]
         lappend touched [$db_pin getNet]
