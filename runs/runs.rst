@@ -124,6 +124,15 @@ S22   1943a6e      block   sign-off        +8.7      0          +4.9      --    
 R76   957352a      top     ECO, GDS, flat  +2.2      0          +8.5      0         0       4,752        block_crossings_layout.rst
 S23   957352a      block   clocks, slack   +8.7      0          +5.0      --        --      --           block_crossings_layout.rst
 S24   957352a      block   route, LVS      --        --         --        --        --      --           block_crossings_layout.rst
+S25   81a4773      tile    sign-off        -43.2     -11.5      +0.2      --        0       --           status_copy_reset.rst
+R77   0028b32      top     ECO, GDS, flat  +22.1     0          +10.6     0         0       4,756        status_copy_reset.rst
+S26   0028b32      block   sign-off, stop  --        --         --        --        --      --           status_copy_reset.rst
+R78   5f8f318      top     ECO, GDS        +15.7     0          +9.1      0         0       --           status_copy_reset.rst
+S27   5f8f318      block   sign-off, stop  --        --         --        --        --      --           status_copy_reset.rst
+R79   e7f07b3      top     ECO, GDS, flat  +15.7     0          +9.1      0         0       4,845        status_copy_reset.rst
+S28   e7f07b3      block   clocks, slack   +12.8     0          +6.3      --        --      --           status_copy_reset.rst
+S29   e7f07b3      block   sign-off        +12.8     0          +6.3      --        256     --           status_copy_reset.rst
+S30   e7f07b3      block   record          --        --         --        --        --      --           status_copy_reset.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -1,6 +1,6 @@
 name,figure,value
 cardoon_qrd,bench_merge_cycles,439
-cardoon_qrd,cell_area_um2,4437.26
+cardoon_qrd,cell_area_um2,4551.58
 cardoon_qrd,core_area_um2,376256
 cardoon_qrd,die_area_um2,379203
 cardoon_qrd,die_aspect,2.52957
@@ -9,9 +9,9 @@ cardoon_qrd,exceptions,44
 cardoon_qrd,hold_slack_ns,0.004906
 cardoon_qrd,max_delays_ns,0.709
 cardoon_qrd,period_ns,0.709
-cardoon_qrd,power_mw,58.2955
+cardoon_qrd,power_mw,373.281
 cardoon_qrd,setup_slack_ns,0.008716
-cardoon_qrd,synth_cells,23788
+cardoon_qrd,synth_cells,24246
 cardoon_qrd,timed_endpoints,29624
 cardoon_qrd,wire_length_um,308173
 qrd_tile,bench_merge_cycles,439

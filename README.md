@@ -12,7 +12,7 @@ SRAMs. The block is built in ASAP7 for a 709 ps compute clock at SS
 ![Routed tile](doc/images/qrd_tile.png) ![Routed block](doc/images/cardoon_qrd.png)
 
 The pictures are the routed tile of run R74 (631bd11) and the routed block
-of run R76 on it (957352a), with the tiles as their abstracts and the six SRAMs
+of run R79 on it (e7f07b3), with the tiles as their abstracts and the six SRAMs
 upright in the strip under the tile row (`make readme-tile-image`, `make
 readme-image`). The release's layouts, R53 and R54, are recorded in
 `runs/release_1_0.rst`.
@@ -80,16 +80,15 @@ in `runs/signoff_fifth.rst` and before.
 
 ## After release 1.0
 
-Main has moved past the release in four ways.
+Main has moved past the release in five ways.
 
 - The tile's hop inputs (`runs/tile_setup_closure.rst`). The return link's
   pins stand beside the reflector link's, bit by bit, and synthesis and
   placement see the hop inputs at 465 ps until the clock tree exists. The
-  routed tile misses setup at SS by 48.3 ps in the flow (62.7 ps at the
-  release), and by 43.1 ps in the sign-off command (S17, against 65.2 ps in
-  S14). Its worst paths are the lanes' operand selects from the two
-  reflector buffers, the reciprocal square root and the accumulator. The
-  hop inputs are within 30 ps.
+  routed tile misses setup at SS by 48.3 ps in the flow and by 43.2 ps in
+  the sign-off command (S25). Its worst paths are the lanes' operand
+  selects from the two reflector buffers, the reciprocal square root and
+  the accumulator. The hop inputs are within 30 ps.
 - The crossings between `clk` and `hclk` (`runs/crossing_toggles.rst`).
   Each toggle synchronizer holds a second event until the first change has
   been taken, so a burst of events sets its IRQ_STATUS flag at least once at
@@ -97,38 +96,42 @@ Main has moved past the release in four ways.
   two more `clk` registers, so an AHB reset alone never raises a CLEAR. The
   bench run `event_bursts` and the crossing simulation (`make
   crossing-sim`) cover both, and each failed on the earlier RTL.
+- The status copy after an AHB reset alone (`runs/status_copy_reset.rst`).
+  The AHB reset clears the status request as well as its acknowledge, so
+  the first copy that `hclk` reads after the reset is taken after it. The
+  bench run `ahb_reset` reads the copy from the first `hclk` cycle after a
+  reset held over a merge, and fails on the earlier RTL.
 - Coverage counts the collector's clamps of an all-zero result's exponent
   again, which two new corner cases reach
   (`runs/coverage_zero_clamps.rst`).
 - The tile's ECO stage sizes its link outputs for the neighbour's input
-  net, and the top's ECO stage repairs setup and delays the clocks of
-  registers that the routed tree clocks early
-  (`runs/block_crossings_layout.rst`).
+  net. The top's ECO stage repairs setup, delays the clocks of registers
+  that the routed tree clocks early, and takes a balancing buffer out above
+  port registers that it clocks late (`runs/block_crossings_layout.rst`,
+  `runs/status_copy_reset.rst`).
 
-The layouts of main are the tile R74 and the block R76 on it (957352a).
-R74 is the placement and route of R56 and R68, whose ECO stage now also
-sizes 95 link output buffers. R76 routes clean (setup +2.2 ps at SS in the
-flow, hold +22.3 and +8.5 ps), every one of its 3,332 hops meets setup and
-hold in flat extracted timing at both corners and in both modes (worst
-setup +114.1 ps at SS, worst hold +47.0 ps at FF), the clock tree keeps its
-limits (insertion 642.1 ps, skew 103.9 ps, neighbouring tiles 7.7 ps), and
-the geometry, SRAM DRC, reset-from-X, crossing and scan shift checks pass.
+The layouts of main are the tile R74 and the block R79 on it (e7f07b3).
+R74 is the placement and route of R56 and R68, whose ECO stage also sizes
+95 link output buffers. R79 routes clean (setup +15.7 ps at SS in the flow,
+hold +22.3 and +9.1 ps), every one of its 3,332 hops meets setup and hold in
+flat extracted timing at both corners and in both modes (worst setup
++116.7 ps at SS, worst hold +47.0 ps at FF), the clock tree keeps its
+limits (insertion 636.2 ps, skew 86.8 ps, neighbouring tiles 1.4 ps),
+and the geometry, SRAM DRC, reset-from-X, crossing and scan shift checks
+pass.
 
-The tile's sign-off run S17 (on R72, the same layout before the link
-outputs were sized) ends SIGNOFF OPEN on setup at SS alone. On R74 the
-tile's slack, electrical, LVS, equivalence, placement, parasitics and corner
-checks were run again (S21): setup at SS is again the only open item
-(-43.2 ps), and its DRC, IR, power and routing checks were not run again.
-The block's whole run S22 on R75 ends SIGNOFF FAIL: 24 checks pass, the
-port skew of `clk` fails (u_collector.busy 37.6 ps before the port
-registers' mean, against 35.45 ps), and the open items are the listed ones
-(the minimum period at the tile pins, the DRC's `tool:` row, levels and die
-area). R76 mends the port skew in the top's ECO stage, and the command's
-clock, slack, electrical, routing, LVS, equivalence and placement checks on
-R76 (S23, S24) pass but for the listed minimum period. **No whole run of
-either level has been made on the layouts of main, and neither level is
-signed off.** The DRC's `tool:` row was tried again in S22: its 266 M4.S.2
-markers all lie inside the six SRAM outlines, and no other rule fails.
+The tile's whole sign-off run S25 on R74 ends SIGNOFF OPEN on setup at SS
+alone (-43.2 ps); every other check passes, DRC, IR, power and routing among
+them. The block's whole run S29 on R79 passes 25 checks, the port skew of
+`clk` among them (23.8 ps against 35.45 ps). Its open items are the listed
+ones: the minimum period at the tile pins, which is the tile's setup miss as
+its view gives it, the DRC's `tool:` row (256 M4.S.2 markers, all inside the
+six SRAM outlines, no other rule), levels and the die area. It ends SIGNOFF
+FAIL on its record check alone, because `runs/signoff.csv` held S22's power
+of 58.3 mW, from before a tile run existed, against 373.3 mW with each tile
+counted at its own run's 39.26 mW, and S22's top cell area. S30 renewed
+those figures, and no whole run has followed it. **Neither level is signed
+off.**
 
 An RTL of the tile that took the lane grant off the operand selects and
 shortened the arithmetic (runs R57 to R65) improved every class inside the
@@ -138,58 +141,57 @@ repository, and its run record is its only description.
 ## Targets and measured results
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
-on. Unless a row says otherwise, figures come from main at 957352a: the
-tile R74 and the block R76 on it, with the project's checks on them; the
-block's whole sign-off run S22 on R75 (R76 before its clock delays at
-early registers) and its checks alone on R76 (S23, S24); the tile's whole
-sign-off run S17 on R72 (R74 before its link outputs were sized) and its
-checks alone on R74 (S21). Timing is at SS (0.63 V, 100 C) or FF with 5%
-derates and the clock's uncertainty. Figures that rest on the SRAM's
-typical-only view are estimates. The release's figures are in
-`runs/release_1_0.rst`.
+on. Unless a row says otherwise, figures come from main at e7f07b3: the
+tile R74 and the block R79 on it, with the project's checks on them, the
+tile's whole sign-off run S25 on R74 and the block's whole sign-off run S29
+on R79. Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the
+clock's uncertainty. Figures that rest on the SRAM's typical-only view are
+estimates. The release's figures are in `runs/release_1_0.rst`.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Merge interval, LANES = 2 | at most 448 cycles | 439 cycles (bench workload); 439.91 over 100 merges (sustained run) | S22; release run, 87add1e | met |
+| Merge interval, LANES = 2 | at most 448 cycles | 439 cycles (bench workload); 440 over 100 merges (sustained run) | S29; sustained run on 92e47a3 | met |
 | Turnaround P + G | within budget on every turnaround | every turnaround; tile 7 column 1 at 30 cycles against 31 | bench runs in the simulator and S10, 7fc0d96 | met |
-| Bit-exact against the reference model | every case | every bench run of the command's bench check passes at both levels, the two zero-clamp cases among them | S17, S22 | met |
-| Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S22 | met |
-| Event flags and CLEAR across the clocks (interface specification, sections 4.5 and 5.2) | a burst sets its flag; no CLEAR from an AHB reset alone | bench run `event_bursts` in both simulators; `make crossing-sim` at four clock ratios and reset delays: 0 clears from 400 AHB resets, 0 bursts lost | R71; this commit's `make crossing-sim` | met |
+| Bit-exact against the reference model | every case | every bench run of the command's bench check passes at both levels, the two zero-clamp cases among them | S25, S29 | met |
+| Parent port timing (interface specification, section 3.6) | as stated | checked to the cycle in every run | S29 | met |
+| Event flags and CLEAR across the clocks (interface specification, sections 4.5 and 5.2) | a burst sets its flag; no CLEAR from an AHB reset alone | bench run `event_bursts` in both simulators; `make crossing-sim` at four clock ratios and reset delays: 0 clears from 400 AHB resets, 0 bursts lost | R71; `make crossing-sim` on 92e47a3 | met |
+| Status copy after an AHB reset alone (interface specification, sections 4.4 and 5.2) | the first copy at most 40 `clk` plus 8 `hclk` cycles old | bench run `ahb_reset` in both simulators: reads from the first `hclk` cycle after a reset held over a merge give 0, then a copy that counts the merge, at eight points of the handshake | S29; 0cafd0a | met |
 | Tile setup WNS after placement | no worse than -35 ps | -49.0 ps at 0.435 utilization, hop inputs held to 465 ps until the tree | R56, f2ede2e (= R74's placement) | missed |
-| Tile setup after routing and ECO, SS / TT / FF | 0 | sign-off -43.2 ps at SS (805 endpoints), +70.8 ps at TT, +120.8 ps at FF; -48.3 / +103.5 ps at SS / FF in the flow | S21, R74 | SS missed |
-| Tile hold, SS / TT / FF | 0 | +10.4 / +10.4 / +0.2 ps | S21 | met |
-| Tile slew, capacitance and port buffers | within limits, a buffer at each port | every item of the electrical check passes | S21 | met |
-| Tile router violations | 0 | 0 | R74 | met |
+| Tile setup after routing and ECO, SS / TT / FF | 0 | sign-off -43.2 ps at SS (805 endpoints), +70.8 ps at TT, +120.8 ps at FF; -48.3 / +103.5 ps at SS / FF in the flow | S25, R74 | SS missed |
+| Tile hold, SS / TT / FF | 0 | +10.4 / +10.4 / +0.2 ps | S25 | met |
+| Tile slew, capacitance and port buffers | within limits, a buffer at each port | every item of the electrical check passes | S25 | met |
+| Tile router violations | 0 | 0 | R74, S25 | met |
 | Tile utilization | 68% | 43.5% placed, 47.0% after ECO | R74 | missed |
 | Tile aspect | about 1:3 | 1:2.98 (113.400 x 338.040 um) | R74 | met |
-| Instances | about 38,000 a tile, 325,000 in all (the design's size is derived in the specification, section 12) | 114,417 a tile, 944,198 in all | R74, R76 | missed (3.0 x), storage |
-| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,657 | S17 | met |
-| SLVT share, tile / top / block | at most 35% | 34.5% / 26.2% / 34.2% | R74, R76 | met |
-| Tile clock at the registers, SS | inside the block's 650 ps | mean 287.8 ps, skew 73.4 ps | S17 | tile only |
-| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT in the flow (scan held off, the block with the tiles as black boxes); the command's equivalence check passes at both levels | R74, R76, S21, S24 | met |
-| Top setup WNS after placement | no worse than -35 ps | +25.6 ps | R75 (R76's placement) | met |
-| Top setup and hold after routing and ECO | 0 | sign-off setup +8.7 ps at SS, hold +5.0 ps at FF, met at SS, TT and FF in func and shift but for the minimum period at the tile pins (-48.3 ps, the tile's own setup miss); in the flow setup +2.2 ps at SS and +127.7 ps at FF, hold +22.3 / +8.5 ps | S23, R76 | met |
-| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R76 | met |
-| Insertion from the clk pin, SS | at most 650 ps | 642.1 ps, flat on both routed levels | R76 | met |
-| Skew across the block, SS | at most 120 ps | 103.9 ps, flat | R76 | met |
-| Skew between neighbouring tiles | 30 ps | 7.7 ps, flat | R76 | met |
-| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners, func and shift; worst setup +114.1 ps at SS, hold +47.0 ps at FF | R76 | met |
-| Top utilization | 62% | 15.0%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R76 | missed |
-| Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.398 x 387.180 um) | R76 | met |
-| Block die area | at most 266,000 um² | 379,203 um², with the tile at 47%; about 261,000 um² at 68% | R76, S22 | missed |
-| Channels | at most 10 um, no top cells | 7 channels of 5.238 um, 0 cells | R76 | met |
-| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height or edge; 3,332 straight hops | R76 | met |
-| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | a4ebebf | met |
-| Scan chains | 36, flushed | 36 flushed in the routed block with the routed tile in its eight places, each bit both ways (SCAN SHIFT PASS); the tile's 4 alone too | R74, R76 | met |
-| Coverage, lines and branches | 90% | block 99.71% / 99.08%, the collector's zero-exponent clamps counted; tile 99.50% / 98.55% | S22, S17 | met |
-| Mutants caught, by the level's own bench | 26 of 30, 14 of 20 in control | block 27 of 30 and 14 of 20; tile 26 of 30 and 18 of 20 | S22, S17 | met |
-| Gate-level bench with eight tile netlists | fits the machine | 24 of 24 gate-level items pass (12 runs each on the synthesized and the final netlist) | S22 | met |
-| Static IR drop | 1% tile, 2% block (of the 3%) | tile 0.58%; block 0.98% on VDD, 1.09% on VSS (limit 2%) | S17, S22 | met |
-| Power, sustained workload at TT | figure | tile 39.26 mW; block 58.3 mW, each tile counted only as its Liberty view states, since no tile run judged R74's GDS | S17, S22 | figure |
-| DRC | no marker | tile none (82 of 408 windows, on R72; not run on R74); block: only the 266 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 windows, on R75); `make sram-drc` on R76 finds no marker beyond the abstract's own at the six SRAMs | S17, S22, sram-drc | tile met on R72; block open (tool row) |
-| Hand-off views | every view, Liberty checked against the routed ports | every view at both levels at the release; not built again for R74 and R75 | release run (make handoff), 87add1e | met at the release |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF OPEN on R72, setup at SS alone (S17); on R74 the slack, electrical, LVS, equivalence, placement, parasitics and corner checks ran (S21): only setup at SS is open | S17, S21 | open |
-| Sign-off of the block | SIGNOFF PASS | SIGNOFF FAIL on R75 (S22): 24 checks pass, the port skew of clk fails (37.6 ps against 35.45 ps), open are the minimum period at the tile pins, the DRC's tool row, levels and die area; on R76 the clock, slack, electrical, routing, LVS, equivalence and placement checks pass but for the minimum period (S23, S24); no whole run on R76 | S22, S23, S24 | open |
+| Instances | about 38,000 a tile, 325,000 in all (the design's size is derived in the specification, section 12) | 114,417 a tile, 944,596 in all | R74, R79 | missed (3.0 x), storage |
+| Synthesized cells, tile | at most 114,000 (1.5 x 76,000) | 80,657 | S25 | met |
+| SLVT share, tile / top / block | at most 35% | 34.5% / 25.4% / 34.2% | R74, R79 | met |
+| Tile clock at the registers, SS | inside the block's 650 ps | mean 287.8 ps, skew 73.5 ps | S25 | tile only |
+| Equivalence, final netlists against RTL | proved at each level | tile and block EQUIVALENT in the flow (scan held off, the block with the tiles as black boxes); the command's equivalence check passes at both levels | R74, R79, S25, S29 | met |
+| Top setup WNS after placement | no worse than -35 ps | +26.6 ps | R78 (R79's placement) | met |
+| Top setup and hold after routing and ECO | 0 | sign-off setup +12.8 ps at SS, +84.7 ps at TT, +123.7 ps at FF, hold +22.0 / +14.0 / +6.3 ps, met in func and shift but for the minimum period at the tile pins (-48.3 ps, the tile's own setup miss); in the flow setup +15.7 ps at SS and +138.4 ps at FF, hold +22.3 / +9.1 ps | S29, R79 | met |
+| Top router violations, global overflow | 0 | 0 and 0, GDS merged with the tile's | R79, S29 | met |
+| Insertion from the clk pin, SS | at most 650 ps | 636.2 ps, flat on both routed levels | R79 | met |
+| Skew across the block, SS | at most 120 ps | 86.8 ps, flat | R79 | met |
+| Skew between neighbouring tiles | 30 ps | 1.4 ps, flat | R79 | met |
+| Port registers' clock, SS | within 35.45 ps of the mean | 23.8 ps | S29 | met |
+| Flat hop timing, routed and extracted, SS and FF | every hop meets setup and hold | all 3,332 hops meet both at both corners, func and shift; worst setup +116.7 ps at SS, hold +47.0 ps at FF | R79 | met |
+| Top utilization | 62% | 15.2%; no outline with upright SRAMs reaches 62% (specification, section 10.2) | R79 | missed |
+| Block aspect | 2.35 to 2.65 (about 2.5:1) | 2.53:1 (979.398 x 387.180 um) | R79 | met |
+| Block die area | at most 266,000 um² | 379,203 um², with the tile at 47%; about 261,000 um² at 68% | R79, S29 | missed |
+| Channels | at most 10 um, no top cells | 7 channels of 5.400 um, 0 cells | R79 | met |
+| Matched tile pin offsets | every pair | 3,808 link pins on 8 tiles, none off height or edge; 3,332 straight hops | R79 | met |
+| Reset from an unknown state (DR-06) | no control output, bank tag or valid bit unknown | RESET X PASS, each reset alone and both | `make reset-x` on 92e47a3 | met |
+| Scan chains | 36, flushed | 36 flushed in the routed block with the routed tile in its eight places, each bit both ways (SCAN SHIFT PASS); the tile's 4 alone too | R74, R79 | met |
+| Coverage, lines and branches | 90% | block 99.71% / 99.08%, the collector's zero-exponent clamps counted; tile 99.50% / 98.55% | S29, S25 | met |
+| Mutants caught, by the level's own bench | 26 of 30, 14 of 20 in control | block 27 of 30 and 14 of 20; tile 26 of 30 and 18 of 20 | S29, S25 | met |
+| Gate-level bench with eight tile netlists | fits the machine | block 24 of 24 gate-level items pass (12 runs each on the synthesized and the final netlist); tile 20 of 20 | S29, S25 | met |
+| Static IR drop | 1% tile, 2% block (of the 3%) | tile 0.58%; block 0.98% on VDD, 1.09% on VSS (limit 2%) | S25, S29 | met |
+| Power, sustained workload at TT | figure | tile 39.26 mW; block 373.3 mW, each tile counted at its own run's 39.26 mW | S25, S29 | figure |
+| DRC | no marker | tile none (82 of 408 windows); block: only the 256 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 of 3,822 windows); `make sram-drc` finds no marker beyond the SRAM abstract's own | S25, S29, sram-drc on R79 | tile met; block open (tool row) |
+| Hand-off views | every view, Liberty checked against the routed ports | every view at both levels at the release (R53, R54); not built again for R74 and R79 | release run (make handoff), 87add1e | met at the release |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF OPEN on R74, setup at SS alone, 26 checks pass | S25 | open |
+| Sign-off of the block | SIGNOFF PASS | SIGNOFF FAIL on R79 on its record check alone (the power and cell area of S22, renewed since by S30); 25 checks pass; open are the minimum period at the tile pins, the DRC's tool row, levels and die area | S29, S30 | open |
 
 ## Using the repository
 
