@@ -133,6 +133,7 @@ R79   e7f07b3      top     ECO, GDS, flat  +15.7     0          +9.1      0     
 S28   e7f07b3      block   clocks, slack   +12.8     0          +6.3      --        --      --           status_copy_reset.rst
 S29   e7f07b3      block   sign-off        +12.8     0          +6.3      --        256     --           status_copy_reset.rst
 S30   e7f07b3      block   record          --        --         --        --        --      --           status_copy_reset.rst
+S31   5770b71      block   sign-off        +12.8     0          +6.3      --        256     --           status_copy_reset.rst
 ====  ===========  ======  ==============  ========  =========  ========  ========  ======  ===========  ============================
 
 R3 used the planned 56 x 168 um tile abstract, R4 onwards the tile's own.

@@ -90,6 +90,8 @@ S29   e7f07b3  block    ``signoff run signoff/cardoon_qrd.toml -j 12`` on
 S30   e7f07b3  block    ``--record --only power,placement,size,structure``
                         on R79, which renews those figures in
                         ``runs/signoff.csv``
+S31   5770b71  block    ``signoff run signoff/cardoon_qrd.toml -j 12`` on
+                        R79, with the renewed record
 ====  =======  =======  =====================================================
 
 The tile's RTL did not change, so S25 judges the tile that the block uses.
@@ -220,8 +222,13 @@ the tile's GDS and counted each tile only as its Liberty view states, so it
 grew from 58.3 to 373.3 mW. The top's cell area grew by 2.6% with the new
 port buffer, the clock buffers and the repairs of R79. S30 renews the
 power, placement, size and structure figures in ``runs/signoff.csv``, as the
-command allows. No whole run has been made since, so the record check has
-not been seen to pass on the renewed figures.
+command allows. S31, the whole run again on the same layout with the
+renewed record, ends open on the listed items alone, with the same figures:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN cardoon_qrd (not signed off): 26 passed; open: drc, slack, levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 The 256 M4.S.2 markers of the DRC's ``tool:`` row again all lie inside the
 six SRAM outlines (765 of 3,822 windows drawn), and ``make sram-drc`` on R79
@@ -252,8 +259,6 @@ verdict                            FAIL (clocks)         FAIL (record)
 
 - The hand-off views were not built again for R74 and R79 (``make
   handoff``), so those in the release run describe R53 and R54.
-- No whole run of the block has followed S30, so the record check on the
-  renewed figures is unseen.
 - The tile's setup at SS, its utilization and instance count, the block's
   minimum period, DRC ``tool:`` row, levels, die area and top utilization
   stay listed in ``signoff/pending``.

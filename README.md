@@ -129,9 +129,9 @@ its view gives it, the DRC's `tool:` row (256 M4.S.2 markers, all inside the
 six SRAM outlines, no other rule), levels and the die area. It ends SIGNOFF
 FAIL on its record check alone, because `runs/signoff.csv` held S22's power
 of 58.3 mW, from before a tile run existed, against 373.3 mW with each tile
-counted at its own run's 39.26 mW, and S22's top cell area. S30 renewed
-those figures, and no whole run has followed it. **Neither level is signed
-off.**
+counted at its own run's 39.26 mW. S30 renewed those figures, and the whole
+run S31 on the same layout then ends SIGNOFF OPEN, 26 checks passed and only
+the listed items open. **Neither level is signed off.**
 
 An RTL of the tile that took the lane grant off the operand selects and
 shortened the arithmetic (runs R57 to R65) improved every class inside the
@@ -144,7 +144,7 @@ Each figure names the run in `runs/runs.rst` and the commit it was measured
 on. Unless a row says otherwise, figures come from main at e7f07b3: the
 tile R74 and the block R79 on it, with the project's checks on them, the
 tile's whole sign-off run S25 on R74 and the block's whole sign-off run S29
-on R79. Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the
+on R79 (S29, and S31 after the record was renewed). Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the
 clock's uncertainty. Figures that rest on the SRAM's typical-only view are
 estimates. The release's figures are in `runs/release_1_0.rst`.
 
@@ -191,7 +191,7 @@ estimates. The release's figures are in `runs/release_1_0.rst`.
 | DRC | no marker | tile none (82 of 408 windows); block: only the 256 M4.S.2 markers of the pending `tool:` row, every one inside an SRAM's outline, no other rule (765 of 3,822 windows); `make sram-drc` finds no marker beyond the SRAM abstract's own | S25, S29, sram-drc on R79 | tile met; block open (tool row) |
 | Hand-off views | every view, Liberty checked against the routed ports | every view at both levels at the release (R53, R54); not built again for R74 and R79 | release run (make handoff), 87add1e | met at the release |
 | Sign-off of the tile | SIGNOFF PASS | SIGNOFF OPEN on R74, setup at SS alone, 26 checks pass | S25 | open |
-| Sign-off of the block | SIGNOFF PASS | SIGNOFF FAIL on R79 on its record check alone (the power and cell area of S22, renewed since by S30); 25 checks pass; open are the minimum period at the tile pins, the DRC's tool row, levels and die area | S29, S30 | open |
+| Sign-off of the block | SIGNOFF PASS | SIGNOFF OPEN on R79: 26 checks pass; open are the minimum period at the tile pins, the DRC's tool row, levels and die area (S31, after S30 renewed the record that S29 failed) | S29, S30, S31 | open |
 
 ## Using the repository
 
