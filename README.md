@@ -141,12 +141,13 @@ repository, and its run record is its only description.
 ## Targets and measured results
 
 Each figure names the run in `runs/runs.rst` and the commit it was measured
-on. Unless a row says otherwise, figures come from main at e7f07b3: the
-tile R74 and the block R79 on it, with the project's checks on them, the
-tile's whole sign-off run S25 on R74 and the block's whole sign-off run S29
-on R79 (S29, and S31 after the record was renewed). Timing is at SS (0.63 V, 100 C) or FF with 5% derates and the
-clock's uncertainty. Figures that rest on the SRAM's typical-only view are
-estimates. The release's figures are in `runs/release_1_0.rst`.
+on. Unless a row says otherwise, figures come from main at e7f07b3: the tile
+R74 and the block R79 on it, with the project's checks on them, the tile's
+whole sign-off run S25 on R74 and the block's whole sign-off run S29 on R79
+(S29, and S31 after the record was renewed). Timing is at SS (0.63 V, 100 C)
+or FF with 5% derates and the clock's uncertainty. Figures that rest on the
+SRAM's typical-only view are estimates. The release's figures are in
+`runs/release_1_0.rst`.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
